@@ -25,8 +25,11 @@ reset           what it clears
 
 Both resets are active low and asynchronous at the pins. Each passes
 through a two-stage synchronizer, so the logic behind it enters and leaves
-reset two ``clk`` edges after the pin changes. The memories keep their
-contents through either reset.
+reset two ``clk`` edges after the pin changes. The host registers load
+only at bus edges, so they may take one edge more. Hold a reset pin low
+for at least four ``clk`` cycles with the clock running. The memories keep
+their contents through either reset, and the wide-word staging register
+has no reset.
 
 While ``rst_core_n`` is low:
 
@@ -50,6 +53,8 @@ While ``rst_axil_n`` is low:
   so the sample stream stops being accepted and the search stops. Channel
   enables go to zero, so from the next context read every channel is
   disabled. The pass in progress runs to its end and its dumps are sent.
+  Channels whose contexts were already read with the enable set still run
+  their next pass, with the reset tap modes and spacing (CBOC, 1/4 chip).
 
 ``smp_tready`` rises within four cycles after ``rst_core_n`` rises, if
 ``CTRL.TRACK`` is set. The bus slave accepts an address in the first bus
@@ -128,7 +133,7 @@ reset, and while the next bank to be filled still holds a block that has
 not finished its 16 passes (an overrun). The front end delivers one beat
 every 80 cycles, at which rate no overrun occurs. ``STATUS.OVERRUN`` is set
 in any cycle with ``smp_tvalid`` high and ``smp_tready`` low while
-``CTRL.TRACK`` is set.
+``CTRL.TRACK`` is set and the core is out of reset.
 
 Clearing ``CTRL.TRACK`` stops acceptance at once. The partly filled block
 stays, and filling continues with the next accepted beat. A complete
@@ -229,7 +234,8 @@ complement. A beat counts when ``fft_valid`` is high and ``CTRL.SEARCH`` is
 set. A counted beat with ``fft_sof`` high is beat 0 of a frame, and the
 beat counter runs modulo 1,024 from there, so beat ``j`` holds bins ``2j``
 and ``2j + 1``. The active spectra bank is ``CTRL.BANK`` as sampled at each
-``fft_sof`` beat.
+``fft_sof`` beat. Core reset sets the beat counter and the active bank to
+zero.
 
 Each bin ``x`` is multiplied by the stored value ``y`` of the same bin in
 the active bank: ``re = xI * yI - xQ * yQ``, ``im = xI * yQ + xQ * yI``.
@@ -350,8 +356,9 @@ host and sequencer on the context memory   the sequencer goes first and the host
 host state write, channel enabled          refused with SLVERR, memory and staging register
                                            unchanged; the check is made on every part
 host state write, channel pending          refused with SLVERR as above. A channel is
-write-back                                 pending from its pass end (having run enabled)
-                                           until its state word is written back
+write-back                                 pending from the context read that found it
+                                           enabled until its state word is written back,
+                                           so clearing its enable does not end it
 host state write, channel disabled and     written; the channel runs from the new state at
 not pending                                its next context read. If the context was already
                                            read while disabled, the channel stays idle
@@ -370,6 +377,10 @@ host spectra write to the active bank      refused with SLVERR while ``CTRL.SEAR
                                            written when it is clear
 host spectra write to the other bank       written at once
 ``CTRL.BANK`` change                       takes effect at the next counted ``fft_sof``
+register write in the same cycle as the    order free: the event sees the old or the new
+event that samples it (context read,       value
+pass start, counted ``fft_sof``, spectra
+write check)
 ``LANE_CFG`` write during a pass           takes effect at the next pass start
 read and write to one address              order free: the read gets the old or the new
                                            value

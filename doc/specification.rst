@@ -1,0 +1,572 @@
+Marfa-CORR specification
+========================
+
+Marfa-CORR (``marfa_corr``) is the Galileo E1 CBOC correlator bank of the
+receiver. It stores the front end's 2-bit complex samples in blocks of 6,656,
+replays each block 16 times through ``LANES`` correlator lanes, and swaps the
+lanes' channel states between passes. The bank therefore tracks
+``16 * LANES`` channels, each with eight delay taps. Beside the tracking path
+it multiplies forward-FFT bins by stored replica spectra for acquisition and
+streams the products to the inverse FFT. The block is flat, runs on one clock
+at 941 ps (1.0625 GHz) on ASAP7, and contains nine SRAM macros and about
+50,000 cells. ``LANES`` is 8 in the plan. It may be set from 6 to 10 after
+the first synthesis, to the value whose cell count comes nearest 50,000.
+
+What you see at the ports and registers, the memory words and the outcome of
+requests that meet on one resource are specified in *Marfa-CORR interface*,
+which holds where the two documents differ.
+
+Data flow
+---------
+
+================= ============================================== ==============
+unit              function                                       cells (est.)
+================= ============================================== ==============
+``smp_buffer``    sample stream input, packing into 64-bit       700
+                  words, ping-pong banks, replay serializer
+``code_fetch``    code macros, 508-to-144-bit funnel, window     2,500
+                  broadcast
+``pass_seq``      block and pass control, context swap and       1,800
+                  write-back, window load order
+``corr_lane``     carrier and code NCOs, wipe-off, tap           4,300 a lane
+                  replicas, 16 accumulators, context shadow
+``dump_out``      dump shadow chain, output skid buffer          6,300
+``spec_mul``      spectral multiply, rounding, saturation,       3,200
+                  spectra banks
+``host_if``       AXI4-Lite slave, register file, wide-word      2,000
+                  staging
+``marfa_corr``    top level with the units, ``LANES`` lanes,     
+                  reset synchronizers and unit clock gates
+================= ============================================== ==============
+
+The total is about 50,900 cells at eight lanes (estimate). Each unit is built
+at full size for any value of ``LANES``.
+
+Samples arrive on the sample stream at one beat of four samples in 80
+cycles. ``smp_buffer`` packs four beats into a 64-bit word of 16 samples and
+writes one word in 320 cycles into the bank being filled. When the 416
+words of a block are written, ``pass_seq`` starts the replay. ``smp_buffer``
+then reads one word in 16 cycles and sends one sample a cycle along the
+broadcast spine to all lanes, while the other bank fills with the next block.
+
+Before each pass ``pass_seq`` has read the context of the next channel into
+the shadow of each lane. At the pass start the lanes exchange shadow and live
+state, ``code_fetch`` reads the code window of each lane's channel, and the
+lanes load their windows one lane a cycle. Each lane wipes the carrier off
+the samples, forms the replicas of its eight taps and keeps 16 sums. At the
+pass end the sums move into the dump shadows, and ``dump_out`` shifts them
+east to the dump pins while the next pass runs. During that pass
+``pass_seq`` writes the finished states back to the context memory and loads
+the shadows again.
+
+``spec_mul`` works apart from tracking. It takes two bins a cycle from the
+west pins, multiplies them by the stored spectrum of the active bank and sends
+the products out on the east side seven cycles later. ``host_if`` serves the
+host's register and memory accesses, and assembles memory words wider than
+32 bits in its staging register.
+
+Tracking
+--------
+
+Blocks and passes
+~~~~~~~~~~~~~~~~~
+
+A block arrives in 133,120 cycles. Its replay starts once its last beat is
+written, and all 16 passes must end within the specification's limit of
+107,520 cycles from that point. In pass ``p`` lane ``l`` runs channel
+``p * LANES + l``, and all lanes see samples 0 to 6,655 of the block in
+order, one a cycle. Replay of the next block starts only after pass 15 of the
+previous one. ``STATUS`` shows whether a block is being replayed and which
+pass is running.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The arithmetic of a lane is given in *Marfa-CORR interface*, section Lane
+function. The lane computes it in the following stages.
+
+===== ================== ===================================================
+stage name               work
+===== ================== ===================================================
+1     sample             sample from the spine is registered, with the
+                         carrier phase, chip fraction and window position
+                         that belong to it
+2     table              ``COS`` and ``SIN`` are looked up, and the phase of
+                         each of the eight taps is formed
+3     wipe-off           ``I'`` and ``Q'`` are formed, and each tap's chip,
+                         ``s1`` and ``s6`` are taken from its phase and the
+                         window
+4     multiples          ``19 * I'``, ``6 * I'``, ``19 * Q'`` and ``6 * Q'``
+                         are formed by shift and add, and each tap's signs
+                         are combined with its mode and with ``m``
+5     term selection     each tap selects and signs its two terms for I and
+                         for Q
+6     accumulate         the 16 accumulators add the selected terms
+===== ================== ===================================================
+
+The carrier NCO, the code NCO and the accumulators are single-cycle loops by
+architecture. Each is built around one 32-bit or 24-bit add and takes about
+450 ps at the slow corner (estimate). Everything else is pipelined, and the term selection is
+registered before the accumulator adder. The NCO values for a sample are
+delayed to meet the sample at the stage that uses them.
+
+Each tap takes its subcarrier signs from its offset phase and its chip from
+the window. No delay line therefore has to be refilled at a pass boundary. The
+replica amplitudes 19 and 6 stand in a ratio of 3.17, close to the square
+root of 10 that splits the CBOC power 10/11 to 1/11 between BOC(1,1) and
+BOC(6,1).
+
+The pass start, swap and dump capture strobes travel down the spine in the
+same register stages as the samples. All lanes therefore see the pass
+boundary at the same sample, and lanes east of a spine stage run one cycle
+behind the lanes west of it.
+
+Context cycle
+~~~~~~~~~~~~~
+
+The context memory holds a state word (``theta``, ``f``, ``n``, ``c``) for
+each channel and a rate word (``w``, ``r``) for each pair of channels, which
+is 1.5 words a channel and 240 words at ten lanes. Channel enables, tap modes
+and tap spacing are host registers in flops. Each lane has one shadow of its
+context, which also holds the enable of the channel that it was read for.
+
+A channel of pass ``p`` goes through these steps in each block:
+
+1. Context read. During pass ``p - 1`` (for pass 0, once the block is
+   complete) ``pass_seq`` reads the state word and the rate word into the
+   lane's shadow. It clamps a code rate above ``0x05555555`` as it loads the
+   shadow, and it latches the channel's enable bit.
+2. Swap. At the end of pass ``p - 1`` live state and shadow are exchanged in
+   one cycle. The shadow now holds the finished state of the channel of pass
+   ``p - 1``.
+3. Run. The lane runs pass ``p`` if the latched enable is set. Otherwise the
+   lane stays clock-gated for the pass and its dumps are dropped.
+4. Pending. A channel whose context read found it enabled is pending
+   write-back from that read until its state word is written, so clearing
+   its enable bit in the meantime does not open its state word to the host.
+   The next swap moves the finished state into the shadow.
+5. Write-back. During pass ``p + 1`` ``pass_seq`` first writes back the state
+   words of the channels that ran enabled and then reads the contexts of pass
+   ``p + 2``. Only state words are written back.
+
+After pass 15 the sequencer writes back at once and reads the contexts of
+pass 0 only when the next block is complete. Between blocks no channel is
+pending, and you can write any state word whose channel is disabled.
+
+A pass needs ``LANES`` write-backs, ``LANES`` state reads and ``LANES / 2``
+rate reads, which is 2.5 x ``LANES`` memory cycles (20 at eight lanes). The
+host gets all other cycles of the context memory. The shadows and the swap
+sit under a separate clock gate, opened by the sequencer's load and swap
+strobes, and not under the gate that stops an idle lane. The swap strobe also
+opens the gate of the live state, because a lane that was idle in one pass
+must still take the context of its next channel.
+
+Note that clearing an enable does not stop a channel whose context has
+already been read with the enable set. That channel runs its pass and then
+writes back its state, over any state word that you wrote in between. After
+you clear the enable of a channel of pass ``p``, wait until ``STATUS`` shows a
+pass after ``p``, or the end of the replay, before you write its state word.
+A write refused with SLVERR can be repeated. The outcome of each host
+access during the cycle is listed in *Marfa-CORR interface*, section Meeting
+requests.
+
+Code window
+~~~~~~~~~~~
+
+The window of a pass is 144 chips of the channel's code, from one chip
+before the chip index ``n0`` at the pass start. The clamped code rate
+advances at most 138.7 chips in a pass, and the taps lie within one chip of
+the prompt. The taps therefore use window bits 0 to 141 at most.
+
+In the gap before a pass ``code_fetch`` reads, for each lane in turn, the two
+code words that hold the window. Word ``v`` of a code and the next word lie
+in different macros (even words in one, odd words in the other), and both
+are read in one cycle. The fetch presents 508 bits to the funnel, which selects
+the 144 bits from the window's first chip on. The window travels along the
+spine, and the lanes load it one lane a cycle.
+
+A code has 4,092 chips in 16 words, and bits 252 to 255 of word 15 are
+unused. When the window's first word is word 15, the fetch presents bits 0
+to 251 of word 15 followed by word 0 of the same code, and the window
+continues at chip 0. Otherwise it presents all 256 bits of the first word
+followed by bits 0 to 251 of the next. Word indexes count modulo 16. A
+window wraps when its first chip is 3,949 or later, which is a pass start at
+chip 0 or at chips 3,950 to 4,091.
+
+Dumps
+~~~~~
+
+At a pass end each lane copies its 16 accumulators into its dump shadow (16
+x 24 bits) with a valid flag for each beat, and the accumulators restart with
+the next sample. The flag is set when the lane's channel ran enabled. The
+shadows form a chain from lane 0 east to the dump pins, and the chain leaves
+the lanes in order from lane ``LANES - 1`` down to lane 0. The beat format is
+given in *Marfa-CORR interface*, section Dumps.
+
+The whole chain shifts one beat a cycle while the output has room. Beats from
+western lanes pass through all stages east of them, and no stage may stay
+gated while the chain drains. Beats with a clear flag are dropped at the
+output. ``dump_tready`` drives only a two-entry skid buffer at the output,
+and the shift enable of the chain comes from the buffer's registered state.
+The 55% port budget leaves too little of the cycle to fan ``dump_tready`` out
+to the whole chain.
+
+With ``dump_tready`` high the chain drains in about ``8 * LANES`` cycles. If
+it still holds beats at the next pass end, the replay waits.
+
+Spectral multiply
+-----------------
+
+The function of the spectral path is given in *Marfa-CORR interface*,
+section Spectral multiply. It crosses the block from the west pins to the
+multiply channel at the east end of the macro row and out to the east pins.
+A beat presented in the cycle that ends at edge ``e`` is held in these
+registers:
+
+======= ======================= ==========================================
+edge    register                placement
+======= ======================= ==========================================
+e       input                   beside the ``fft_*`` pins
+e + 1   flight                  mid-band, about 107 um east (estimate)
+e + 2   first multiply stage    multiply channel
+e + 3   second multiply stage   multiply channel
+e + 4   add                     multiply channel
+e + 5   round and saturate      multiply channel
+e + 6   output                  beside the ``prod_*`` pins
+======= ======================= ==========================================
+
+The products are therefore present in the cycle that ends at edge ``e + 7``.
+The spectra word for a beat is read while the beat crosses the block, and
+the stored values meet the bins at the first multiply stage. One spectra word
+holds the eight bins of four beats, and the multiply reads the active bank
+once in four beats.
+The bank selected by ``CTRL.BANK`` becomes active at the next counted
+``fft_sof``.
+
+Note that saturation can act only on the imaginary part, and only when both
+parts of the bin are -2,048 and both stored parts are -128. That product is
++524,288, which scales to +32,768 and saturates to +32,767. All other inputs
+stay within -32,760 and +32,760 after scaling. A saturation test must use
+that case.
+
+Host access
+-----------
+
+``host_if`` samples the bus at the end of each cycle with ``div2_phase``
+high. Register accesses respond in the next bus cycle. Memory accesses wait
+for a free cycle of the macro, and on the context memory the sequencer goes
+first. Memory words wider than 32 bits are collected part by part in one
+staging register and written when their last part arrives. The address map,
+the register fields and the refused accesses are given in *Marfa-CORR
+interface*, sections Host interface and Meeting requests.
+
+The staging register is loaded before use and has no reset. After power-up
+or a host reset you must write all parts of a word before its last part.
+
+Memories
+--------
+
+Each macro stands behind a wrapper. Read data is valid only in the cycle
+after the read, because the macro model drives unknowns while its enable is
+low, and it is registered in that cycle.
+
+================ ==================== ===== ===================================
+wrapper          macro                count use
+================ ==================== ===== ===================================
+``sram_256x64``  ``fakeram_256x64``   4     sample banks, two macros a bank
+``sram_256x256`` ``fakeram7_256x256`` 2     codes, even and odd words
+``sram_256x128`` ``fakeram_256x128``  1     channel contexts
+``sram_256x128`` ``fakeram_256x128``  2     replica spectra, one macro a bank
+================ ==================== ===== ===================================
+
+A sample bank holds one block of 416 words. Word ``w`` of a block holds
+samples ``16w`` to ``16w + 15``, sample ``16w + i`` in bits ``4i+3:4i`` with
+the code of the sample stream. Words 0 to 255 lie in the first macro of the
+bank and words 256 to 415 in the second.
+
+The layouts of the other memories are those of *Marfa-CORR interface*,
+sections Context words, Code words and Spectra words. Code word ``16c + v``
+lies in the even macro when ``v`` is even and in the odd macro otherwise, at
+address ``8c + v / 2`` (rounded down). The context macro and each spectra
+macro use the word address of the interface document.
+
+The macros have a typical-only timing model (218 ps from clock to read data,
+50 ps setup and hold). Timing figures that involve a macro are estimates for
+that reason.
+
+Clocking
+--------
+
+All registers and macros run on ``clk``, which has a single tree. The host
+bus runs at 531.25 MHz from the same divider as ``clk``, and its rising edges
+fall on alternate edges of ``clk``. The block receives the bus phase on
+``div2_phase``, which is high in each cycle that ends on a bus clock edge.
+``host_if`` loads its bus input registers only at the end of such cycles, and
+its bus outputs change only at those edges.
+
+The constraints declare the paths from the ``axil_*`` inputs and to the
+``axil_*`` outputs as two-cycle paths within ``clk``. Such an exception is
+only correct while the registers at its ends load on bus edges alone, and
+static timing cannot see the enables that make this so. The testbench
+therefore asserts for each capturing register of these paths that it loads
+only in cycles with ``div2_phase`` high. Without that assertion a change in
+``host_if`` could create a one-cycle path that sign-off would still pass. All
+other paths are single-cycle, including those from the host registers into
+the core.
+
+====== ========= ========= ================================================
+mode   clock     period    use
+====== ========= ========= ================================================
+func   ``clk``   941 ps    normal operation, ``scan_en`` low
+shift  ``clk``   10 ns     scan shift at 100 MHz, ``scan_en`` high
+====== ========= ========= ================================================
+
+Resets
+------
+
+``rst_core_n`` resets the sample buffer, the pass sequencer, the lanes, the
+dump output and the spectral multiply. ``rst_axil_n`` resets the AXI4-Lite
+slave and the host registers. Both are asynchronous at the pins and pass
+through a two-stage synchronizer each (``reset_sync``). The registers behind
+them use a synchronous reset, because the ASAP7 scan flop has no asynchronous
+clear. A synchronous reset acts only on a clocked register. The synchronized
+reset of each domain is therefore ORed into the enable of each clock gate in
+that domain. Datapath registers that are loaded before use have no reset.
+The memories keep their contents through either reset.
+
+============== ======================================== ======================================
+reset alone    stops                                    carries on
+============== ======================================== ======================================
+``rst_core_n`` sample acceptance, replay, lanes, dumps  host registers and host access to all
+               and products. The partly filled block    memories. The context memory keeps
+               and unsent dumps are dropped, and no     the last state written back.
+               channel is left pending.
+``rst_axil_n`` the bus slave, with any transfer in      the pass in progress, which ends and
+               progress. The host registers return to   sends its dumps. Contexts already
+               their reset values. ``CTRL`` then stops  read with the enable set run their
+               acceptance and the search, and each      next pass, with the reset tap modes
+               channel reads as disabled from its next  and spacing.
+               context read.
+============== ======================================== ======================================
+
+The port behaviour during and after each reset is given in
+*Marfa-CORR interface*, section Clocks and resets. The host registers and the
+bus slave apply their reset only in cycles with ``div2_phase`` high, and
+they too change only on bus edges.
+
+Clock gating and power
+----------------------
+
+Clock gates stand behind the wrapper ``clk_gate`` around the ASAP7 ICG, with
+``scan_en`` on its test enable. Gating is in two levels. Unit gates near the
+root of the tree serve each lane, the dump chain, the spectral multiply and
+the staging register, and register-group gates sit under them. The context
+shadows and the swap have a separate gate, as described above. With no
+lane or search active, only the trunk up to the unit gates toggles.
+
+At least 92% of the flops must sit behind a gate. Only the synchronizers and
+a few control registers run free.
+
+Power is standard-cell power from the testbench runs. The full-load run
+has all lanes and the search active. The idle run has the clock running and
+nothing active and must stay at or under 15% of full load. The half-load run
+has half the lanes and no search and must stay at or under 60%. By flop count
+the two ratios come to about 5% and 48% (estimates). The dump chain shifts
+``8 * LANES`` times a pass in each load case, which is small beside the
+lanes.
+
+Synthesis maps to LVT, and SLVT goes only to paths that need it. SLVT cells
+must stay at or under 35% of all cells.
+
+Scan
+----
+
+All flops are scan flops, in 16 chains from ``scan_in[i]`` to
+``scan_out[i]``. The chains are stitched by location after the first global
+placement and balanced in length. In the RTL ``scan_out`` is tied low and
+``scan_in`` is not read. During shift ``scan_en`` opens all clock gates
+through their test enable. The macros are not in the chains.
+
+The ASAP7 scan flop has only an inverted output, and each flop of a chain
+inverts the data. A chain with an odd number of flops returns its input
+inverted, and the scan shift test predicts each output from the length of its
+chain.
+
+Floorplan
+---------
+
+The core is a rectangle 1.5 wide to 1 tall, sized so that the synthesized
+cells and the macros fill 53% of it. Its size is derived below and fixed at
+RTL freeze.
+
+All nine macros stand in one row along the south edge, which has no pins. A
+macro has its signal pins on M4 along one vertical edge (west in R0). Macros
+are therefore placed in pairs, one in MY and one in R0, with their pin edges
+facing a channel, and each channel holds the logic that talks to them.
+Macros are placed in R0 or MY only. From west to east the row holds:
+
+1. The sample banks, two stacks of two, facing the channel with the stream
+   packer and the replay serializer.
+2. The two code macros, facing the funnel channel near the middle of the row.
+3. The context macro, facing the channel with the swap multiplexers.
+4. The two spectra macros, facing the multiply channel at the east end.
+
+Each macro input needs about one hold buffer at the fast corner, because the
+macros' 50 ps hold time with 10 ps uncertainty exceeds the clock-to-output
+time of a scan flop. The 1,242 macro inputs (74 on each sample macro, 266 on
+each code macro and 138 on each 256x128 macro) give about 1,240 hold buffers
+(estimate), and the channels keep room for them.
+
+The band above the macro row holds the lanes as columns from lane 0 in the
+west to lane ``LANES - 1`` in the east, with the dump chain running east
+through them to the dump pins. A broadcast spine along the bottom of the band
+carries the samples, the code window and the context bus, with a register
+stage wherever a hop exceeds about 120 um. Host paths to the macros follow
+the same rule. The host interface sits at the middle of the north edge. The
+FFT path runs from the west pins along the band to the multiply channel and
+out to the east pins.
+
+===== ================================================ ======
+side  ports                                            pins
+===== ================================================ ======
+west  ``smp_*``, ``fft_*``                             68
+east  ``dump_*``, ``prod_*``                           144
+north ``axil_*``, ``clk``, ``rst_core_n``,             151
+      ``rst_axil_n``, ``div2_phase``, ``scan_*``
+south none
+===== ================================================ ======
+
+West and east pins lie above the macro row. The floorplan, pin and macro
+scripts find objects by name and derive all coordinates from the macro sizes
+and the core.
+
+Power grid
+----------
+
+Signals use M1 to M7. The standard-cell rails are on M1 and M2, and the
+supply straps on M8 and M9, with via stacks between them. The macros' supply
+pins on M4 are reached by stacks through M5 to M7. The supply is fed at the
+block's M9 straps, which stand at most about 75 um apart (estimate).
+
+The static drop must stay at or under 2% of the supply on each rail at full
+load. The macros count as follows.
+
+==================== ===== ========= ========
+macro                count power     total
+==================== ===== ========= ========
+``fakeram7_256x256`` 2     4 mW      8 mW
+``fakeram_256x128``  3     3 mW      9 mW
+``fakeram_256x64``   4     2 mW      8 mW
+==================== ===== ========= ========
+
+Sizes and margins
+-----------------
+
+Core size
+~~~~~~~~~
+
+The macro areas come from the LEF sizes of the platform.
+
+==================== ================ ===== ==============
+macro                size (um)        count area (um2)
+==================== ================ ===== ==============
+``fakeram_256x64``   16.72 x 42.00    4     2,808.96
+``fakeram7_256x256`` 33.25 x 84.00    2     5,586.00
+``fakeram_256x128``  16.72 x 84.00    3     4,213.44
+total                                       12,608.40
+==================== ================ ===== ==============
+
+With the cell area ``A_cells``, the macro area ``A_macros`` and the
+utilization ``U``, the core of aspect 1.5 is::
+
+    A_core = (A_cells + A_macros) / U
+    height = sqrt(A_core / 1.5)
+    width  = 1.5 * height
+
+With about 8,000 um2 of cells (estimate), 12,608 um2 of macros and U = 0.53,
+the core is about 38,880 um2, which is about 241.5 um wide and 161 um tall.
+This is an estimate until the first synthesis gives the cell area, which
+fixes the core at RTL freeze.
+
+The macro row is 84 um tall, which leaves a band of about 77 um above it
+(estimate). The macros take 150.1 um of the width, and about 91 um remain for
+the four channels and the ends of the row (estimate).
+
+Pass budget
+~~~~~~~~~~~
+
+================================================ ==============
+item                                             cycles
+================================================ ==============
+arrival of a block (6,656 samples x 20)          133,120
+limit for the 16 passes                          107,520
+sample cycles (16 x 6,656)                       106,496
+left for gaps                                    1,024
+planned gaps (16 x about 24, estimate)           384
+context wait before pass 0 (3 x LANES, est.)     24
+replay at eight lanes (estimate)                 106,904
+margin at eight lanes (estimate)                 616
+================================================ ==============
+
+The gap of a pass covers the drain of the lane pipeline, the swap and the
+window load, which takes ``LANES`` cycles plus the fetch, funnel and spine
+stages. The 1,024 cycles left allow an average gap of 64. Ten lanes, with 30
+cycles of context wait, also fit. The testbench's workload run reports the
+measured figure as ``replay_cycles``, counted from the completion of a block
+to the end of its 16th pass.
+
+Throughput and sink rate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The replay figure holds for a dump sink that takes the ``8 * LANES`` beats of
+a pass (64 at eight lanes) before the next pass ends, about 6,680 cycles
+later (estimate). A sink that falls behind makes the replay wait at the pass
+end, and a long enough wait overruns the sample banks.
+
+Accumulator range
+~~~~~~~~~~~~~~~~~
+
+A sample part is at most 3 in magnitude and a table value at most 7, so
+``|I'|`` and ``|Q'|`` are at most 3 x 7 + 3 x 7 = 42. The replica is at most
+19 + 6 = 25. A block of 6,656 samples therefore sums to at most
+6,656 x 42 x 25 = 6,988,800, which is below 2^23 = 8,388,608. The 24-bit
+accumulators cannot overflow in a block, with 1,399,807 to spare. No table
+entry has both values at 7, and with the table as it stands ``|I'|`` stays at
+or under 30.
+
+Spectral latency
+~~~~~~~~~~~~~~~~
+
+The multiply channel lies about 214 um from the west pins (estimate). The
+flight register splits that distance into two hops of about 107 um, and the
+second hop still has room for the first part of the multiply (estimate). With
+the two multiply stages, the add, the rounding and the output register the
+latency is 7 cycles, one below the specification's limit of 8.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is an external delay given as a share of the period and counted
+from the mean clock arrival at the block's registers. The rest of the period
+is left for the path inside the block, less 28 ps of setup uncertainty. Hold
+is checked with 10 ps of uncertainty and no external delay. Sign-off applies
+a 5% derate to the paths inside. Drivers are ``BUFx2_ASAP7_75t_R``, and each
+output drives 5 fF.
+
+============== ============================ ====== =========== ========= ==========
+interface      ports                        side   share       external  inside,
+                                                               (ps)      less 28 ps
+============== ============================ ====== =========== ========= ==========
+samples        ``smp_*`` in and out         west   40%         376.4     536.6
+FFT bins       ``fft_*`` in                 west   45%         423.45    489.55
+products       ``prod_*`` out               east   45%         423.45    489.55
+dumps          ``dump_*`` in and out        east   55%         517.55    395.45
+host           ``axil_*`` in and out        north  50% of      941       913
+                                                   1,882 ps
+phase, resets  ``div2_phase``, ``rst_*``    north  40%         376.4     536.6
+scan (shift)   ``scan_*`` in and out        north  40% of      4,000     5,972
+                                                   10 ns
+============== ============================ ====== =========== ========= ==========
+
+The host figures span two cycles of ``clk``, as described under Clocking. In
+the ``func`` mode the scan ports take the default of 40% of the 941 ps period.

@@ -1,0 +1,36 @@
+include = "signoff/marfa_corr.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axil_n"]
+reason = "asynchronous reset pins, each sampled by a two-stage synchronizer"
