@@ -57,8 +57,10 @@ While ``rst_axil_n`` is low:
   their next pass, with the reset tap modes and spacing (CBOC, 1/4 chip).
 
 ``smp_tready`` rises within four cycles after ``rst_core_n`` rises, if
-``CTRL.TRACK`` is set. The bus slave accepts an address in the first bus
-cycle that ends two or more ``clk`` edges after ``rst_axil_n`` rises.
+``CTRL.TRACK`` is set. After ``rst_axil_n`` rises, the bus slave raises
+``axil_awready``, ``axil_wready`` and ``axil_arready`` at the first bus edge
+at which its logic is out of reset, and takes a transfer offered at the
+next bus edge. That is at most four bus edges after the pin rises.
 
 Ports
 -----
@@ -373,8 +375,11 @@ host read of a state word and write-back   order free: the read gets the old or 
 host code write and window fetch           order free: the fetch gets the old or the new
                                            word, whole. Change codes only for channels that
                                            are disabled
-host spectra write to the active bank      refused with SLVERR while ``CTRL.SEARCH`` is set;
-                                           written when it is clear
+host spectra write to the active bank      the last part (part 3) is refused with SLVERR
+                                           while ``CTRL.SEARCH`` is set, and the memory
+                                           keeps the old word; parts 0 to 2 and the
+                                           refused part go into the staging register with
+                                           OKAY. Written when the search is clear
 host spectra write to the other bank       written at once
 ``CTRL.BANK`` change                       takes effect at the next counted ``fft_sof``
 register write in the same cycle as the    order free: the event sees the old or the new

@@ -154,10 +154,11 @@ class HostMemory:
             return OKAY
         if SPECTRA_BASE[0] <= address < CODE_BASE:
             bank = (address >> 12) & 1
+            if not self._stage(address, data, strobe, SPECTRA_PARTS):
+                return OKAY
             if bank == self.active_bank and self.ctrl & CTRL_SEARCH:
                 return SLVERR
-            if self._stage(address, data, strobe, SPECTRA_PARTS):
-                self.spectra[bank][(address & 0x0FFF) >> 4] = self.staging & ((1 << 128) - 1)
+            self.spectra[bank][(address & 0x0FFF) >> 4] = self.staging & ((1 << 128) - 1)
             return OKAY
         if CODE_BASE <= address < CODE_END:
             if self._stage(address, data, strobe, CODE_PARTS):
