@@ -255,9 +255,10 @@ handshake on either side.
 Host interface
 --------------
 
-The slave takes one write and one read at a time. It accepts a write when
-both ``axil_awvalid`` and ``axil_wvalid`` are high, with ``axil_awready``
-and ``axil_wready`` high in the same bus cycle. Reads and writes proceed
+The slave takes one write and one read at a time. It takes the write
+address and the write data in either order, each on its own handshake, and
+starts the write once it holds both. ``axil_awready`` and ``axil_wready``
+are high while the slave can take that part. Reads and writes proceed
 independently. Register accesses respond in the next bus cycle, memory
 accesses as soon as the memory has a free cycle.
 

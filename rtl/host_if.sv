@@ -80,6 +80,10 @@ module host_if #(
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   logic        write_accept;
+  logic        address_handshake;
+  logic        data_handshake;
+  logic        address_held;
+  logic        data_held;
   logic        write_context_pending;
   logic        write_context_request;
 
@@ -182,13 +186,19 @@ module host_if #(
   end
 
   // Write channel
-  assign write_accept = axil_awvalid & axil_wvalid & axil_awready & axil_wready;
+  // Take the address and the data in either order, each on its own
+  // handshake, and start the write once both are held.
+  assign address_handshake = axil_awvalid & axil_awready;
+  assign data_handshake    = axil_wvalid & axil_wready;
+  assign write_accept      = (address_handshake | address_held) & (data_handshake | data_held);
 
   always_ff @(posedge bus_clk) begin
-    if (write_accept) begin
+    if (address_handshake) begin
       write_address <= axil_awaddr;
-      write_data    <= axil_wdata;
-      write_strobe  <= axil_wstrb;
+    end
+    if (data_handshake) begin
+      write_data   <= axil_wdata;
+      write_strobe <= axil_wstrb;
     end
   end
 
@@ -197,6 +207,8 @@ module host_if #(
       write_state   <= BUS_IDLE;
       axil_awready  <= 1'b0;
       axil_wready   <= 1'b0;
+      address_held  <= 1'b0;
+      data_held     <= 1'b0;
       axil_bvalid   <= 1'b0;
       axil_bresp    <= OKAY;
       code_valid    <= 1'b0;
@@ -204,11 +216,19 @@ module host_if #(
     end else begin
       case (write_state)
         BUS_IDLE: begin
-          axil_awready <= 1'b1;
-          axil_wready  <= 1'b1;
+          axil_awready <= ~(address_held | address_handshake);
+          axil_wready  <= ~(data_held | data_handshake);
+          if (address_handshake) begin
+            address_held <= 1'b1;
+          end
+          if (data_handshake) begin
+            data_held <= 1'b1;
+          end
           if (write_accept) begin
             axil_awready <= 1'b0;
             axil_wready  <= 1'b0;
+            address_held <= 1'b0;
+            data_held    <= 1'b0;
             write_state  <= BUS_EXECUTE;
           end
         end

@@ -238,9 +238,10 @@ module pass_seq #(
       case (state)
         IDLE: begin
           if (block_ready) begin
-            state     <= FIRST_LOAD;
-            first_gap <= 1'b1;
-            last_gap  <= 1'b0;
+            state       <= FIRST_LOAD;
+            first_gap   <= 1'b1;
+            last_gap    <= 1'b0;
+            pass_number <= '0;
           end
         end
 
