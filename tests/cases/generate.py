@@ -54,21 +54,6 @@ CHIP_RATE = 1.023e6
 CARRIER = 1575.42e6
 CODE_SEED = 1575
 
-# tap modes of lanes 0 to 9, so that lanes 0 to 3 cover each mode alone
-LANE_MODES = [
-    [0, 0, 0, 0, 0, 0, 0, 0],
-    [3, 3, 3, 3, 3, 3, 3, 3],
-    [1, 1, 1, 1, 1, 1, 1, 1],
-    [2, 2, 2, 2, 2, 2, 2, 2],
-    [0, 1, 2, 3, 0, 1, 2, 3],
-    [1, 1, 0, 0, 0, 0, 2, 2],
-    [2, 0, 1, 3, 3, 1, 0, 2],
-    [0, 0, 1, 1, 2, 2, 3, 3],
-    [3, 2, 1, 0, 0, 1, 2, 3],
-    [0, 2, 0, 2, 1, 3, 1, 3],
-]
-
-
 def carrier_word(doppler):
     return round(doppler / SAMPLE_RATE * 2**32) & 0xFFFFFFFF
 
@@ -77,8 +62,22 @@ def code_rate(doppler):
     return round(CHIP_RATE * (1 + doppler / CARRIER) / SAMPLE_RATE * 2**32)
 
 
-def mixed_lane_configs(lanes):
-    return [tracking.lane_config(LANE_MODES[index], index % 4) for index in range(lanes)]
+# Each tap runs BOC(1,1) only in one of the three variants, BOC(6,1) only in
+# another and CBOC or its alias in the third, and each lane gets three
+# spacings, so that the full-lane cases together set every mode and spacing
+# bit both ways.
+VARIANT_MODES = [[1, 2, 0], [1, 2, 3]]
+
+
+def mixed_lane_configs(lanes, variant=0):
+    configs = []
+    for index in range(lanes):
+        modes = []
+        for tap in range(lane.TAPS):
+            cycle = VARIANT_MODES[(index + tap) % 2]
+            modes.append(cycle[(index + tap + variant) % 3])
+        configs.append(tracking.lane_config(modes, (index + variant) % 4))
+    return configs
 
 
 @dataclass
@@ -132,11 +131,11 @@ def set_rate(case, channel, rate):
     case.rates[channel] = (case.rates[channel][0], rate)
 
 
-def tracking_case(lanes, rng, blocks):
+def tracking_case(lanes, rng, blocks, variant=0):
     case = Case(lanes=lanes, blocks=blocks, tracking=True, ctrl=host.control(track=True), rng=rng)
     random_channels(case, rng)
     case.enables = np.ones(case.channels, dtype=bool)
-    case.lane_configs = mixed_lane_configs(lanes)
+    case.lane_configs = mixed_lane_configs(lanes, variant)
     return case
 
 
@@ -169,7 +168,7 @@ def workload(lanes):
 
 def half(lanes):
     rng = np.random.default_rng(102)
-    case = tracking_case(lanes, rng, blocks=2)
+    case = tracking_case(lanes, rng, blocks=2, variant=1)
     case.enables = np.array([channel % lanes < lanes // 2 for channel in range(case.channels)])
     case.enables[0] = False
     case.enables[lanes] = True
@@ -187,7 +186,7 @@ def idle(lanes):
 
 def codewrap(lanes):
     rng = np.random.default_rng(104)
-    case = tracking_case(lanes, rng, blocks=1)
+    case = tracking_case(lanes, rng, blocks=1, variant=1)
     nominal = code_rate(0.0)
 
     # give lane 0 the boundary starts, one a pass, with a late fraction at the clamp to reach the window end
@@ -223,7 +222,7 @@ def codewrap(lanes):
 
 def base(lanes):
     rng = np.random.default_rng(106)
-    case = tracking_case(lanes, rng, blocks=1)
+    case = tracking_case(lanes, rng, blocks=1, variant=2)
     case.enables = np.zeros(case.channels, dtype=bool)
 
     # enable a few channels a lane, in passes l, (l + 7) mod 16 and 15
