@@ -1,0 +1,47 @@
+# Project checks beside sign-off
+
+CHECK_RESULTS ?= $(or $(RESULTS_DIR),build/flow)
+CHECK_PYTHON ?= python3
+CHECK_CORES ?= 4-7
+CHECK_THREADS ?= 4
+
+# The simulator fragment under tools/, which the checks call for every run
+export CHECK_SIM ?= tools/checks/simulate.sh
+export CHECK_SIM_THREADS = $(CHECK_THREADS)
+check_run = taskset -c $(CHECK_CORES) $(CHECK_PYTHON)
+
+# Inputs, each of which can be given on the command line
+GATING_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+VT_DESIGN ?= $(CHECK_RESULTS)/6_final.def
+RESET_NETLIST ?=
+SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+POWER_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+POWER_SPEF ?= $(CHECK_RESULTS)/6_final.spef
+POWER_DEF ?= $(CHECK_RESULTS)/6_final.def
+POWER_SDC ?= constraints/func.sdc
+UTIL_DEFS ?= $(CHECK_RESULTS)/2_floorplan.def $(CHECK_RESULTS)/3_place.def
+
+.PHONY: checks check-gating check-vt check-reset check-scan check-power check-util
+
+checks: check-gating check-vt check-reset check-scan check-power check-util
+
+check-gating:
+	$(check_run) checks/clock_gating.py $(GATING_NETLIST)
+
+check-vt:
+	$(check_run) checks/vt_mix.py $(VT_DESIGN)
+
+# The RTL always, and a netlist too when RESET_NETLIST names one
+check-reset:
+	$(check_run) checks/reset_x.py
+	$(if $(RESET_NETLIST),$(check_run) checks/reset_x.py --netlist $(RESET_NETLIST))
+
+check-scan:
+	$(check_run) checks/scan_shift.py $(SCAN_NETLIST)
+
+# Wires come from the SPEF when it exists, else from the placed DEF
+check-power:
+	$(check_run) checks/power.py $(POWER_NETLIST) --spef $(POWER_SPEF) --def $(POWER_DEF) --sdc $(POWER_SDC)
+
+check-util:
+	$(check_run) checks/utilization.py $(UTIL_DEFS)

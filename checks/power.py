@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+# Load-case power ratios
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import activity
+import kit
+import netlist
+import simulation
+from verdict import cannot_run, finish
+
+CHECK = "POWER"
+SCRIPT = os.path.join(simulation.ROOT, "checks", "power.tcl")
+MARK = re.compile(r"^FIGURE (power_start_ns|power_end_ns) (\d+)\s*$")
+GROUP = re.compile(r"^power group (\w+) (\S+) (\S+) (\S+) (\S+)\s*$")
+COUNT = re.compile(r"^(saif|unannotated)\s+(\d+)$")
+
+# Each load case and its limit as a share of full load
+LOADS = (("workload", None), ("half", 60.0), ("idle", 15.0))
+
+
+def bench_files():
+    """The bench's own sources, without the RTL and without models of kit cells"""
+    listing = os.path.join(simulation.ROOT, "tb", "files.f")
+    if not os.path.exists(listing):
+        raise FileNotFoundError("no bench file list tb/files.f")
+    files = []
+    for path in simulation.read_file_list(listing):
+        if path.startswith("rtl/") or "/rtl/" in path:
+            continue
+        if path.endswith(".v") and any(kit.is_standard_cell(name) for name in kit.model_names([path])):
+            continue
+        files.append(path)
+    return files
+
+
+def marks(log):
+    found = {}
+    with open(log, errors="replace") as text:
+        for line in text:
+            match = MARK.match(line.strip())
+            if match:
+                found[match.group(1)] = int(match.group(2))
+    return found
+
+
+def verdict_line(log):
+    with open(log, errors="replace") as text:
+        lines = [line.strip() for line in text if line.startswith("BENCH ")]
+    return lines[-1] if lines else "no bench verdict"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Standard-cell power of the final netlist in three load cases")
+    parser.add_argument("netlist")
+    parser.add_argument("--spef", help="extracted parasitics, used when the file exists")
+    parser.add_argument("--def", dest="def_file", help="placed DEF for a wire estimate when there is no SPEF")
+    parser.add_argument("--no-wires", action="store_true", help="allow pin loads alone when neither exists")
+    parser.add_argument("--sdc", help="constraints of the functional mode")
+    parser.add_argument("--corner", default="typical", choices=sorted(kit.CORNERS))
+    parser.add_argument("--period", type=float, default=0.941, help="clock period in ns")
+    parser.add_argument("--bench-top", default="marfa_corr_tb")
+    parser.add_argument("--instance", default="dut", help="the design's instance in the bench")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs for every run")
+    parser.add_argument("--run", action="append", default=[], metavar="LOAD=TEST",
+                        help="bench run for a load case (default: workload, half and idle)")
+    arguments = parser.parse_args()
+    tests = {load: load for load, _ in LOADS}
+    for choice in arguments.run:
+        load, _, test = choice.partition("=")
+        if load not in tests or not test:
+            cannot_run(CHECK, f"--run {choice} names no load case among {', '.join(tests)}")
+        tests[load] = test
+
+    # Pick the wire model
+    if arguments.spef and os.path.exists(arguments.spef):
+        wires, wire_text = "spef", f"extracted parasitics {arguments.spef}"
+    elif arguments.def_file and os.path.exists(arguments.def_file):
+        wires, wire_text = "def", f"wires estimated from the placement {arguments.def_file}"
+    elif arguments.no_wires:
+        wires, wire_text = "none", "pins alone, no wire capacitance"
+    else:
+        cannot_run(CHECK, "neither the SPEF nor a placed DEF exists for the wire loads")
+    if arguments.spef and wires != "spef":
+        print(f"power: no SPEF at {arguments.spef}")
+    print(f"power: loads from {wire_text}", flush=True)
+
+    # Gather the netlist, its models and the timing views
+    try:
+        if not os.path.exists(arguments.netlist):
+            raise FileNotFoundError(f"no netlist {arguments.netlist}")
+        print(f"power: reading {arguments.netlist}", flush=True)
+        design = netlist.Netlist(arguments.netlist)
+        masters = {instance.cell for instance in design.instances}
+        gate_files = [os.path.abspath(arguments.netlist)] + simulation.netlist_models(masters)
+        rtl_files = ["rtl/files.f"] + simulation.project_models(macros_only=False)
+        bench = bench_files()
+        libraries = kit.liberty_files(arguments.corner, masters)
+        lefs = kit.lef_files(masters)
+    except (OSError, EnvironmentError, ValueError, netlist.NetlistError) as error:
+        cannot_run(CHECK, str(error))
+    if arguments.sdc and not os.path.exists(arguments.sdc):
+        cannot_run(CHECK, f"no constraints {arguments.sdc}")
+    folder = simulation.build_dir("power")
+    print(f"power: {arguments.corner} corner, {len(libraries)} Liberty files", flush=True)
+
+    windows = {}
+    for run, _ in LOADS:
+        plusargs = [f"+test={tests[run]}", *arguments.plusargs, f"+period_ns={arguments.period}"]
+
+        # Find the run's window on the RTL, which takes seconds
+        rtl_log = os.path.join(folder, f"{run}_rtl.log")
+        print(f"power: {run}: finding the window on the RTL, log in {rtl_log}", flush=True)
+        code, ending, _ = simulation.run(arguments.bench_top, rtl_log, rtl_files + bench, plusargs)
+        window = marks(rtl_log)
+        if ending != "finish" or len(window) != 2:
+            cannot_run(CHECK, f"the {run} run on the RTL ended by {ending} without both power marks, see {rtl_log}")
+        start, end = window["power_start_ns"], window["power_end_ns"]
+        windows[run] = (start, end)
+        print(f"power: {run}: window {start} to {end} ns, the RTL run ends with {verdict_line(rtl_log)}",
+              flush=True)
+
+        # Record the netlist's activity in that window
+        saif = os.path.join(folder, f"{run}.saif")
+        gate_log = os.path.join(folder, f"{run}_netlist.log")
+        print(f"power: {run}: simulating the netlist to {end} ns, log in {gate_log}", flush=True)
+        code, ending, time_ps = simulation.run(arguments.bench_top, gate_log, gate_files + bench, plusargs,
+                                               gates=True, activity=(saif, start, end))
+        seen = marks(gate_log)
+        if code != 0 or ending != "window" or not os.path.exists(saif):
+            cannot_run(CHECK, f"the {run} run on the netlist ended by {ending} at {time_ps / 1000:.0f} ns, "
+                              f"see {gate_log}")
+        if seen.get("power_start_ns") != start:
+            cannot_run(CHECK, f"the netlist's {run} run marks its window at {seen.get('power_start_ns')} ns, "
+                              f"the RTL's at {start} ns")
+
+        # Give every cell pin the activity of its net
+        try:
+            annotated, pins, duration = activity.write_pin_saif(
+                design, saif, os.path.join(folder, f"{run}_pins.saif"), [arguments.bench_top, arguments.instance])
+        except (OSError, activity.SaifError) as error:
+            cannot_run(CHECK, str(error))
+        print(f"power: {run}: activity over {duration:.0f} ns on {annotated} of {pins} cell pins", flush=True)
+        if abs(duration - (end - start)) > 0.01 * (end - start):
+            cannot_run(CHECK, f"the {run} activity lasts {duration:.0f} ns, not the window's {end - start} ns")
+        if annotated < 0.95 * pins:
+            cannot_run(CHECK, f"the {run} run gives activity to only {annotated} of {pins} cell pins")
+
+    # Analyse the three runs side by side
+    analyses = {}
+    for run, _ in LOADS:
+        power_log = os.path.join(folder, f"{run}_power.log")
+        environment = dict(os.environ,
+                           POWER_LIBS=" ".join(libraries), POWER_NETLIST=os.path.abspath(arguments.netlist),
+                           POWER_TOP=design.name, POWER_WIRES=wires, POWER_SPEF=arguments.spef or "",
+                           POWER_DEF=arguments.def_file or "", POWER_LEFS=" ".join(lefs),
+                           POWER_RC=os.path.join(kit.platform_dir(), "setRC.tcl"),
+                           POWER_SDC=arguments.sdc or "", POWER_PERIOD_PS=str(round(arguments.period * 1000)),
+                           POWER_SAIF=os.path.join(folder, f"{run}_pins.saif"),
+                           POWER_SCOPE=f"{arguments.bench_top}/{arguments.instance}")
+        print(f"power: {run}: analysing, log in {power_log}", flush=True)
+        output = open(power_log, "w")
+        analyses[run] = (subprocess.Popen(["openroad", "-no_splash", "-no_init", "-exit", SCRIPT], env=environment,
+                                          stdout=output, stderr=subprocess.STDOUT, cwd=simulation.ROOT),
+                         output, power_log)
+    results = {}
+    for run, (process, output, power_log) in analyses.items():
+        process.wait()
+        output.close()
+        groups = {}
+        counts = {}
+        with open(power_log, errors="replace") as text:
+            for line in text:
+                match = GROUP.match(line.strip())
+                if match:
+                    groups[match.group(1)] = [float(value) for value in match.groups()[1:]]
+                match = COUNT.match(line.strip())
+                if match:
+                    counts[match.group(1)] = int(match.group(2))
+        if process.returncode != 0 or len(groups) != 6 or len(counts) != 2:
+            cannot_run(CHECK, f"the power analysis of {run} failed, see {power_log}")
+
+        # Names that static timing cannot match leave pins without activity
+        if counts["saif"] < 0.95 * (counts["saif"] + counts["unannotated"]):
+            cannot_run(CHECK, f"static timing matched the activity of only {counts['saif']} pins in {run}, "
+                              f"{counts['unannotated']} stay without, see {power_log}")
+        cells = sum(groups[group][3] for group in ("sequential", "combinational", "clock"))
+        results[run] = (*windows[run], cells, groups)
+
+    # Compare each load case with full load
+    full = results["workload"][2]
+    print(f"  {'load':9s} {'window ns':>17s} {'cells mW':>9s} {'clock mW':>9s} {'leakage mW':>11s}"
+          f" {'macros mW':>10s} {'share':>7s}  limit")
+    passed = full > 0
+    figures = []
+    for run, limit in LOADS:
+        start, end, cells, groups = results[run]
+        leakage = sum(groups[group][2] for group in ("sequential", "combinational", "clock"))
+        share = 100.0 * cells / full if full > 0 else float("nan")
+        print(f"  {run:9s} {start:8d}-{end:<8d} {cells:9.3f} {groups['clock'][3]:9.3f} {leakage:11.4f}"
+              f" {groups['macro'][3]:10.3f} {share:6.1f}%  {'' if limit is None else f'{limit:g}% at most'}")
+        if limit is not None:
+            passed = passed and share <= limit
+            figures.append(f"{run} {share:.1f}% (limit {limit:g}%)")
+    figure = (f"{', '.join(figures)} of full load {full:.3f} mW, standard cells only, "
+              f"{arguments.corner} corner, loads from {wire_text}; activity of the bench runs "
+              + ", ".join(f"test={tests[run]} {results[run][0]} to {results[run][1]} ns" for run, _ in LOADS))
+    finish(CHECK, passed, figure)
+
+
+if __name__ == "__main__":
+    main()
