@@ -11,13 +11,13 @@ export CHECK_SIM_THREADS = $(CHECK_THREADS)
 check_run = taskset -c $(CHECK_CORES) $(CHECK_PYTHON)
 
 # Inputs, each of which can be given on the command line
-GATING_NETLIST ?= $(CHECK_RESULTS)/6_final.v
-VT_DESIGN ?= $(CHECK_RESULTS)/6_final.def
+GATING_NETLIST ?= $(CHECK_RESULTS)/7_final.v
+VT_DESIGN ?= $(CHECK_RESULTS)/7_final.def
 RESET_NETLIST ?=
-SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
-POWER_NETLIST ?= $(CHECK_RESULTS)/6_final.v
-POWER_SPEF ?= $(CHECK_RESULTS)/6_final.spef
-POWER_DEF ?= $(CHECK_RESULTS)/6_final.def
+SCAN_NETLIST ?= $(CHECK_RESULTS)/7_final.v
+POWER_NETLIST ?= $(CHECK_RESULTS)/7_final.v
+POWER_SPEF ?= $(CHECK_RESULTS)/7_final.spef
+POWER_DEF ?= $(CHECK_RESULTS)/7_final.def
 POWER_SDC ?= constraints/func.sdc
 UTIL_DEFS ?= $(CHECK_RESULTS)/2_floorplan.def $(CHECK_RESULTS)/3_place.def
 
