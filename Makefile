@@ -28,7 +28,7 @@ endif
 # Project checks beside sign-off
 -include checks/checks.mk
 
-.PHONY: synth floorplan place equiv equiv-synth equiv-place early bench function ci clean
+.PHONY: synth floorplan place equiv equiv-synth equiv-place early bench function signoff ci clean
 
 # Content stamps
 # Each stage keeps a hash of its inputs' content in a .inputs file beside its
@@ -183,6 +183,16 @@ bench:
 SIGNOFF_FUNCTION_OUT = build/signoff/function
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)
+
+# Whole sign-off: every stage to the GDS and the hand-off views, the sign-off
+# command on every check, then the project's own checks on the final design.
+# Both parts always run, and the target fails if either failed.
+signoff: final views
+	@mkdir -p build/signoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff/$(DESIGN_NAME).log || status=1; \
+	$(MAKE) --no-print-directory -k checks 2>&1 | tee build/signoff/checks.log || status=1; \
+	exit $$status
 
 # What CI runs: the function checks, the flow through placement, the
 # placed netlist's equivalence, the early sign-off and the floorplan check

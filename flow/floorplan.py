@@ -168,13 +168,20 @@ def main():
         channel["width"] = floor_to(left * channel["pins"] / pins, site_width)
 
     # Place the row on the south edge
+    # Start each macro of a stack on a common multiple of the row height and
+    # the M4 pitch, because a macro on the row grid alone can leave its M4
+    # pins between tracks, where the router reaches none of them.
+    nanometres = [round(row_height * 1000)]
+    if "M4" in design["layers"]:
+        nanometres.append(round(design["layers"]["M4"] * 1000))
+    macro_grid = math.lcm(*nanometres) / 1000
     x = core[0]
     macro_places = []
     for index, slot in enumerate(row):
         x = ceil_to(x, site_width)
         y = core[1]
         for macro in slot["macros"]:
-            y = ceil_to(y, row_height)
+            y = ceil_to(y, macro_grid)
             macro_places.append((macro["name"], x, y, slot["orient"]))
             y += macro["height"]
         slot["height"] = y - core[1]

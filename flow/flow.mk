@@ -1,8 +1,11 @@
-# Layout stages: floorplan and placement
+# Layout stages: floorplan and placement, then clock tree, routing, ECO and final
 
 include flow/settings/platform.mk
 include flow/settings/floorplan.mk
 include flow/settings/place.mk
+include flow/settings/cts.mk
+include flow/settings/route.mk
+include flow/settings/final.mk
 
 .PHONY: floorplan place
 
@@ -35,3 +38,119 @@ $(REPORTS_DIR)/3_place.png: $(RESULTS_DIR)/3_place.def flow/picture.tcl
 .PHONY: floorplan-check
 floorplan-check: $(RESULTS_DIR)/3_place.def
 	python3 checks/floorplan.py --floorplan $(RESULTS_DIR)/2_floorplan.def --placed $(RESULTS_DIR)/3_place.def
+
+# Stages after placement
+# Every make call touches the placement's outputs, so each later stage also
+# keeps a hash of its inputs' content beside its outputs. A stage whose inputs
+# hash the same only touches its outputs, and the next stage does the same.
+stage_hash = { printf '%s\n' '$(PNR_VERSION) $(CTS_ARGS)'; cat $(sort $(1)); } | sha256sum | cut -d' ' -f1
+define run_stage
+	$(check_pnr_run)
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@if [ -f $(1) ] && [ "$$(cat $(1))" = "$$($(call stage_hash,$(2)))" ] && ls $(3) > /dev/null 2>&1; then \
+	  touch $(3); echo "$(basename $(notdir $(1))): inputs unchanged, outputs kept"; \
+	else \
+	  rm -f $(1); \
+	  set -o pipefail && $(PNR_RUN) $(4) 2>&1 | tee $(5) && $(call stage_hash,$(2)) > $(1); \
+	fi
+endef
+
+# Clock tree
+CTS_SCRIPTS = flow/load.tcl flow/cts.tcl flow/clock_report.tcl flow/settings/platform.mk flow/settings/cts.mk tools/tools.mk \
+              tools/tools.mk
+CTS_INPUTS = $(RESULTS_DIR)/3_place.odb $(SDC_FILES) $(CTS_SCRIPTS)
+CTS_OUTPUTS = $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.def
+
+.PHONY: cts route eco final views
+cts: $(RESULTS_DIR)/4_cts.odb
+
+$(CTS_OUTPUTS) &: $(CTS_INPUTS)
+	$(call run_stage,$(RESULTS_DIR)/4_cts.inputs,$(CTS_INPUTS),$(CTS_OUTPUTS),flow/cts.tcl,$(LOG_DIR)/4_cts.log)
+
+# Routing
+ROUTE_SCRIPTS = flow/load.tcl flow/route.tcl flow/clock_report.tcl flow/settings/platform.mk \
+                flow/settings/cts.mk flow/settings/route.mk tools/tools.mk
+ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS)
+ROUTE_OUTPUTS = $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def $(RESULTS_DIR)/5_route.spef
+
+route: $(RESULTS_DIR)/5_route.odb
+
+$(ROUTE_OUTPUTS) &: $(ROUTE_INPUTS)
+	$(call run_stage,$(RESULTS_DIR)/5_route.inputs,$(ROUTE_INPUTS),$(ROUTE_OUTPUTS),flow/route.tcl,$(LOG_DIR)/5_route.log)
+	@sed -n '/Final congestion report/,/^Total /p' $(LOG_DIR)/5_route.log > $(REPORTS_DIR)/5_route_congestion.rpt
+	@cat $(REPORTS_DIR)/5_route_congestion.rpt
+
+# ECO round on the routed design
+ECO_SCRIPTS = flow/load.tcl flow/eco.tcl flow/settings/platform.mk flow/settings/cts.mk flow/settings/route.mk \
+              tools/tools.mk
+ECO_INPUTS = $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.spef $(SDC_FILES) $(ECO_SCRIPTS)
+ECO_OUTPUTS = $(RESULTS_DIR)/6_eco.odb $(RESULTS_DIR)/6_eco.def $(RESULTS_DIR)/6_eco.spef
+
+eco: $(RESULTS_DIR)/6_eco.odb
+
+$(ECO_OUTPUTS) &: $(ECO_INPUTS)
+	$(call run_stage,$(RESULTS_DIR)/6_eco.inputs,$(ECO_INPUTS),$(ECO_OUTPUTS),flow/eco.tcl,$(LOG_DIR)/6_eco.log)
+
+# Fill, checks and the final database, netlist, stream and picture
+FINAL_SCRIPTS = flow/load.tcl flow/final.tcl flow/settings/platform.mk flow/settings/final.mk tools/tools.mk
+FINAL_INPUTS = $(RESULTS_DIR)/6_eco.odb $(RESULTS_DIR)/6_eco.spef $(SDC_FILES) $(FINAL_SCRIPTS)
+FINAL_OUTPUTS = $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v
+
+final: $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.gds $(REPORTS_DIR)/7_final.png
+	@test -s $(REPORTS_DIR)/7_final.rpt || { echo "final: no summary in $(REPORTS_DIR)/7_final.rpt"; exit 1; }
+	@! grep -H "^fault" $(REPORTS_DIR)/7_final.rpt
+
+$(FINAL_OUTPUTS) &: $(FINAL_INPUTS)
+	$(call run_stage,$(RESULTS_DIR)/7_final.inputs,$(FINAL_INPUTS),$(FINAL_OUTPUTS),flow/final.tcl,$(LOG_DIR)/7_final.log)
+
+# Merge the cell layouts into the stream, with the open layout viewer
+$(RESULTS_DIR)/7_final.gds: $(RESULTS_DIR)/7_final.def flow/gds.py flow/settings/final.mk
+	$(PYTHON_EXE) flow/gds.py $< $@ $(REPORTS_DIR)/7_final_gds.rpt 2>&1 | tee $(LOG_DIR)/7_final_gds.log
+
+$(REPORTS_DIR)/7_final.png: $(RESULTS_DIR)/7_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ openroad -no_splash -exit flow/picture.tcl \
+	  > $(LOG_DIR)/7_final_picture.log 2>&1 || { tail -20 $(LOG_DIR)/7_final_picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written: $@"; exit 1; }
+
+# Hand-off views: abstract, Liberty and parasitics by corner, netlist, constraints by mode
+# The Liberty views are written from copies of the constraints without the
+# port drivers, which would else be counted into every arc.
+VIEWS_DIR = build/views
+VIEW_SDC_DIR = $(RESULTS_DIR)/objects/views
+VIEW_INPUTS = $(RESULTS_DIR)/7_final.odb flow/views.tcl flow/settings/platform.mk tools/tools.mk
+export VIEWS_DIR
+
+# Run the views script: KIND CORNER NAME SDC
+view_run = set -o pipefail && VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_NAME=$(3) VIEW_SDC=$(4) \
+  $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/8_views_$(3).log
+
+views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
+       $(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+       $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+
+$(VIEW_SDC_DIR)/common.sdc: constraints/common.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEW_SDC_DIR)/func.sdc: constraints/func.sdc $(VIEW_SDC_DIR)/common.sdc
+	sed 's|constraints/common.sdc|$(VIEW_SDC_DIR)/common.sdc|' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib $(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef &: $(VIEW_INPUTS) $(VIEW_SDC_DIR)/func.sdc
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	$(call view_run,timing,slow,ss,$(VIEW_SDC_DIR)/func.sdc)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib $(VIEWS_DIR)/$(DESIGN_NAME)_ff.spef &: $(VIEW_INPUTS) $(VIEW_SDC_DIR)/func.sdc
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	$(call view_run,timing,fast,ff,$(VIEW_SDC_DIR)/func.sdc)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc constraints/common.sdc $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	$(call view_run,constraints,slow,$*,$<)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	$(call view_run,abstract,slow,abstract,$(SDC_FILE))
+
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/7_final.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/7_final.def"
+gds = "build/flow/7_final.gds"
 
 [[mode]]
 name = "func"
