@@ -19,3 +19,7 @@ SIM = poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4
 # Equivalence of a netlist with the RTL: WORK NETLIST STAGES
 EQUIV = bash tools/eqcheck/prove.sh
 EQUIV_SCRIPTS = tools/eqcheck/prove.sh tools/eqcheck/job.yaml tools/eqcheck/drop_ports.py
+
+# Clock tree: the layout tool's bound on skew, which it otherwise trades for
+# timing (about 60 ps of spread without it, about 20 ps with it)
+export CTS_ARGS = -max_skew 25
