@@ -7,7 +7,9 @@ worked concrete cases through the plan, recomputed its budgets and reported
 only faults that they could show with a failing case. The plan was then
 fixed. The table keeps each fault with its fix and the test or run that
 covers it. Findings 6 and 7 are the two smaller corrections, and finding 8
-was found later, while the specification was written.
+was found later, while the specification was written. Findings 9 and 10 came
+from the first runs of the testbench and of the mutant check. The bench runs
+named below are those of the sign-off command's bench check.
 
 .. list-table::
    :header-rows: 1
@@ -27,14 +29,15 @@ was found later, while the specification was written.
        cycles, because their write-back waited for the next block.
      - high
      - The enable is latched at the context read, and only channels that ran
-       enabled are written back. A channel is pending from its pass end
-       until its write-back, and a state write is refused with SLVERR unless
-       the channel is disabled and not pending. After pass 15 the write-back
-       follows at once, and the contexts of pass 0 are read when the next
-       block is complete.
+       enabled are written back. A channel is pending until its write-back
+       (from its pass end in this fix, from its context read since finding
+       8), and a state write is refused with SLVERR unless the channel is
+       disabled and not pending. After pass 15 the write-back follows at
+       once, and the contexts of pass 0 are read when the next block is
+       complete.
      - ``state_writes``, with a state write before the read, in the shadow,
        live, pending and after the write-back, checked for SLVERR or for the
-       new state in the next dump
+       new state in the next dump. Passed.
    * - 2
      - A pass starting at chip 4,000 fetches word 15 and word 0 as 512
        contiguous bits. The four unused bits after chip 4,091 then sit inside
@@ -46,7 +49,7 @@ was found later, while the specification was written.
        word 15, the funnel gets bits 0 to 251 of word 15 followed by word 0
        of the same code. Word indexes count modulo 16.
      - ``codewrap``, with passes starting at chips 0, 3,953, 4,000 and 4,091,
-       checked against the reference model
+       checked against the reference model. Passed.
    * - 3
      - Lane 5 runs channel 5 disabled in pass 0 and channel 13 enabled in
        pass 1. The lane is gated for pass 0, and the read of channel 13's
@@ -56,7 +59,7 @@ was found later, while the specification was written.
      - The shadows and the swap sit under a separate clock gate, opened by
        the sequencer's load and swap strobes.
      - ``half``, with a disabled channel followed by an enabled one in the
-       same lane
+       same lane. Passed.
    * - 4
      - At power-up with both resets low and the search idle, the unit gate
        of the spectral multiply is closed, and its synchronous reset does not
@@ -66,8 +69,10 @@ was found later, while the specification was written.
      - medium
      - The synchronized reset of each domain is ORed into the enable of
        each clock gate in that domain.
-     - four-state reset simulation, in which no control output may be
-       unknown after reset, and gate-level runs from random starts
+     - The project's four-state reset check, in which no control output may
+       be unknown after reset, passed on the RTL, the synthesized netlist and
+       the placed netlist. Gate-level runs from random starts have no
+       recorded result yet.
    * - 5
      - At half load with lanes 0 to 3 active, only the active lanes' dump
        stages shift. Beats from lanes 0 to 3 cannot pass lanes 4 to 7, the
@@ -78,14 +83,15 @@ was found later, while the specification was written.
        lanes that ran disabled are dropped at the output. The claim that
        idle lanes cost no power in the chain was withdrawn.
      - ``half``, checking the dumps of each active lane and the replay time
-       over two blocks
+       over two blocks. Passed.
    * - 6
      - The plan counted 1,800 cells for ``code_fetch``, which is too few for
        the 508-to-144-bit funnel and the window broadcast.
      - low
      - The estimate is about 2,500 cells, which gives about 50,900 cells at
        eight lanes.
-     - cell count by unit at the first synthesis
+     - Synthesis by unit gives 2,714 cells for ``code_fetch``, as listed in
+       *Marfa-CORR specification*, section Data flow.
    * - 7
      - A macro input driven from a scan flop fails hold at the fast corner,
        because the macros' 50 ps hold time with 10 ps of uncertainty exceeds
@@ -93,7 +99,9 @@ was found later, while the specification was written.
      - low
      - About one hold buffer is planned for each macro input, and the
        channels beside the macros keep room for them.
-     - hold at the fast corner in sign-off, with extracted parasitics
+     - Hold at the fast corner in the sign-off command's timing check, with
+       extracted parasitics, met after routing at +7.8 ps. Hold repair put
+       about one buffer on each macro input.
    * - 8
      - Found while the specification was written. At eight lanes channel 9's
        context is read with its enable set during pass 0. The host then
@@ -105,19 +113,47 @@ was found later, while the specification was written.
      - A channel is pending from the context read that found it enabled
        until its write-back, so clearing the enable does not end it.
      - ``state_writes``, with the enable cleared and a state write while the
-       channel's context is in the shadow
+       channel's context is in the shadow. Passed.
+   * - 9
+     - Found by the first bench runs against the RTL. A host write whose
+       address and data arrive in different bus cycles hangs the slave. Both
+       ready signals are high while the slave is idle, but the write starts
+       only when all four handshake signals are high in one cycle, so a lone
+       data beat is taken and lost.
+     - high
+     - The slave holds the write address and the write data on their own
+       handshakes and starts the write once it holds both. *Marfa-CORR
+       interface*, section Host interface, states that either order is
+       taken.
+     - ``host``, which first failed at cycle 6,913. Passed after the fix.
+   * - 10
+     - Found by the first mutant run. Every case gave a lane the same tap
+       modes and spacing, so some mode and spacing bits never changed. A
+       spacing bit of lane 3 stuck at 1 and an inverted mode bit in a tap
+       compare of lane 5 survived.
+     - medium
+     - The case generator gives every tap BOC(1,1) only, BOC(6,1) only and a
+       CBOC code across the workload, code wrap and base cases, and every
+       lane three spacings.
+     - The mutant check, which passed with 27 of 30 mutants caught.
 
 The other budgets of the plan were recomputed and found closing. They are
-derived in *Marfa-CORR specification*, section Sizes and margins, and stay
-estimates until runs replace them.
+derived in *Marfa-CORR specification*, section Sizes and margins, where the
+measured figures have replaced them. The power ratios by flop count and the
+length of the spectral path's hops remain estimates there. As built, the
+context cycle takes 3 x ``LANES`` memory cycles rather than the planned 2.5 x
+``LANES``, because each lane reads the rate word of its own channel, and the
+measured replay still stays within its limit.
 
 Later changes
 -------------
 
 A later change to the architecture gets the same review before it is built.
-Examples are a new value of ``LANES`` outside 6 to 10, a change of the pass
-and context scheme, and a change of the macro row. Reviewers who had no part
-in the change get the requirements and the changed specification. They work
-concrete cases through it, recompute the budgets that it touches and
-report only faults that they can show. Each fault is added to the table above
-with its failing case, severity, fix and covering test.
+Six lanes lie within the reviewed range of ``LANES`` and needed no new
+review. Examples of changes that need one are a new value of ``LANES``
+outside 6 to 10, a change of the pass and context scheme, and a change of
+the macro row. Reviewers who had no part in the change get the requirements
+and the changed specification. They work concrete cases through it,
+recompute the budgets that it touches and report only faults that they can
+show. Each fault is added to the table above with its failing case,
+severity, fix and covering test.

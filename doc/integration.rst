@@ -3,10 +3,11 @@ Marfa-CORR integration
 
 ``marfa_corr`` is the Galileo E1 correlator bank of the receiver, hardened as
 one flat block on ASAP7 for 941 ps (1.0625 GHz) at the slow corner (SS,
-0.63 V, 100 C). The chip has one such block. It takes samples from the front
-end's decimator and bins from the forward FFT on its west side, sends dumps
-to the tracking processor and products to the inverse FFT on its east side,
-and is loaded by the host over AXI4-Lite on its north side.
+0.63 V, 100 C). The chip has one such block. It has six correlator lanes and
+tracks 96 channels. It takes samples from the front end's decimator and bins
+from the forward FFT on its west side, sends dumps to the tracking processor
+and products to the inverse FFT on its east side, and is loaded by the host
+over AXI4-Lite on its north side.
 
 Views
 -----
@@ -29,9 +30,9 @@ SDC, ``shift``        clock at 10 ns for scan shift with ``scan_en`` high
 The macros have a typical-only timing model. Figures in these views that
 involve a macro path inside the block are estimates for that reason.
 
-The block uses M1 to M7 for signals and M8 and M9 for its supply straps, so
-chip signals cannot be routed over it. Treat the whole outline as blocked on
-all layers.
+The die is 249.3 by 167.7 um. The block uses M1 to M7 for signals and M9 for
+its supply straps, with M8 straps over the macros, so chip signals cannot be
+routed over it. Treat the whole outline as blocked on all layers.
 
 Clock and phase
 ---------------
@@ -50,6 +51,9 @@ the bus master runs on the bus clock in phase with ``div2_phase``.
 The port budgets count from the mean arrival of ``clk`` at the block's
 registers. Balance the chip's clock tree so that the clock reaches the
 block's registers together with the registers of the neighbouring blocks.
+The latency of the block's own tree from the ``clk`` pin to its registers,
+at both corners after routing, is given in *Marfa-CORR specification*,
+section Clocking.
 
 In scan shift ``clk`` runs at 100 MHz with ``scan_en`` high. A capture cycle
 with ``scan_en`` low is covered by the ``func`` constraints.
@@ -69,8 +73,9 @@ The memories keep their contents through either reset, and the host can load
 them while ``rst_core_n`` is still low. A bring-up goes as follows:
 
 1. Start ``clk`` and ``div2_phase`` and hold both resets low.
-2. Release ``rst_axil_n``. The bus slave is ready a few cycles later, as
-   given in the interface document.
+2. Release ``rst_axil_n``. The bus slave raises its ready signals a few bus
+   edges later and takes the first transfer at the bus edge after they rise,
+   as given in *Marfa-CORR interface*, section Clocks and resets.
 3. Load the codes, the spectra, the context state and rate words,
    ``LANE_CFG`` and ``CHAN_EN``. Then set ``CTRL.TRACK`` and, for
    acquisition, ``CTRL.SEARCH``.
@@ -80,41 +85,47 @@ them while ``rst_core_n`` is still low. A bring-up goes as follows:
 Pins
 ----
 
-===== ================================================ ======
-side  ports                                            layer
-===== ================================================ ======
-west  ``smp_*``, ``fft_*``                             M4
-east  ``dump_*``, ``prod_*``                           M4
-north ``axil_*``, ``clk``, ``rst_core_n``,             M5
+===== ================================================ ====== =====
+side  ports                                            pins   layer
+===== ================================================ ====== =====
+west  ``smp_*``, ``fft_*``                             68     M4
+east  ``dump_*``, ``prod_*``                           144    M4
+north ``axil_*``, ``clk``, ``rst_core_n``,             151    M5
       ``rst_axil_n``, ``div2_phase``, ``scan_*``
 south none
-===== ================================================ ======
+===== ================================================ ====== =====
 
 The macro row lies along the south edge, and the west and east pins lie in
-the upper part of their edges, above the row. The layers are planned, and the
-LEF gives each pin's layer and position. Place the decimator and the forward FFT
-to the west, the inverse FFT and the path to the tracking processor to the
-east, and the host bus to the north.
+the upper part of their edges, above the row. The LEF gives each pin's
+position. Place the decimator and the forward FFT to the west, the inverse
+FFT and the path to the tracking processor to the east, and the host bus to
+the north.
 
 Power
 -----
 
-Connect ``VDD`` and ``VSS`` to the block's M9 straps. The static drop inside
-the block is at most 2% of the supply on each rail, measured from the M9
-straps at full load. This 2% is the block's share of the drop. The chip's
-own drop from its supply to the straps adds to it, and the chip's budget must
-allow for the sum.
+Connect ``VDD`` and ``VSS`` to the block's M9 straps, which repeat every
+12.16 um for each net. The static drop inside the block must stay at or
+under 2% of the supply on each rail, measured from the M9 straps at full
+load. This 2% is the block's share of the drop. The chip's own drop from its
+supply to the straps adds to it, and the chip's budget must allow for the
+sum.
+
+The flow's own estimate of the drop inside the block is above 2% on both
+rails, with the hot spots in the macro channels, and is given in
+*Marfa-CORR specification*, section Power grid. The sign-off figure is
+given in the README.
 
 Scan
 ----
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Hold
-``scan_en`` high to shift, at up to 100 MHz, and low in functional operation.
-``scan_en`` also opens all clock gates of the block. Each flop of a chain
-inverts its data, because the ASAP7 scan flop has only an inverted output. A
-chain with an odd number of flops therefore returns its input inverted. The scan
-netlist gives the order and length of each chain. The macros are not in the
-chains.
+The block has 16 scan chains of 800 or 801 flops, from ``scan_in[i]`` to
+``scan_out[i]``. Hold ``scan_en`` high to shift, at up to 100 MHz, and low
+in functional operation. ``scan_en`` also opens all clock gates of the
+block. Each flop of a chain inverts its data, because the ASAP7 scan flop
+has only an inverted output. Whether a chain returns its input inverted
+therefore depends on its length, which the scan netlist gives with the order
+of each chain. The macros are not in the chains.
 
 Port budgets
 ------------
@@ -146,6 +157,6 @@ must therefore take each beat that ``prod_valid`` marks.
 
 The dump sink follows AXI4-Stream rules and may stall with ``dump_tready``,
 which drives only a two-entry skid buffer. The replay time holds for a sink
-that takes the ``8 * LANES`` beats of each pass (64 at eight lanes) before the
-next pass ends. A slower sink makes the replay wait, and a long enough wait
-overruns the sample banks.
+that takes the ``8 * LANES`` beats of each pass (48 with six lanes) before
+the next pass ends. A slower sink makes the replay wait, and a long enough
+wait overruns the sample banks.

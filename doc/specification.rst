@@ -4,43 +4,52 @@ Marfa-CORR specification
 Marfa-CORR (``marfa_corr``) is the Galileo E1 CBOC correlator bank of the
 receiver. It stores the front end's 2-bit complex samples in blocks of 6,656,
 replays each block 16 times through ``LANES`` correlator lanes, and swaps the
-lanes' channel states between passes. The bank therefore tracks
-``16 * LANES`` channels, each with eight delay taps. Beside the tracking path
-it multiplies forward-FFT bins by stored replica spectra for acquisition and
-streams the products to the inverse FFT. The block is flat, runs on one clock
-at 941 ps (1.0625 GHz) on ASAP7, and contains nine SRAM macros and about
-50,000 cells. ``LANES`` is 8 in the plan. It may be set from 6 to 10 after
-the first synthesis, to the value whose cell count comes nearest 50,000.
+lanes' channel states between passes. ``LANES`` is 6, the default of the RTL,
+so the bank tracks 96 channels, each with eight delay taps. Beside the
+tracking path it multiplies forward-FFT bins by stored replica spectra for
+acquisition and streams the products to the inverse FFT. The block is flat,
+runs on one clock at 941 ps (1.0625 GHz) on ASAP7, and contains nine SRAM
+macros and about 51,000 cells.
 
 What you see at the ports and registers, the memory words and the outcome of
 requests that meet on one resource are specified in *Marfa-CORR interface*,
-which holds where the two documents differ.
+which holds where the two documents differ. The figures in this document are
+measured on the synthesized, placed and routed design unless they are marked
+as estimates.
 
 Data flow
 ---------
 
-================= ============================================== ==============
-unit              function                                       cells (est.)
-================= ============================================== ==============
-``smp_buffer``    sample stream input, packing into 64-bit       700
+================= ========================================= =========== =============
+unit              function                                  cells, plan cells,
+                                                            (est.)      synthesized
+================= ========================================= =========== =============
+``smp_buffer``    sample stream input, packing into 64-bit  700         713
                   words, ping-pong banks, replay serializer
-``code_fetch``    code macros, 508-to-144-bit funnel, window     2,500
-                  broadcast
-``pass_seq``      block and pass control, context swap and       1,800
+``code_fetch``    code macros, 508-to-144-bit funnel,       2,500       2,714
+                  window broadcast
+``pass_seq``      block and pass control, context swap and  1,800       2,397
                   write-back, window load order
-``corr_lane``     carrier and code NCOs, wipe-off, tap           4,300 a lane
-                  replicas, 16 accumulators, context shadow
-``dump_out``      dump shadow chain, output skid buffer          6,300
-``spec_mul``      spectral multiply, rounding, saturation,       3,200
+``corr_lane``     carrier and code NCOs, wipe-off, tap      4,300 a     5,032 to
+                  replicas, 16 accumulators, context        lane        5,237 a lane
+                  shadow
+``dump_out``      dump shadow chain, output skid buffer     6,300       7,092
+``spec_mul``      spectral multiply, rounding, saturation,  3,200       5,667
                   spectra banks
-``host_if``       AXI4-Lite slave, register file, wide-word      2,000
-                  staging
-``marfa_corr``    top level with the units, ``LANES`` lanes,     
-                  reset synchronizers and unit clock gates
-================= ============================================== ==============
+``host_if``       AXI4-Lite slave, register file,           2,000       2,076
+                  wide-word staging
+``marfa_corr``    top level with the units, ``LANES``                   134, and 3 in
+                  lanes, reset synchronizers and unit                   each of the
+                  clock gates                                           two reset
+                                                                        synchronizers
+total                                                       50,900 at   51,343 at
+                                                            eight lanes six lanes
+================= ========================================= =========== =============
 
-The total is about 50,900 cells at eight lanes (estimate). Each unit is built
-at full size for any value of ``LANES``.
+Each unit is built at full size for any value of ``LANES``. The lanes, the
+dump chain and the spectral multiply came out above the plan. Most of the
+extra cells are the inverters that the QN-only flops of ASAP7 bring, and in
+``spec_mul`` the flop copies of word 0 of each spectra bank.
 
 Samples arrive on the sample stream at one beat of four samples in 80
 cycles. ``smp_buffer`` packs four beats into a 64-bit word of 16 samples and
@@ -79,36 +88,51 @@ order, one a cycle. Replay of the next block starts only after pass 15 of the
 previous one. ``STATUS`` shows whether a block is being replayed and which
 pass is running.
 
+The passes follow each other at a fixed pace, measured at six lanes.
+
+========================================================== =====================
+interval at the spine                                      cycles
+========================================================== =====================
+block complete to the first sample of pass 0               about 3 x ``LANES``
+                                                           + 18 (36 at 6 lanes)
+last sample of a pass to the first sample of the next      14
+start of a pass to the start of the next                   6,669
+========================================================== =====================
+
 Lane pipeline
 ~~~~~~~~~~~~~
 
 The arithmetic of a lane is given in *Marfa-CORR interface*, section Lane
-function. The lane computes it in the following stages.
+function. A sample passes through these registers.
 
-===== ================== ===================================================
-stage name               work
-===== ================== ===================================================
-1     sample             sample from the spine is registered, with the
-                         carrier phase, chip fraction and window position
-                         that belong to it
-2     table              ``COS`` and ``SIN`` are looked up, and the phase of
-                         each of the eight taps is formed
-3     wipe-off           ``I'`` and ``Q'`` are formed, and each tap's chip,
-                         ``s1`` and ``s6`` are taken from its phase and the
-                         window
-4     multiples          ``19 * I'``, ``6 * I'``, ``19 * Q'`` and ``6 * Q'``
-                         are formed by shift and add, and each tap's signs
-                         are combined with its mode and with ``m``
-5     term selection     each tap selects and signs its two terms for I and
-                         for Q
-6     accumulate         the 16 accumulators add the selected terms
-===== ================== ===================================================
+========= ==================== =================================================
+cycle     register             work
+========= ==================== =================================================
+0         serializer           sample taken from the bank word (``smp_buffer``)
+1         spine                sample registered once for the lanes
+                               (``smp_buffer``)
+2         lane input           sample registered in each lane, where the carrier
+                               and code NCOs step
+3         phase and fraction   ``theta[31:28]`` and the slices of ``f`` that the
+                               taps need, with the chip carry
+4         wipe-off             ``I'`` and ``Q'``, and the three window bits
+                               around the prompt
+5         multiples            25, 13, 19 and 6 times ``I'`` and ``Q'``, and
+                               each tap's choice and sign
+6         term                 each tap's signed term for I and for Q
+7         accumulate           the 16 accumulators
+========= ==================== =================================================
+
+A sample reaches the accumulators 5 cycles after the lane's input register and
+7 cycles after the serializer. In CBOC mode a tap takes 25 times the wiped
+sample where its two subcarrier terms have the same sign and 13 times where
+they differ, because 19 + 6 = 25 and 19 - 6 = 13. The other modes take 19 or
+6 times.
 
 The carrier NCO, the code NCO and the accumulators are single-cycle loops by
-architecture. Each is built around one 32-bit or 24-bit add and takes about
-450 ps at the slow corner (estimate). Everything else is pipelined, and the term selection is
-registered before the accumulator adder. The NCO values for a sample are
-delayed to meet the sample at the stage that uses them.
+architecture, and the accumulators are the worst paths after synthesis
+(*R01: trial synthesis and the lane count*). Everything else is pipelined,
+and the term is registered before the accumulator adder.
 
 Each tap takes its subcarrier signs from its offset phase and its chip from
 the window. No delay line therefore has to be refilled at a pass boundary. The
@@ -116,10 +140,9 @@ replica amplitudes 19 and 6 stand in a ratio of 3.17, close to the square
 root of 10 that splits the CBOC power 10/11 to 1/11 between BOC(1,1) and
 BOC(6,1).
 
-The pass start, swap and dump capture strobes travel down the spine in the
-same register stages as the samples. All lanes therefore see the pass
-boundary at the same sample, and lanes east of a spine stage run one cycle
-behind the lanes west of it.
+The spine has one register stage, and every lane registers the sample again
+at its input. All lanes therefore take the same sample in the same cycle and
+see the pass boundary together.
 
 Context cycle
 ~~~~~~~~~~~~~
@@ -135,16 +158,17 @@ A channel of pass ``p`` goes through these steps in each block:
 1. Context read. During pass ``p - 1`` (for pass 0, once the block is
    complete) ``pass_seq`` reads the state word and the rate word into the
    lane's shadow. It clamps a code rate above ``0x05555555`` as it loads the
-   shadow, and it latches the channel's enable bit.
-2. Swap. At the end of pass ``p - 1`` live state and shadow are exchanged in
-   one cycle. The shadow now holds the finished state of the channel of pass
-   ``p - 1``.
-3. Run. The lane runs pass ``p`` if the latched enable is set. Otherwise the
-   lane stays clock-gated for the pass and its dumps are dropped.
-4. Pending. A channel whose context read found it enabled is pending
+   shadow, and it latches the channel's enable bit. The contexts of disabled
+   channels are read too, with the enable latched low.
+2. Pending. A channel whose context read found it enabled is pending
    write-back from that read until its state word is written, so clearing
    its enable bit in the meantime does not open its state word to the host.
-   The next swap moves the finished state into the shadow.
+3. Swap. At the end of pass ``p - 1`` live state and shadow are exchanged in
+   one cycle. The shadow now holds the finished state of the channel of pass
+   ``p - 1``.
+4. Run. The lane runs pass ``p`` if the latched enable is set. Otherwise the
+   lane stays clock-gated for the pass and its dumps are dropped. The next
+   swap moves the finished state into the shadow.
 5. Write-back. During pass ``p + 1`` ``pass_seq`` first writes back the state
    words of the channels that ran enabled and then reads the contexts of pass
    ``p + 2``. Only state words are written back.
@@ -153,22 +177,24 @@ After pass 15 the sequencer writes back at once and reads the contexts of
 pass 0 only when the next block is complete. Between blocks no channel is
 pending, and you can write any state word whose channel is disabled.
 
-A pass needs ``LANES`` write-backs, ``LANES`` state reads and ``LANES / 2``
-rate reads, which is 2.5 x ``LANES`` memory cycles (20 at eight lanes). The
-host gets all other cycles of the context memory. The shadows and the swap
-sit under a separate clock gate, opened by the sequencer's load and swap
-strobes, and not under the gate that stops an idle lane. The swap strobe also
-opens the gate of the live state, because a lane that was idle in one pass
-must still take the context of its next channel.
+For each lane the sequencer takes a write-back cycle if the lane's channel
+ran enabled, then a state read and a read of the rate word of the lane's own
+channel. A rate word is therefore read once for each of its two channels, and
+a pass uses at most 3 x ``LANES`` memory cycles (18 at six lanes). The host
+gets all other cycles of the context memory. The shadows and the swap sit
+under a separate clock gate, opened by the sequencer's load and swap strobes,
+and not under the gate that stops an idle lane. The swap strobe also opens
+the gate of the live state, because a lane that was idle in one pass must
+still take the context of its next channel.
 
 Note that clearing an enable does not stop a channel whose context has
 already been read with the enable set. That channel runs its pass and then
-writes back its state, over any state word that you wrote in between. After
-you clear the enable of a channel of pass ``p``, wait until ``STATUS`` shows a
-pass after ``p``, or the end of the replay, before you write its state word.
-A write refused with SLVERR can be repeated. The outcome of each host
-access during the cycle is listed in *Marfa-CORR interface*, section Meeting
-requests.
+writes back its state. A state write in between is refused, as the pending
+rule above says. After you clear the enable of a channel of pass ``p``, wait
+until ``STATUS`` shows a pass after ``p``, or the end of the replay, before
+you write its state word. A write refused with SLVERR can be repeated. The
+outcome of each host access during the cycle is listed in *Marfa-CORR
+interface*, section Meeting requests.
 
 Code window
 ~~~~~~~~~~~
@@ -211,8 +237,9 @@ and the shift enable of the chain comes from the buffer's registered state.
 The 55% port budget leaves too little of the cycle to fan ``dump_tready`` out
 to the whole chain.
 
-With ``dump_tready`` high the chain drains in about ``8 * LANES`` cycles. If
-it still holds beats at the next pass end, the replay waits.
+With ``dump_tready`` high the chain drains in about ``8 * LANES`` cycles (48
+at six lanes). If it still holds beats at the next pass end, the replay
+waits.
 
 Spectral multiply
 -----------------
@@ -224,24 +251,27 @@ A beat presented in the cycle that ends at edge ``e`` is held in these
 registers:
 
 ======= ======================= ==========================================
-edge    register                placement
+edge    register                work
 ======= ======================= ==========================================
-e       input                   beside the ``fft_*`` pins
-e + 1   flight                  mid-band, about 107 um east (estimate)
-e + 2   first multiply stage    multiply channel
-e + 3   second multiply stage   multiply channel
-e + 4   add                     multiply channel
-e + 5   round and saturate      multiply channel
-e + 6   output                  beside the ``prod_*`` pins
+e       input                   beat taken beside the ``fft_*`` pins
+e + 1   flight                  beat carried across the block
+e + 2   multiply stage 1        stored bins selected, 12 x 4
+                                half-products with the low and high
+                                halves of each stored value
+e + 3   multiply stage 2        products, the halves joined
+e + 4   add                     real and imaginary sums
+e + 5   round and saturate      division by 16, rounding, saturation
+e + 6   output                  products beside the ``prod_*`` pins
 ======= ======================= ==========================================
 
 The products are therefore present in the cycle that ends at edge ``e + 7``.
-The spectra word for a beat is read while the beat crosses the block, and
-the stored values meet the bins at the first multiply stage. One spectra word
-holds the eight bins of four beats, and the multiply reads the active bank
-once in four beats.
-The bank selected by ``CTRL.BANK`` becomes active at the next counted
-``fft_sof``.
+One spectra word holds the eight bins of four beats. Word 0 of each bank is
+kept in flops and loaded when the host writes word 0, because a frame start
+can come in any cycle and the macro would answer too late for its first beat.
+The other words are fetched one word ahead into an even and an odd window,
+so the multiply reads the active bank once in four beats. A host write to a
+word held in flops or in a window replaces the held copy too. The bank
+selected by ``CTRL.BANK`` becomes active at the next counted ``fft_sof``.
 
 Note that saturation can act only on the imaginary part, and only when both
 parts of the bin are -2,048 and both stored parts are -128. That product is
@@ -253,11 +283,15 @@ Host access
 -----------
 
 ``host_if`` samples the bus at the end of each cycle with ``div2_phase``
-high. Register accesses respond in the next bus cycle. Memory accesses wait
-for a free cycle of the macro, and on the context memory the sequencer goes
-first. Memory words wider than 32 bits are collected part by part in one
-staging register and written when their last part arrives. The address map,
-the register fields and the refused accesses are given in *Marfa-CORR
+high. It takes the write address and the write data in either order, each on
+its own handshake. Register accesses answer one bus edge after they are
+accepted. Memory accesses wait for a free cycle of the macro, and on the
+context memory the sequencer goes first. Memory words wider than 32 bits are
+collected part by part in one staging register and written when their last
+part arrives. A spectra write to the active bank is refused at that last
+part while the search runs. After a host reset the slave takes its first
+transfer at the bus edge after its ready signals rise. The address map, the
+register fields and the refused accesses are given in *Marfa-CORR
 interface*, sections Host interface and Meeting requests.
 
 The staging register is loaded before use and has no reset. After power-up
@@ -321,6 +355,23 @@ func   ``clk``   941 ps    normal operation, ``scan_en`` low
 shift  ``clk``   10 ns     scan shift at 100 MHz, ``scan_en`` high
 ====== ========= ========= ================================================
 
+The clock tree is built of LVT buffers with its skew bounded at 25 ps, and
+the tree builder estimates its wires with the values of M5. The macros' clock
+pins sit on the same tree as the registers. The latencies below are taken
+after routing.
+
+============================================== ===============================
+item                                           value
+============================================== ===============================
+buffers                                        698, ``BUFx8`` to ``BUFx24``
+levels                                         10
+register latency, slow corner                  267.6 to 291.2 ps, mean 279.2 ps
+register latency, fast corner                  159.8 to 178.1 ps
+port registers, distance from the mean         at most 8.3 ps
+macro clock pins, distance from the mean       at most 10.7 ps
+slew at the clock pins, typical corner         27.9 ps
+============================================== ===============================
+
 Resets
 ------
 
@@ -364,8 +415,9 @@ the staging register, and register-group gates sit under them. The context
 shadows and the swap have a separate gate, as described above. With no
 lane or search active, only the trunk up to the unit gates toggles.
 
-At least 92% of the flops must sit behind a gate. Only the synchronizers and
-a few control registers run free.
+At least 92% of the flops must sit behind a gate. The design has 95 clock
+gates, and 99.97% of its 12,802 flops sit behind one. Only the four flops of
+the reset synchronizers run free.
 
 Power is standard-cell power from the testbench runs. The full-load run
 has all lanes and the search active. The idle run has the clock running and
@@ -381,23 +433,24 @@ must stay at or under 35% of all cells.
 Scan
 ----
 
-All flops are scan flops, in 16 chains from ``scan_in[i]`` to
-``scan_out[i]``. The chains are stitched by location after the first global
-placement and balanced in length. In the RTL ``scan_out`` is tied low and
-``scan_in`` is not read. During shift ``scan_en`` opens all clock gates
-through their test enable. The macros are not in the chains.
+All flops are scan flops, in 16 chains of 800 or 801 flops from
+``scan_in[i]`` to ``scan_out[i]``. The chains are stitched by location after
+the first global placement. In the RTL ``scan_out`` is tied low and
+``scan_in`` is not read. ``scan_en`` reaches the scan enable of every flop
+through a buffer tree, and it opens all clock gates through their test
+enable. The macros are not in the chains.
 
-The ASAP7 scan flop has only an inverted output, and each flop of a chain
-inverts the data. A chain with an odd number of flops returns its input
-inverted, and the scan shift test predicts each output from the length of its
-chain.
+The ASAP7 scan flop has only an inverted output, so each stage of a chain
+inverts the data. Whether a chain returns its input inverted therefore depends
+on its length, and a chain of even length returns it as sent. The scan shift
+check traces each chain and measures its length and inversion.
 
 Floorplan
 ---------
 
 The core is a rectangle 1.5 wide to 1 tall, sized so that the synthesized
-cells and the macros fill 53% of it. Its size is derived below and fixed at
-RTL freeze.
+cells and the macros fill 53% of it. Its size is derived under Sizes and
+margins and is frozen with the RTL.
 
 All nine macros stand in one row along the south edge, which has no pins. A
 macro has its signal pins on M4 along one vertical edge (west in R0). Macros
@@ -411,30 +464,31 @@ Macros are placed in R0 or MY only. From west to east the row holds:
 3. The context macro, facing the channel with the swap multiplexers.
 4. The two spectra macros, facing the multiply channel at the east end.
 
+Every macro has a keep-out of 2.16 um. A stacked macro starts on a multiple
+of 2.16 um, which is a whole number of rows and of M4 pitches, so that its
+pins lie on routing tracks. The channel widths are derived under Sizes and
+margins.
+
 Each macro input needs about one hold buffer at the fast corner, because the
 macros' 50 ps hold time with 10 ps uncertainty exceeds the clock-to-output
-time of a scan flop. The 1,242 macro inputs (74 on each sample macro, 266 on
-each code macro and 138 on each 256x128 macro) give about 1,240 hold buffers
-(estimate), and the channels keep room for them.
+time of a scan flop. The channels keep room for a buffer on each of the 1,242
+macro inputs, and hold repair put about one buffer on each.
 
-The band above the macro row holds the lanes as columns from lane 0 in the
-west to lane ``LANES - 1`` in the east, with the dump chain running east
-through them to the dump pins. A broadcast spine along the bottom of the band
-carries the samples, the code window and the context bus, with a register
-stage wherever a hop exceeds about 120 um. Host paths to the macros follow
-the same rule. The host interface sits at the middle of the north edge. The
-FFT path runs from the west pins along the band to the multiply channel and
-out to the east pins.
+The band above the macro row holds the lanes, the dump chain, the sequencer,
+the host interface and the flight path of the spectral multiply. The
+samples reach the lanes through one spine register in ``smp_buffer``. The FFT
+path runs from the west pins along the band to the multiply channel and out
+to the east pins.
 
-===== ================================================ ======
-side  ports                                            pins
-===== ================================================ ======
-west  ``smp_*``, ``fft_*``                             68
-east  ``dump_*``, ``prod_*``                           144
-north ``axil_*``, ``clk``, ``rst_core_n``,             151
+===== ================================================ ====== =====
+side  ports                                            pins   layer
+===== ================================================ ====== =====
+west  ``smp_*``, ``fft_*``                             68     M4
+east  ``dump_*``, ``prod_*``                           144    M4
+north ``axil_*``, ``clk``, ``rst_core_n``,             151    M5
       ``rst_axil_n``, ``div2_phase``, ``scan_*``
 south none
-===== ================================================ ======
+===== ================================================ ====== =====
 
 West and east pins lie above the macro row. The floorplan, pin and macro
 scripts find objects by name and derive all coordinates from the macro sizes
@@ -444,9 +498,11 @@ Power grid
 ----------
 
 Signals use M1 to M7. The standard-cell rails are on M1 and M2, and the
-supply straps on M8 and M9, with via stacks between them. The macros' supply
-pins on M4 are reached by stacks through M5 to M7. The supply is fed at the
-block's M9 straps, which stand at most about 75 um apart (estimate).
+supply straps on M9, joined to the rails by via stacks from M2 to M9. The
+M9 straps of each net repeat every 12.16 um, so that the shortest row, in a
+macro channel, crosses a strap of each net. The macros' supply pins on M4
+are reached through straps on M5 to M7 and M8 straps that run under the M9
+straps. The supply is fed at the block's M9 straps.
 
 The static drop must stay at or under 2% of the supply on each rail at full
 load. The macros count as follows.
@@ -459,13 +515,73 @@ macro                count power     total
 ``fakeram_256x64``   4     2 mW      8 mW
 ==================== ===== ========= ========
 
+The flow's own estimate of the drop, at the slow corner with an activity of
+0.1, is over the limit on both rails, with the hot spots in the macro
+channels.
+
+======= ====================== =======
+rail    flow estimate          limit
+======= ====================== =======
+VDD     2.06 to 2.67%          2%
+VSS     up to 2.16%            2%
+======= ====================== =======
+
+This is an estimate. The sign-off command's own figure replaces it and is
+given in the README.
+
+Timing after routing
+--------------------
+
+The sign-off command's timing check, with parasitics extracted from the
+routed layout and 5% derates, meets setup and hold in both modes. Paths that
+start or end at a macro rest on its typical-only model, so their slack is an
+estimate.
+
+======= ============ ==========
+check   corner       worst slack
+======= ============ ==========
+setup   slow (SS)    +39.9 ps
+hold    fast (FF)    +7.8 ps
+======= ============ ==========
+
+Hold repair adds about 12,300 delay cells, 18% of all cells, and this is a
+known weakness. Most of them sit on scan hops between gated branches of the
+clock tree, where the 5% clock derates cost 10 to 20 ps of hold. Stitching
+each chain within one branch would remove most of them.
+
 Sizes and margins
 -----------------
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` was set after the first synthesis to the value whose cell count
+came nearest the planned 50,000 cells. The other values are given in *R01:
+trial synthesis and the lane count*.
+
+========= ======== ==================================
+``LANES`` cells    note
+========= ======== ==================================
+8         63,671   the plan's value
+6         50,783   nearest 50,000, chosen
+========= ======== ==================================
+
+Synthesis at the current RTL, at the slow corner, gives these totals.
+
+=================================== ================
+item                                value
+=================================== ================
+cells                               51,343
+registers                           12,802
+standard-cell area                  7,683.7 um2
+macro area (Liberty)                12,383.5 um2
+=================================== ================
 
 Core size
 ~~~~~~~~~
 
-The macro areas come from the LEF sizes of the platform.
+The core counts the macros at their footprints from the LEF sizes of the
+platform.
 
 ==================== ================ ===== ==============
 macro                size (um)        count area (um2)
@@ -483,45 +599,72 @@ utilization ``U``, the core of aspect 1.5 is::
     height = sqrt(A_core / 1.5)
     width  = 1.5 * height
 
-With about 8,000 um2 of cells (estimate), 12,608 um2 of macros and U = 0.53,
-the core is about 38,880 um2, which is about 241.5 um wide and 161 um tall.
-This is an estimate until the first synthesis gives the cell area, which
-fixes the core at RTL freeze.
+The height is rounded to whole rows of 0.27 um and the width to whole sites
+of 0.054 um. The cell area counts every flop at the size of the scan flop
+that replaces it.
+
+==================================== ======================
+item                                 value
+==================================== ======================
+cells, flops at scan-flop size       8,617.0 um2
+macros                               12,608.4 um2
+utilization                          53.0%
+core                                 244.998 x 163.350 um
+aspect                               1.50
+die, with a margin of 2.16 um        249.3 x 167.7 um
+==================================== ======================
 
 The macro row is 84 um tall, which leaves a band of about 77 um above it
-(estimate). The macros take 150.1 um of the width, and about 91 um remain for
-the four channels and the ends of the row (estimate).
+with the keep-out. The macros take 150.1 um of the width, and the rest is
+shared among the channels by the number of macro pins that face each one,
+with no channel under 18.4 um. Two macros that stand back to back are
+separated by their two keep-outs.
+
+================== ============ ====================
+channel            width (um)   macro inputs faced
+================== ============ ====================
+sample banks       18.4         296
+code funnel        30.8         532
+context            18.4         138
+spectra            18.6         276
+================== ============ ====================
+
+Freeze
+~~~~~~
+
+The RTL and the outline above are frozen at the commit named in the README.
+Every later change of the RTL names its reason, which is a run report, a
+review finding or a failing test.
 
 Pass budget
 ~~~~~~~~~~~
 
-================================================ ==============
-item                                             cycles
-================================================ ==============
-arrival of a block (6,656 samples x 20)          133,120
-limit for the 16 passes                          107,520
-sample cycles (16 x 6,656)                       106,496
-left for gaps                                    1,024
-planned gaps (16 x about 24, estimate)           384
-context wait before pass 0 (3 x LANES, est.)     24
-replay at eight lanes (estimate)                 106,904
-margin at eight lanes (estimate)                 616
-================================================ ==============
+================================================== ==============
+item                                               cycles
+================================================== ==============
+arrival of a block (6,656 samples x 20)            133,120
+limit for the 16 passes                            107,520
+sample cycles (16 x 6,656)                         106,496
+idle cycles between passes (15 x 13)               195
+wait before pass 0 (about 3 x ``LANES`` + 18)      36
+end of pass 15 to the end of the replay (rest)     24
+replay, measured by the ``workload`` run           106,751
+margin                                             769
+================================================== ==============
 
-The gap of a pass covers the drain of the lane pipeline, the swap and the
-window load, which takes ``LANES`` cycles plus the fetch, funnel and spine
-stages. The 1,024 cycles left allow an average gap of 64. Ten lanes, with 30
-cycles of context wait, also fit. The testbench's workload run reports the
-measured figure as ``replay_cycles``, counted from the completion of a block
-to the end of its 16th pass.
+The testbench's ``workload`` run counts the replay from the acceptance of a
+block's last beat to the end of the replay, as ``STATUS`` shows it, and
+reports it as ``replay_cycles``. The 13 idle cycles between passes cover
+the drain of the lane pipeline, the swap and the window load. Up to 64 idle
+cycles between passes would still fit.
 
 Throughput and sink rate
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The replay figure holds for a dump sink that takes the ``8 * LANES`` beats of
-a pass (64 at eight lanes) before the next pass ends, about 6,680 cycles
-later (estimate). A sink that falls behind makes the replay wait at the pass
-end, and a long enough wait overruns the sample banks.
+a pass (48 at six lanes) before the next pass ends, 6,669 cycles later. A
+sink that falls behind makes the replay wait at the pass end, and a long
+enough wait overruns the sample banks.
 
 Accumulator range
 ~~~~~~~~~~~~~~~~~
@@ -537,11 +680,11 @@ or under 30.
 Spectral latency
 ~~~~~~~~~~~~~~~~
 
-The multiply channel lies about 214 um from the west pins (estimate). The
-flight register splits that distance into two hops of about 107 um, and the
-second hop still has room for the first part of the multiply (estimate). With
-the two multiply stages, the add, the rounding and the output register the
-latency is 7 cycles, one below the specification's limit of 8.
+The multiply channel spans about 212 to 230 um from the west edge of the
+die. The flight register splits that distance into two hops of about 107 um
+(estimate). With the two multiply stages, the add, the rounding and the
+output register the latency is 7 cycles, one below the specification's limit
+of 8, and the path meets setup after routing.
 
 Port budgets
 ~~~~~~~~~~~~
