@@ -28,7 +28,7 @@ endif
 # Project checks beside sign-off
 -include checks/checks.mk
 
-.PHONY: synth floorplan place equiv equiv-synth equiv-place early bench function signoff ci clean
+.PHONY: synth floorplan place equiv equiv-synth equiv-place early bench function signoff ci clean readme-picture
 
 # Content stamps
 # Each stage keeps a hash of its inputs' content in a .inputs file beside its
@@ -190,7 +190,7 @@ function:
 signoff: final views
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff/$(DESIGN_NAME).log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(DESIGN_NAME).log || status=1; \
 	$(MAKE) --no-print-directory -k checks 2>&1 | tee build/signoff/checks.log || status=1; \
 	exit $$status
 
@@ -200,3 +200,7 @@ ci: function place equiv-place early floorplan-check
 
 clean:
 	rm -rf $(RESULTS_DIR) build/syn build/bench $(VIEWS_DIR)
+
+# The README's layout picture, a reduced copy of the routed layout's picture
+readme-picture: $(REPORTS_DIR)/7_final.png
+	convert $< -resize 640x -colors 64 doc/layout.png

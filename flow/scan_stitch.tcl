@@ -159,9 +159,10 @@ while {[llength $sinks] > $::env(SCAN_ENABLE_FANOUT)} {
   set next {}
   set index 0
   foreach group [split_sinks $sinks $::env(SCAN_ENABLE_FANOUT)] {
-    set name "scan_enable_${level}_$index"
-    set buffer [odb::dbInst_create $block $enable_buffer $name]
-    set net [odb::dbNet_create $block $name]
+    # Name buffers and nets apart, since parasitics and netlist readers
+    # confuse an instance with a net of the same name
+    set buffer [odb::dbInst_create $block $enable_buffer "scan_enable_buffer_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0
@@ -191,7 +192,7 @@ foreach sink $sinks {
 
 # Keep the leaf clusters as built, which the repairs would otherwise fold into
 # one deep tree, and leave the long upper nets to them
-set_dont_touch [get_cells scan_enable_0_*]
+set_dont_touch [get_cells scan_enable_buffer_0_*]
 set_dont_touch [get_nets scan_enable_0_*]
 
 puts "scan stitch: $total flops in $chain_count chains of [llength [lindex $chains 0]] to [llength [lindex $chains end]],\
