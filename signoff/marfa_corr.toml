@@ -34,3 +34,8 @@ reason = "the scan chains are stitched by location after the first global placem
 scheme = "reset"
 from = ["rst_core_n", "rst_axil_n"]
 reason = "asynchronous reset pins, each sampled by a two-stage synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "every register and memory part is a 32-bit word, so the two low byte-address bits select nothing; the write strobes carry the byte lanes"

@@ -52,6 +52,7 @@ module axil_master
   int             read_response [int];
   logic [31:0]    read_result [int];
   longint         write_accept_edge [int];
+  longint         write_response_edge [int];
   longint         read_accept_edge [int];
   longint         read_response_edge [int];
   int             next_tag = 1;
@@ -254,6 +255,7 @@ module axil_master
         if (write_current.tag != 0) begin
           write_response[write_current.tag] = response;
           write_accept_edge[write_current.tag] = write_accepted;
+          write_response_edge[write_current.tag] = edge_number;
         end
         write_busy = 0;
       end

@@ -1050,6 +1050,15 @@ module marfa_corr_tb;
     wait_replayed(0, block_done[0] + 120000);
     u_dumps.wait_drained(cycle + 2000);
     end_of_tracking(1);
+
+    // rewrite every state word with its channel disabled
+    note("rewriting every state word after the write-back");
+    for (int i = 0; i < 5; i++)
+      write_word(CHAN_EN_ADDRESS + 4 * i, 32'h0);
+    for (int channel = 0; channel < channels; channel++)
+      post_context_word(channel, new_state(channel));
+    host_idle();
+    check_state_words(0, channels - 1);
   endtask
 
   // send a random frame
@@ -1072,6 +1081,175 @@ module marfa_corr_tb;
     for (int part = 0; part < 4; part++)
       host_write(SPECTRA_BASE + 16'h1000 * bank + 16 * word + 4 * part, value[32*part +: 32], 4'hF,
                  (part == 3) ? expected : OKAY, response);
+  endtask
+
+  // Write word 0 of the other bank many times while a frame runs. Word 0 of
+  // each bank is also held in flops, and a write to it must not reach the
+  // words held for the active bank.
+  task automatic word0_writes_during_frame(int bank);
+    logic [2:0] value;
+    value = ctrl_register[2:0];
+    value[BANK] = bank;
+    if (ctrl_register[2:0] != value)
+      set_ctrl(value);
+    note($sformatf("writes to word 0 of bank %0d during a frame on bank %0d", 1 - bank, bank));
+    fork
+      bench_frame(bank, FRAME_BEATS, 1);
+      begin
+        wait_cycles(20);
+        for (int i = 0; i < 24; i++)
+          write_spectra_word(1 - bank, 0, {$urandom, $urandom, $urandom, $urandom}, OKAY);
+      end
+    join
+  endtask
+
+  // Pause a frame within a word, rewrite the word in use and the next one
+  // with the search off, and go on with the same frame.
+  task automatic pause_and_rewrite(int bank);
+    int stops [6];
+    int sent;
+    logic [2:0] value;
+    stops = '{41, 86, 128, 179, 215, 250};
+    value = ctrl_register[2:0];
+    value[BANK] = bank;
+    value[SEARCH] = 1;
+    if (ctrl_register[2:0] != value)
+      set_ctrl(value);
+    note($sformatf("frame on bank %0d paused at beats %0d to %0d for rewrites", bank, stops[0], stops[5]));
+    sent = 0;
+    foreach (stops[i]) begin
+      for (int j = sent; j <= stops[i]; j++)
+        u_fft.push(random_bins(), j == 0, (j == 0) ? 4 : random_gap());
+      sent = stops[i] + 1;
+      u_fft.wait_sent();
+      wait_cycles(4);
+
+      // rewrite with the search off, and offer beats that must not count
+      value[SEARCH] = 0;
+      set_ctrl(value);
+      write_spectra_word(bank, stops[i] / 4, {$urandom, $urandom, $urandom, $urandom}, OKAY);
+      write_spectra_word(bank, stops[i] / 4 + 1, {$urandom, $urandom, $urandom, $urandom}, OKAY);
+      if (i % 2 == 1) begin
+        for (int j = 0; j < 6; j++)
+          u_fft.push(random_bins(), j % 3 == 0, 0);
+        u_fft.wait_sent();
+        wait_cycles(4);
+      end
+      value[SEARCH] = 1;
+      set_ctrl(value);
+    end
+
+    // finish the frame
+    for (int j = sent; j < sent + 40; j++)
+      u_fft.push(random_bins(), 0, random_gap());
+    u_fft.wait_sent();
+    wait_cycles(PRODUCT_LATENCY + 2);
+  endtask
+
+  // Switch banks after each of the four beats of a word, and offer a write to
+  // the bank just left at a range of offsets around the switch. The multiply
+  // fetches one word ahead and reads its bank once in four beats, so at any
+  // one offset at most one of the four end positions may leave a fetch that
+  // holds the write back. The response itself must not depend on the end
+  // position.
+  task automatic bank_switch_sweep();
+    int tag;
+    int response;
+    int old_bank;
+    int gap;
+    int offset;
+    int shortest;
+    int late;
+    int compared;
+    int held_back;
+    longint start;
+    logic [15:0] address;
+    logic [127:0] word;
+    logic [2:0] value;
+    int outcome [int][4];
+    int latency [int][4];
+    bit seen [int][4];
+    note("bank switch sweep");
+    for (int step = 0; step < 16; step++)
+      for (int position = 0; position < 4; position++) begin
+        old_bank = step % 2;
+        value = ctrl_register[2:0];
+        value[BANK] = old_bank;
+        if (ctrl_register[2:0] != value)
+          set_ctrl(value);
+
+        // stage the first three parts
+        word = {$urandom, $urandom, $urandom, $urandom};
+        address = SPECTRA_BASE + 16'h1000 * old_bank + 16 * (4 * step + position);
+        for (int part = 0; part < 3; part++)
+          write_word(address + 4 * part, word[32*part +: 32]);
+        host_idle();
+
+        // Queue a frame on the old bank that ends on the chosen beat of a
+        // word, at the same cycle for every position, and a new frame right
+        // after it.
+        while (cycle[0])
+          @(negedge clk);
+        start = cycle;
+        gap = 4 + step + 3 - position;
+        for (int j = 0; j <= 48 + position; j++)
+          u_fft.push(random_bins(), j == 0, (j == 0) ? gap : 0);
+        for (int j = 0; j < 24; j++)
+          u_fft.push(random_bins(), j == 0, 0);
+        wait_until(start + gap + 6);
+        value[BANK] = 1 - old_bank;
+        set_ctrl(value);
+
+        // offer the last part near the switch
+        wait_until(start + 60);
+        tag = u_host.post_write(address + 12, word[127:96], 4'hF, EITHER);
+        u_host.wait_write(tag, response);
+        u_fft.wait_sent();
+        wait_cycles(PRODUCT_LATENCY + 2);
+        if (u_products.bank_beat_index[old_bank] % 4 != position)
+          fail($sformatf("bench: frame on bank %0d ended on beat %0d, not on position %0d of a word", old_bank,
+                         u_products.bank_beat_index[old_bank], position));
+        offset = int'(u_host.write_accept_edge[tag] - u_products.bank_beat_edge[old_bank]);
+        if (!seen[offset][position]) begin
+          seen[offset][position] = 1;
+          outcome[offset][position] = response;
+          latency[offset][position] = int'(u_host.write_response_edge[tag] - u_host.write_accept_edge[tag]);
+        end
+        u_host.write_response_edge.delete(tag);
+        u_host.write_accept_edge.delete(tag);
+      end
+
+    // compare the four end positions at each offset
+    compared = 0;
+    held_back = 0;
+    foreach (seen[offset]) begin
+      if (!(seen[offset][0] && seen[offset][1] && seen[offset][2] && seen[offset][3]))
+        continue;
+      compared++;
+      for (int position = 1; position < 4; position++)
+        if (outcome[offset][position] != outcome[offset][0])
+          fail($sformatf("write to the bank just left, %0d cycles after its last beat: response %0d after beat %0d, %0d after beat 0",
+                         offset, outcome[offset][position], position, outcome[offset][0]));
+      if (outcome[offset][0] != OKAY)
+        continue;
+      shortest = latency[offset][0];
+      for (int position = 1; position < 4; position++)
+        if (latency[offset][position] < shortest)
+          shortest = latency[offset][position];
+      late = 0;
+      for (int position = 0; position < 4; position++)
+        if (latency[offset][position] > shortest)
+          late++;
+      if (late > 0)
+        held_back++;
+      if (late > 1)
+        fail($sformatf("write to the bank just left, %0d cycles after its last beat: answered after %0d, %0d, %0d and %0d cycles for beats 0 to 3",
+                       offset, latency[offset][0], latency[offset][1], latency[offset][2], latency[offset][3]));
+    end
+    note($sformatf("bank switch sweep: %0d offsets compared, %0d with one end position answered later", compared,
+                   held_back));
+    if (compared < 8)
+      fail($sformatf("bench: the bank switch sweep compared only %0d offsets", compared));
   endtask
 
   task automatic run_search();
@@ -1132,6 +1310,12 @@ module marfa_corr_tb;
     bench_frame(bank, 700, 1);
     bench_frame(1 - bank, 200, 1);
     bench_frame(1 - bank, 1100, 0);
+
+    // write near the held words and across bank switches
+    word0_writes_during_frame(1);
+    pause_and_rewrite(0);
+    pause_and_rewrite(1);
+    bank_switch_sweep();
   endtask
 
   task automatic run_host();

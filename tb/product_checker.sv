@@ -22,6 +22,10 @@ module product_checker
   int          frame_beat = -1;
   int          frame_bank = 0;
 
+  // last counted beat of each bank
+  longint      bank_beat_edge [2] = '{0, 0};
+  int          bank_beat_index [2] = '{0, 0};
+
   initial begin
     for (int i = 0; i < 8; i++) begin
       counted[i] = 0;
@@ -112,6 +116,8 @@ module product_checker
     end else
       frame_beat = (frame_beat + 1) % FRAME_BEATS;
     model = model_product(edge_data, frame_bank, frame_beat);
+    bank_beat_edge[frame_bank] = beat_edge[slot];
+    bank_beat_index[frame_bank] = frame_beat;
     counted[slot] = 1;
     beat_sof[slot] = edge_sof;
     expected[slot] = model;
