@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is a run that decided something. Its record, with the report lines,
+the cause and the fix, is the ``.rst`` file of the same number. Slacks are in
+ps at the slow corner for setup and at the fast corner for hold, after the
+stage named. Area is standard-cell area from synthesis, with 12,383.5 um2 of
+macros (Liberty) on top, and the core of 245.0 by 163.35 um from R02 on.
+
+===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
+run   commit    stage reached    WNS      TNS   hold   overflow  DRC     area um2         outcome
+===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
+R01   6fd5116   synthesis        +3.3     0     n/a    n/a       n/a     7,684 (6 lanes)  ``LANES`` set to 6
+R02   c5e8531   placement        +52.9    0     -9.3   n/a       n/a     7,684            5% bar met at placement
+R03   9df9302   bench, mutants   n/a      n/a   n/a    n/a       n/a     n/a              two RTL faults fixed,
+                                                                                          mutants 27 of 30
+R04   70046d6   routed, GDS      +30.3    0     +7.8   0         0       7,684            sign-off timing met
+R05   4272975   whole sign-off   RESULT_R05
+===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
+
+The figures of the last whole sign-off that the command recorded are in
+``signoff.csv``, which its ``record`` check compares later runs with.
