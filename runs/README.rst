@@ -15,7 +15,7 @@ R02   c5e8531   placement        +52.9    0     -9.3   n/a       n/a     7,684  
 R03   9df9302   bench, mutants   n/a      n/a   n/a    n/a       n/a     n/a              two RTL faults fixed,
                                                                                           mutants 27 of 30
 R04   70046d6   routed, GDS      +30.3    0     +7.8   0         0       7,684            sign-off timing met
-R05   4272975   whole sign-off   RESULT_R05
+R05   4272975   whole sign-off   +34.7    0     +7.7   0         0       7,684            FAIL on structure only
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
