@@ -12,26 +12,7 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
 
-# Print the slack figures and return them
-proc report_slack {label} {
-  set values [list [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
-    [worst_slack -min -corner fast] [total_negative_slack -min -corner fast] [worst_slack -min -corner slow]]
-  puts [format "%s: setup %.1f ps (TNS %.1f) slow, hold %.1f ps (TNS %.1f) fast, %.1f ps slow" $label {*}$values]
-  return $values
-}
-
-# Count the markers in the router's report
-proc count_violations {file} {
-  set count 0
-  set handle [open $file]
-  foreach line [split [read $handle] \n] {
-    if {[string match "violation type*" [string trim $line]]} {
-      incr count
-    }
-  }
-  close $handle
-  return $count
-}
+source flow/procs.tcl
 
 # Time the routed wires, one read of the parasitics for each corner
 read_spef -corner slow $results/5_route.spef

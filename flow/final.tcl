@@ -2,6 +2,7 @@
 
 set start [clock seconds]
 source flow/load.tcl
+source flow/procs.tcl
 read_db $::env(RESULTS_DIR)/6_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -19,14 +20,7 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # Check every supply pin and both nets
-set open_supplies 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr open_supplies
-    }
-  }
-}
+set open_supplies [count_open_supplies]
 if {$open_supplies > 0} {
   lappend faults "$open_supplies supply pins unconnected"
 }

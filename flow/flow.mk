@@ -14,7 +14,7 @@ place: $(RESULTS_DIR)/3_place.odb $(REPORTS_DIR)/3_place.png
 
 FLOORPLAN_SCRIPTS = flow/load.tcl flow/floorplan.tcl flow/floorplan.py flow/grid.tcl flow/scan_swap.tcl \
                     flow/settings/platform.mk flow/settings/floorplan.mk
-PLACE_SCRIPTS = flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/settings/place.mk
+PLACE_SCRIPTS = flow/load.tcl flow/procs.tcl flow/place.tcl flow/scan_stitch.tcl flow/settings/place.mk
 
 # PNR_RUN runs the place-and-route tool on one Tcl script
 check_pnr_run = $(if $(PNR_RUN),,$(error PNR_RUN, the command that runs a layout script, is not set))
@@ -68,7 +68,7 @@ $(CTS_OUTPUTS) &: $(CTS_INPUTS)
 	$(call run_stage,$(RESULTS_DIR)/4_cts.inputs,$(CTS_INPUTS),$(CTS_OUTPUTS),flow/cts.tcl,$(LOG_DIR)/4_cts.log)
 
 # Routing
-ROUTE_SCRIPTS = flow/load.tcl flow/route.tcl flow/clock_report.tcl flow/settings/platform.mk \
+ROUTE_SCRIPTS = flow/load.tcl flow/procs.tcl flow/route.tcl flow/clock_report.tcl flow/settings/platform.mk \
                 flow/settings/cts.mk flow/settings/route.mk tools/tools.mk
 ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS)
 ROUTE_OUTPUTS = $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def $(RESULTS_DIR)/5_route.spef
@@ -81,7 +81,7 @@ $(ROUTE_OUTPUTS) &: $(ROUTE_INPUTS)
 	@cat $(REPORTS_DIR)/5_route_congestion.rpt
 
 # ECO round on the routed design
-ECO_SCRIPTS = flow/load.tcl flow/eco.tcl flow/settings/platform.mk flow/settings/cts.mk flow/settings/route.mk \
+ECO_SCRIPTS = flow/load.tcl flow/procs.tcl flow/eco.tcl flow/settings/platform.mk flow/settings/cts.mk flow/settings/route.mk \
               tools/tools.mk
 ECO_INPUTS = $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.spef $(SDC_FILES) $(ECO_SCRIPTS)
 ECO_OUTPUTS = $(RESULTS_DIR)/6_eco.odb $(RESULTS_DIR)/6_eco.def $(RESULTS_DIR)/6_eco.spef
@@ -92,7 +92,7 @@ $(ECO_OUTPUTS) &: $(ECO_INPUTS)
 	$(call run_stage,$(RESULTS_DIR)/6_eco.inputs,$(ECO_INPUTS),$(ECO_OUTPUTS),flow/eco.tcl,$(LOG_DIR)/6_eco.log)
 
 # Fill, checks and the final database, netlist, stream and picture
-FINAL_SCRIPTS = flow/load.tcl flow/final.tcl flow/settings/platform.mk flow/settings/final.mk tools/tools.mk
+FINAL_SCRIPTS = flow/load.tcl flow/procs.tcl flow/final.tcl flow/settings/platform.mk flow/settings/final.mk tools/tools.mk
 FINAL_INPUTS = $(RESULTS_DIR)/6_eco.odb $(RESULTS_DIR)/6_eco.spef $(SDC_FILES) $(FINAL_SCRIPTS)
 FINAL_OUTPUTS = $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v
 

@@ -12,12 +12,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Space the M9 straps so that the shortest row, in a macro channel, crosses
-# a strap of each net, and fit a whole number of pairs on the 0.08 um grid.
+# two straps of each net, and fit a whole number of pairs on the 0.08 um grid.
+# With only one, the end of a channel row could lie almost a whole pitch from
+# its nearest stack along the thin rails, which set the worst drop.
 set shortest $core_width
 foreach row [$block getRows] {
   set shortest [expr {min($shortest, double([[$row getBBox] dx]) / $dbu)}]
 }
-set target [expr {min($::env(PDN_STRAP_PITCH), $shortest - $width)}]
+set target [expr {min($::env(PDN_STRAP_PITCH), ($shortest - $width) / 2)}]
 set pairs [expr {int(ceil($core_width / $target))}]
 set m9_pitch [expr {floor($core_width / $pairs / 0.16) * 0.16}]
 

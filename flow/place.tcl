@@ -2,6 +2,7 @@
 
 set start [clock seconds]
 source flow/load.tcl
+source flow/procs.tcl
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
 
 # Read the constraints, noting every query that matches nothing
@@ -168,14 +169,7 @@ if {$reached != $se_pins || $levels < 2} {
 }
 
 # Check every supply pin and both nets
-set open_supplies 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr open_supplies
-    }
-  }
-}
+set open_supplies [count_open_supplies]
 if {$open_supplies > 0} {
   lappend faults "$open_supplies supply pins unconnected"
 }
