@@ -105,16 +105,15 @@ Power
 -----
 
 Connect ``VDD`` and ``VSS`` to the block's M9 straps, which repeat every
-12.16 um for each net. The static drop inside the block must stay at or
+6.08 um for each net. The static drop inside the block must stay at or
 under 2% of the supply on each rail, measured from the M9 straps at full
 load. This 2% is the block's share of the drop. The chip's own drop from its
 supply to the straps adds to it, and the chip's budget must allow for the
 sum.
 
-The flow's own estimate of the drop inside the block is above 2% on both
-rails, with the hot spots in the macro channels, and is given in
-*Marfa-CORR specification*, section Power grid. The sign-off figure is
-given in the README.
+The sign-off command measured 0.54% on ``VDD`` and 0.63% on ``VSS`` inside
+the block (run R06), with the macros at the specification's power figures.
+*Marfa-CORR specification*, section Power grid, gives the figures.
 
 Scan
 ----

@@ -423,7 +423,9 @@ Power is standard-cell power from the testbench runs. The full-load run
 has all lanes and the search active. The idle run has the clock running and
 nothing active and must stay at or under 15% of full load. The half-load run
 has half the lanes and no search and must stay at or under 60%. By flop count
-the two ratios come to about 5% and 48% (estimates). The dump chain shifts
+the two ratios come to about 5% and 48% (estimates). The project's power
+check measures them on the final netlist from the bench's own activity, and
+the README gives its figures. The dump chain shifts
 ``8 * LANES`` times a pass in each load case, which is small beside the
 lanes.
 
@@ -499,8 +501,10 @@ Power grid
 
 Signals use M1 to M7. The standard-cell rails are on M1 and M2, and the
 supply straps on M9, joined to the rails by via stacks from M2 to M9. The
-M9 straps of each net repeat every 12.16 um, so that the shortest row, in a
-macro channel, crosses a strap of each net. The macros' supply pins on M4
+M9 straps of each net repeat every 6.08 um, so that the shortest row, in a
+macro channel, crosses two straps of each net. With one, the end of such a
+row could lie a whole pitch from its nearest stack along the thin rails, and
+that set the worst drop. The macros' supply pins on M4
 are reached through straps on M5 to M7 and M8 straps that run under the M9
 straps. The supply is fed at the block's M9 straps.
 
@@ -515,19 +519,19 @@ macro                count power     total
 ``fakeram_256x64``   4     2 mW      8 mW
 ==================== ===== ========= ========
 
-The flow's own estimate of the drop, at the slow corner with an activity of
-0.1, is over the limit on both rails, with the hot spots in the macro
-channels.
+The drop measured by the sign-off command at the workload's power, fed at
+the M9 straps, and the flow's own estimate at the slow corner with an
+activity of 0.1 are these.
 
-======= ====================== =======
-rail    flow estimate          limit
-======= ====================== =======
-VDD     2.06 to 2.67%          2%
-VSS     up to 2.16%            2%
-======= ====================== =======
+======= ====================== ====================== =======
+rail    sign-off (run R06)     flow estimate (R06)    limit
+======= ====================== ====================== =======
+VDD     0.54%                  0.84%                  2%
+VSS     0.63%                  0.77%                  2%
+======= ====================== ====================== =======
 
-This is an estimate. The sign-off command's own figure replaces it and is
-given in the README.
+The macros' power is the figure in the table above, not a measurement, so
+both figures are estimates.
 
 Timing after routing
 --------------------
@@ -537,12 +541,12 @@ routed layout and 5% derates, meets setup and hold in both modes. Paths that
 start or end at a macro rest on its typical-only model, so their slack is an
 estimate.
 
-======= ============ ==========
-check   corner       worst slack
-======= ============ ==========
-setup   slow (SS)    +39.9 ps
-hold    fast (FF)    +7.8 ps
-======= ============ ==========
+======= ============ ====================
+check   corner       worst slack (R06)
+======= ============ ====================
+setup   slow (SS)    +34.1 ps
+hold    fast (FF)    +7.7 ps
+======= ============ ====================
 
 Hold repair adds about 12,300 delay cells, 18% of all cells, and this is a
 known weakness. Most of them sit on scan hops between gated branches of the
