@@ -124,7 +124,7 @@ export VIEWS_DIR
 view_run = set -o pipefail && VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_NAME=$(3) VIEW_SDC=$(4) \
   $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/8_views_$(3).log
 
-views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
+views: $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
        $(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
        $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 
@@ -150,6 +150,10 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc constraints/common.sdc $(VI
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
 	$(call view_run,abstract,slow,abstract,$(SDC_FILE))
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/7_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/7_final.v
 	@mkdir -p $(VIEWS_DIR)
