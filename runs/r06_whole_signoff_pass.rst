@@ -75,3 +75,19 @@ new to the list. The deck ran on 85 of the die's 425 windows of 10 um,
 which the command draws for a die of this size, so the rest went unchecked
 by it. Timing paths through the macros rest on their typical-only
 views, so those slacks are estimates, as the command notes.
+
+The project's own checks on the final netlist of this run, from
+``make checks``::
+
+  CLOCK GATING PASS: 99.97% of 12802 flip-flops behind a clock gate
+  VT MIX PASS: SLVT 3.5% of 66692 cells, limit 35% at most
+  RESET X PASS: 0 unknown of 5030 control output samples in 502 cycles
+  SCAN SHIFT PASS: 16 of 16 chains shift correctly, lengths 800 to 801
+  POWER PASS: half 45.3% (limit 60%), idle 7.3% (limit 15%) of full load
+    25.031 mW, standard cells only, typical corner, loads from extracted
+    parasitics; activity of the bench runs test=workload 185805 to
+    205094 ns, test=half and test=idle 49637 to 68927 ns
+  UTILIZATION PASS: starting utilization 53.0%, 53.7% after placement
+
+The whole ``make signoff`` took 39 minutes of wall time on the shared
+machine.
