@@ -8,7 +8,9 @@ only faults that they could show with a failing case. The plan was then
 fixed. The table keeps each fault with its fix and the test or run that
 covers it. Findings 6 and 7 are the two smaller corrections, and finding 8
 was found later, while the specification was written. Findings 9 and 10 came
-from the first runs of the testbench and of the mutant check. The bench runs
+from the first runs of the testbench and of the mutant check. Findings 11 to
+14 are cases from a second reading of the plan against the requirements,
+each worked through the design as built with a directed test. The bench runs
 named below are those of the sign-off command's bench check.
 
 .. list-table::
@@ -136,6 +138,74 @@ named below are those of the sign-off command's bench check.
        CBOC code across the workload, code wrap and base cases, and every
        lane three spacings.
      - The mutant check, which passed with 27 of 30 mutants caught.
+   * - 11
+     - At eight lanes channel 20 runs in pass 2. Its context is read with the
+       enable set early in pass 1, and the host then clears the enable and
+       writes a new state. Under the plan's rule the channel is pending only
+       from its pass end, so the write is accepted, pass 2 runs from the old
+       state, and the write-back in pass 3 overwrites the host's word.
+     - high
+     - None needed. The design already applies the rule of finding 8, under
+       which the channel is pending from that context read, so the write is
+       refused.
+     - ``state_writes``, which clears the enable of a channel whose context
+       is in the shadow, writes its state in the shadow and while it runs,
+       checks SLVERR and the unchanged word, then checks the written-back
+       state, a later accepted write and the dumps that run from it. Passed
+       before and after the fixes of findings 12 and 14.
+   * - 12
+     - ``rst_axil_n`` is asserted alone while a read response waits. The
+       synchronized reset can rise in a cycle with ``div2_phase`` low, and
+       because it is ORed into the clock-gate enables the response registers
+       clear one ``clk`` cycle before the bus edge. The bus master can then
+       take a word whose valid is still high while some data or response
+       bits are already cleared. The ports are timed over two cycles, so
+       static timing does not show it, and the plan's assertion covered
+       only the registers that capture bus inputs.
+     - high
+     - The host reset passes a third register after its synchronizer, which
+       loads only at the end of cycles with ``div2_phase`` low, and only
+       its output reaches the host logic and its clock gates. The host reset
+       then starts and ends with a bus cycle.
+     - A bench monitor that fails on any change of an ``axil_*`` output at a
+       ``clk`` edge that is not a bus edge, at every time, and four host
+       resets in ``reset_axil`` with a held read or write response and the
+       pin falling in either phase. Before the fix the monitor failed at the
+       resets whose pin fell with ``div2_phase`` low. Passed after it, with
+       the design's own assertions on every output in reset too.
+   * - 13
+     - Lane 3 runs a channel with CBOC taps, and after 3,000 samples the
+       host writes BOC(1,1) modes or a new spacing to the lane, or asserts
+       ``rst_axil_n`` alone. If the lane used the host register directly,
+       one dump would add samples of two replicas.
+     - medium
+     - None needed. Each lane already copies its tap modes and spacing at
+       the pass start and uses only the copy, and *Marfa-CORR interface*
+       now states that writes and host resets take effect at the next
+       pass.
+     - A case (``lanecfg``) that changes a lane's modes and spacing 2,500
+       cycles into pass 3, and the host resets of ``reset_axil`` in pass 6,
+       with every dump checked against the reference model with the setting
+       of the pass start. Passed before and after the other fixes.
+   * - 14
+     - A state word has 81 bits, so the host reads it in several parts. The
+       host reads part 1 (fraction 0.90 at chip 100), the sequencer writes
+       back the next state (chip 229, fraction 0.07), and the host reads
+       part 2 and gets chip 229. The result is 229.90 chips where the true
+       phase was 229.07, an error of 0.83 chip, with both reads answered
+       OKAY.
+     - high
+     - Context reads go through a 128-bit read register. Every read that
+       goes to the memory loads the whole word into it, and a read of part
+       0 always goes to the memory. Reads of parts 1 to 3 of the word held
+       come from the register, until a host write commits a context word
+       or a host reset. The read order is stated in *Marfa-CORR interface*,
+       section Wide memory words.
+     - ``state_writes``, which reads a running channel's word across its
+       write-back and checks that parts 1 to 3 still belong to the word
+       that part 0 read, then that a new read gives the model's next state,
+       and that writes and host resets empty the register. Before the fix
+       it failed with parts of the new word. Passed after it.
 
 The other budgets of the plan were recomputed and found closing. They are
 derived in *Marfa-CORR specification*, section Sizes and margins, where the

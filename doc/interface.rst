@@ -24,12 +24,18 @@ reset           what it clears
 =============== ===================================================
 
 Both resets are active low and asynchronous at the pins. Each passes
-through a two-stage synchronizer, so the logic behind it enters and leaves
-reset two ``clk`` edges after the pin changes. The host registers load
-only at bus edges, so they may take one edge more. Hold a reset pin low
-for at least four ``clk`` cycles with the clock running. The memories keep
-their contents through either reset, and the wide-word staging register
-has no reset.
+through a two-stage synchronizer, so the core logic enters and leaves reset
+two ``clk`` edges after ``rst_core_n`` changes. The host reset passes one
+more register, which loads only at the end of cycles in which
+``div2_phase`` is low. The host logic therefore sees its reset change only
+at the start of a bus cycle, and takes it at the bus edge that ends that
+cycle. If the first ``clk`` edge that samples ``rst_axil_n`` in its new
+state is edge ``E``, that is the first bus edge at or after ``E + 3``. The
+``axil_*`` outputs change only at bus edges, also as the host reset starts
+and ends. Until the host logic first takes its reset after power-up, the
+``axil_*`` outputs are undefined. Hold a reset pin low for at least four
+``clk`` cycles with the clock running. The memories keep their contents
+through either reset, and the wide-word staging register has no reset.
 
 While ``rst_core_n`` is low:
 
@@ -52,9 +58,11 @@ While ``rst_axil_n`` is low:
 * Every host register returns to its reset value. ``CTRL`` goes to zero,
   so the sample stream stops being accepted and the search stops. Channel
   enables go to zero, so from the next context read every channel is
-  disabled. The pass in progress runs to its end and its dumps are sent.
-  Channels whose contexts were already read with the enable set still run
-  their next pass, with the reset tap modes and spacing (CBOC, 1/4 chip).
+  disabled. The pass in progress runs to its end with the tap modes and
+  spacing taken at its start, and its dumps are sent. Channels whose
+  contexts were already read with the enable set still run their next
+  pass, with the reset tap modes and spacing (CBOC, 1/4 chip).
+* The context read register holds no word.
 
 ``smp_tready`` rises within four cycles after ``rst_core_n`` rises, if
 ``CTRL.TRACK`` is set. After ``rst_axil_n`` rises, the bus slave raises
@@ -297,12 +305,14 @@ address                     reset     fields
 =========================== ========= =======================================
 
 Tap modes: 0 CBOC, 1 BOC(1,1) only, 2 BOC(6,1) only, 3 acts as CBOC.
-Spacing: 0 is 1/4 chip, 1 is 1/8, 2 is 1/16, 3 is 1/32. ``LANE_CFG[l]`` is
-sampled at the start of each pass, so a change takes effect from the next
-pass. Enable bits of channels at or above ``CHANNELS`` and ``LANE_CFG`` of
-lanes at or above ``LANES`` read as zero and ignore writes. Unused bits read
-as zero. Writes to ``ID`` are ignored with OKAY. Byte strobes apply to
-register writes, and a byte with its strobe low keeps its value.
+Spacing: 0 is 1/4 chip, 1 is 1/8, 2 is 1/16, 3 is 1/32. Each lane copies
+``LANE_CFG[l]`` at the start of each pass and uses only the copy during the
+pass, so every dump of a pass comes from one setting. A write or a host
+reset takes effect from the next pass. Enable bits of channels at or above
+``CHANNELS`` and ``LANE_CFG`` of lanes at or above ``LANES`` read as zero
+and ignore writes. Unused bits read as zero. Writes to ``ID`` are ignored
+with OKAY. Byte strobes apply to register writes, and a byte with its
+strobe low keeps its value.
 
 Wide memory words
 ~~~~~~~~~~~~~~~~~
@@ -311,8 +321,19 @@ A memory word is written as 32-bit parts, part ``k`` holding word bits
 ``32k+31:32k``. Parts go into a staging register, each byte under its
 strobe, and the whole word is written to the memory when its last part is
 written: part 3 for context and spectra words, part 7 for code words. That
-write uses the word address of the last part. A read of a context word
-returns part ``k`` of the word as stored, not of the staging register.
+write uses the word address of the last part.
+
+Context words are read through a 128-bit read register. A read of part 0
+reads the whole word from the memory into the read register and returns
+part 0. A read of part 1, 2 or 3 returns that part of the read register
+when the register holds the same word. Otherwise it reads the whole word
+from the memory into the register in the same way and returns the part. The
+register holds no word after a host reset and after every host write that
+commits a word to the context memory. A part that only goes into the
+staging register, and a refused state write, leave it as it is. Read part 0
+first and the other parts after it, so that all four parts come from one
+word, whole, even if the sequencer writes the word back between your reads.
+The staging register is never read.
 
 ================= ==================================== ==============
 space             word address from byte address ``a`` parts
@@ -371,8 +392,10 @@ is in the shadow                           the context read, and the channel run
                                            next context read
 host rate write and sequencer read         order free: the read gets the old or the new
                                            word, whole
-host read of a state word and write-back   order free: the read gets the old or the new
-                                           word, whole
+host read of a state word and write-back   order free: a read that goes to the memory
+                                           gets the old or the new word, whole. Parts
+                                           read from the read register after part 0 come
+                                           from the word that part 0 read
 host code write and window fetch           order free: the fetch gets the old or the new
                                            word, whole. Change codes only for channels that
                                            are disabled
@@ -387,7 +410,8 @@ register write in the same cycle as the    order free: the event sees the old or
 event that samples it (context read,       value
 pass start, counted ``fft_sof``, spectra
 write check)
-``LANE_CFG`` write during a pass           takes effect at the next pass start
+``LANE_CFG`` write or host reset during a  takes effect at the next pass start. The pass
+pass                                       in progress keeps the setting taken at its start
 read and write to one address              order free: the read gets the old or the new
                                            value
 write of a word's last part while another  each last-part write commits the whole staging

@@ -152,6 +152,9 @@ each channel and a rate word (``w``, ``r``) for each pair of channels, which
 is 1.5 words a channel and 240 words at ten lanes. Channel enables, tap modes
 and tap spacing are host registers in flops. Each lane has one shadow of its
 context, which also holds the enable of the channel that it was read for.
+At the swap each lane also copies its tap modes and spacing, and uses only
+the copy during the pass, so every dump of a pass comes from one setting
+and neither a host write nor a host reset changes a pass in progress.
 
 A channel of pass ``p`` goes through these steps in each block:
 
@@ -297,6 +300,14 @@ interface*, sections Host interface and Meeting requests.
 The staging register is loaded before use and has no reset. After power-up
 or a host reset you must write all parts of a word before its last part.
 
+A state word has 81 bits, so the host reads it in several parts, and the
+sequencer can write it back between two of them. Context reads therefore go
+through a 128-bit read register in ``pass_seq``. A read of part 0 reads the
+whole word into it, and a later read of part 1, 2 or 3 of the same word is
+answered from it. Any other read fills it from the memory in the same way.
+A host write to the context memory or a host reset empties it. The host
+reads part 0 first to get the four parts of one word.
+
 Memories
 --------
 
@@ -401,9 +412,16 @@ reset alone    stops                                    carries on
 ============== ======================================== ======================================
 
 The port behaviour during and after each reset is given in
-*Marfa-CORR interface*, section Clocks and resets. The host registers and the
-bus slave apply their reset only in cycles with ``div2_phase`` high, and
-they too change only on bus edges.
+*Marfa-CORR interface*, section Clocks and resets.
+
+The ``axil_*`` ports are timed over two cycles, so the host logic must
+change only at bus edges, also as its reset starts and ends. The host reset
+therefore passes a third register after its synchronizer, which loads only
+at the end of cycles with ``div2_phase`` low. Its output changes only as a
+bus cycle starts, and the host registers and the bus slave take it at the
+bus edge that ends that cycle. Without this register a host reset that
+rose in the middle of a bus cycle cleared the read response one ``clk``
+cycle before the bus edge at which the master samples it.
 
 Clock gating and power
 ----------------------
@@ -417,7 +435,8 @@ lane or search active, only the trunk up to the unit gates toggles.
 
 At least 92% of the flops must sit behind a gate. The design has 95 clock
 gates, and 99.97% of its 12,802 flops sit behind one. Only the four flops of
-the reset synchronizers run free.
+the reset synchronizers and the bus-phase register of the host reset run
+free.
 
 Power is standard-cell power from the testbench runs. The full-load run
 has all lanes and the search active. The idle run has the clock running and

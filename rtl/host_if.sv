@@ -489,29 +489,39 @@ module host_if #(
     end
   end
 
-  // Check the two-cycle paths: registers fed by the bus load only at the
-  // end of a cycle with div2_phase high
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Check the two-cycle paths: registers fed by the bus and the outputs
+  // change only at the end of a cycle with div2_phase high, in reset too
+  assert property (@(posedge clk) disable iff ($isunknown(reset))
                    $changed(write_address) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff ($isunknown(reset))
                    $changed(write_data) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff ($isunknown(reset))
                    $changed(write_strobe) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff ($isunknown(reset))
                    $changed(read_address) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff ($isunknown(reset))
                    $changed(write_state) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff ($isunknown(reset))
                    $changed(read_state) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff ($isunknown(reset))
                    $changed(axil_awready) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff ($isunknown(reset))
                    $changed(axil_wready) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
-                   $changed(axil_arready) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff ($isunknown(reset))
                    $changed(axil_bvalid) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff ($isunknown(reset))
+                   $changed(axil_bresp) |-> $past(div2_phase));
+  assert property (@(posedge clk) disable iff ($isunknown(reset))
+                   $changed(axil_arready) |-> $past(div2_phase));
+  assert property (@(posedge clk) disable iff ($isunknown(reset))
                    $changed(axil_rvalid) |-> $past(div2_phase));
+  assert property (@(posedge clk) disable iff ($isunknown(reset))
+                   $changed(axil_rdata) |-> $past(div2_phase));
+  assert property (@(posedge clk) disable iff ($isunknown(reset))
+                   $changed(axil_rresp) |-> $past(div2_phase));
+
+  // Check that the reset itself starts and ends with a bus cycle
+  assert property (@(posedge clk) disable iff ($isunknown(reset))
+                   $changed(reset) |-> ~$past(div2_phase));
 
 endmodule

@@ -51,6 +51,7 @@ module marfa_corr #(
   localparam int CHANNELS = 16 * LANES;
 
   logic core_reset;
+  logic host_reset_sync;
   logic host_reset;
 
   // Host registers
@@ -125,8 +126,17 @@ module marfa_corr #(
   reset_sync u_host_reset (
     .clk         (clk),
     .reset_pin_n (rst_axil_n),
-    .reset       (host_reset)
+    .reset       (host_reset_sync)
   );
+
+  // Start and end the host reset with a bus cycle. The host logic then
+  // takes it only at bus edges, so no axil output changes between them,
+  // where the two-cycle port paths would not hold.
+  always_ff @(posedge clk) begin
+    if (~div2_phase) begin
+      host_reset <= host_reset_sync;
+    end
+  end
 
   host_if #(
     .LANES (LANES)

@@ -83,6 +83,7 @@ module pass_seq #(
   logic table_clk;
   logic host_clk;
   logic host_data_clk;
+  logic host_word_clk;
 
   state_t state;
   logic [4:0] gap_count;
@@ -136,6 +137,10 @@ module pass_seq #(
   logic           host_granted;
   logic           host_read_ready;
   logic           host_issue;
+  logic [127:0]   host_word;
+  logic [7:0]     host_word_address;
+  logic           host_word_valid;
+  logic           host_word_hit;
 
   // Macro
   logic           macro_enable;
@@ -207,6 +212,13 @@ module pass_seq #(
     .enable      (host_reset | host_read_ready),
     .test_enable (test_enable),
     .gated_clk   (host_data_clk)
+  );
+
+  clk_gate u_host_word_gate (
+    .clk         (host_clk),
+    .enable      (host_read_ready & ~host_word_hit),
+    .test_enable (test_enable),
+    .gated_clk   (host_word_clk)
   );
 
   // Gap events
@@ -569,8 +581,32 @@ module pass_seq #(
     end
   end
 
+  // Return parts 1 to 3 from the word that part 0 read, so that a
+  // write-back between two host reads can't mix two states
+  assign host_word_hit = host_word_valid & (host_word_address == context_address) & (context_part != 2'd0);
+
   always_ff @(posedge host_data_clk) begin
-    context_read_data <= macro_read_data[32 * context_part +: 32];
+    if (host_word_hit) begin
+      context_read_data <= host_word[32 * context_part +: 32];
+    end else begin
+      context_read_data <= macro_read_data[32 * context_part +: 32];
+    end
+  end
+
+  always_ff @(posedge host_word_clk) begin
+    host_word         <= macro_read_data;
+    host_word_address <= context_address;
+  end
+
+  // Empty the read register on every host write
+  always_ff @(posedge host_clk) begin
+    if (host_reset) begin
+      host_word_valid <= 1'b0;
+    end else if (host_enable & context_write) begin
+      host_word_valid <= 1'b0;
+    end else if (host_read_ready) begin
+      host_word_valid <= 1'b1;
+    end
   end
 
   // Context macro
