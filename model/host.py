@@ -186,6 +186,41 @@ class HostMemory:
             return (word >> (32 * ((address >> 2) & 3))) & 0xFFFFFFFF, OKAY
         return 0, SLVERR
 
+    def reset_host(self):
+        """Clear the host registers as a host reset does. Memories and staging keep their contents."""
+        self.ctrl = 0
+        self.chan_en = [0] * CHAN_EN_COUNT
+        self.lane_cfg = [0] * LANE_CFG_COUNT
+
+    def block_settings(self, events):
+        """Enables and LANE_CFG values that each pass of a block runs with.
+
+        events lists the (pass, address, data) host writes made during the
+        block's passes, in order, with None for the address of a host reset.
+        Each is made after the contexts of the next pass were read, so it acts
+        on the enables from the pass after next and on LANE_CFG from the next
+        pass. The events are applied to the registers. The result suits
+        Tracker.run_block.
+        """
+        settings = [(list(self.chan_en), list(self.lane_cfg))]
+        for pass_index in range(PASSES):
+            for event_pass, address, data in events:
+                if event_pass != pass_index:
+                    continue
+                if address is None:
+                    self.reset_host()
+                elif self.write(address, data) != OKAY:
+                    raise ValueError(f"host write {address:#06x} in pass {pass_index} is refused")
+            settings.append((list(self.chan_en), list(self.lane_cfg)))
+        enables = []
+        lane_configs = []
+        for pass_index in range(PASSES):
+            chan_en = settings[max(pass_index - 1, 0)][0]
+            channels = [pass_index * self.lanes + lane for lane in range(self.lanes)]
+            enables.append([bool((chan_en[channel // 32] >> (channel % 32)) & 1) for channel in channels])
+            lane_configs.append(settings[pass_index][1][: self.lanes])
+        return enables, lane_configs
+
     def apply(self, writes):
         """Apply (address, data) writes with every strobe and return the responses."""
         return [self.write(address, data) for address, data in writes]

@@ -363,6 +363,53 @@ class HostTest(unittest.TestCase):
         memory.write(host.ID, 0)
         self.assertEqual(memory.read(host.ID), (0x4D430109, host.OKAY))
 
+    def test_host_reset(self):
+        memory = host.HostMemory(6)
+        memory.apply(host.host_program(lane_configs=[0x3FFFF] * 6, chan_en=[5, 6, 7], ctrl=host.control(track=True)))
+        memory.write(0x1000 + 16 * 200 + 12, 0x12345678)
+        memory.reset_host()
+        for address in [host.CTRL, host.CHAN_EN, host.CHAN_EN + 8, host.LANE_CFG + 4 * 5]:
+            self.assertEqual(memory.read(address), (0, host.OKAY))
+        self.assertEqual(memory.read(0x1000 + 16 * 200 + 12), (0x12345678, host.OKAY))
+
+    def test_block_settings(self):
+        lanes = 6
+        memory = host.HostMemory(lanes)
+        first = [tracking.lane_config([lane % 3] * 8, lane % 4) for lane in range(lanes)]
+        changed = tracking.lane_config([2, 1, 0, 3, 2, 1, 0, 3], 3)
+        chan_en = tracking.enable_registers([True] * (16 * lanes))
+        memory.apply(host.host_program(lane_configs=first, chan_en=chan_en))
+        events = [
+            (3, host.LANE_CFG + 4 * 2, changed),
+            (6, None, 0),
+            (6, host.LANE_CFG + 4 * 5, 0x10000),
+        ]
+        enables, configs = memory.block_settings(events)
+
+        # LANE_CFG from the next pass, enables from the pass after next
+        self.assertEqual(configs[3], first)
+        self.assertEqual(configs[4], first[:2] + [changed] + first[3:])
+        self.assertEqual(configs[6], configs[4])
+        self.assertEqual(configs[7], [0] * 5 + [0x10000])
+        self.assertEqual(configs[15], configs[7])
+        self.assertTrue(all(all(pass_enables) for pass_enables in enables[:8]))
+        self.assertFalse(any(any(pass_enables) for pass_enables in enables[8:]))
+        self.assertEqual(memory.ctrl, 0)
+        with self.assertRaises(ValueError):
+            host.HostMemory(lanes).block_settings([(0, host.CTRL + 0x100, 1)])
+
+        # each pass runs as a block under that pass's own settings would
+        rng = np.random.default_rng(59)
+        tracker = build_tracker(lanes, rng, range(16 * lanes), first)
+        alone = [tracking.Tracker(lanes, tracker.codes, tracker.context, tracker.enables, configs[index])
+                 for index in (3, 4, 7)]
+        block = random_block(rng)
+        dumps = tracker.run_block(*block, enables, configs)
+        for index, other in zip((3, 4, 7), alone):
+            expected = [beat for beat in other.run_block(*block) if beat.channel // lanes == index]
+            self.assertEqual([beat for beat in dumps if beat.channel // lanes == index], expected)
+        self.assertEqual({beat.channel // lanes for beat in dumps}, set(range(8)))
+
 
 class TrackingTest(unittest.TestCase):
     def test_dump_format(self):

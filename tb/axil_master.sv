@@ -93,9 +93,7 @@ module axil_master
   logic        ar_valid = 0;
   logic        r_ready = 0;
 
-  // outputs of the last cycle
-  logic [38:0] previous_outputs = 0;
-  bit          previous_judged = 0;
+  // responses held from the last bus edge
   logic        held_bvalid = 0;
   logic [1:0]  held_bresp = 0;
   logic        held_rvalid = 0;
@@ -147,9 +145,7 @@ module axil_master
 
   // check outputs every cycle
   function automatic void check_outputs(longint edge_number);
-    logic [38:0] outputs;
     int phase;
-    outputs = {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rresp, axil_rdata};
     phase = reset_phase(1, edge_number);
     if (phase == 2) begin
       if ({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid} !== 5'b0)
@@ -160,12 +156,6 @@ module axil_master
         fail($sformatf("unknown AXI4-Lite control output: awready %b wready %b bvalid %b arready %b rvalid %b",
                        axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid));
     end
-
-    // check changes off bus edges
-    if (phase != 3 && previous_judged && outputs !== previous_outputs && edge_number[0] == 1'b0)
-      fail($sformatf("AXI4-Lite outputs changed at edge %0d, which ends a cycle with div2_phase low", edge_number - 1));
-    previous_outputs = outputs;
-    previous_judged = (phase != 3);
   endfunction
 
   // step the bus
@@ -184,8 +174,8 @@ module axil_master
     ar_fire = ar_valid && axil_arready === 1'b1;
     r_fire = axil_rvalid === 1'b1 && r_ready;
 
-    // ignore outputs until reset shows
-    if (draining) begin
+    // ignore outputs until reset shows, and before the first reset acts
+    if (draining || phase == 3) begin
       if (phase == 2)
         draining = 0;
       aw_fire = 0;
@@ -206,7 +196,8 @@ module axil_master
       if (axil_bvalid === 1'b1 && $isunknown(axil_bresp))
         fail("unknown bresp with bvalid high");
       if (axil_rvalid === 1'b1 && $isunknown({axil_rresp, axil_rdata}))
-        fail($sformatf("unknown rdata or rresp with rvalid high: %h %b", axil_rdata, axil_rresp));
+        fail($sformatf("unknown rdata or rresp with rvalid high: %h %b, reading %h", axil_rdata, axil_rresp,
+                       read_current.address));
     end
     held_bvalid = (phase == 0) && axil_bvalid === 1'b1 && !b_ready;
     held_bresp = axil_bresp;
@@ -252,6 +243,8 @@ module axil_master
             overrun_known = 0;
         end else if (response == SLVERR && write_current.mirror)
           mirror_refused(write_current.address, write_current.data, write_current.strobes);
+        if (is_lane_cfg(write_current.address))
+          lane_cfg_change_end = edge_number;
         if (write_current.tag != 0) begin
           write_response[write_current.tag] = response;
           write_accept_edge[write_current.tag] = write_accepted;
@@ -319,6 +312,8 @@ module axil_master
       if (write_current.expected == AUTO)
         write_current.expected = expected_write_response(write_current.address);
       write_busy = 1;
+      if (is_lane_cfg(write_current.address))
+        lane_cfg_change_start = edge_number;
       aw_done = 0;
       w_done = 0;
       aw_wait = write_current.aw_delay;

@@ -211,14 +211,16 @@ module marfa_corr_tb;
   endtask
 
   // The host reset pin changes in a cycle that ends on a bus edge, as a
-  // reset made in the bus clock domain would.
-  task automatic assert_host_reset();
+  // reset made in the bus clock domain would, unless the pin is to fall in a
+  // cycle with div2_phase low.
+  task automatic assert_host_reset(bit phase_high = 1);
     @(negedge clk);
-    while (!cycle[0])
+    while (cycle[0] != phase_high)
       @(negedge clk);
     rst_axil_n = 0;
     host_fall = cycle + 1;
     host_held = 1;
+    lane_cfg_change_start = cycle;
     u_host.abort_all();
     track_known = -1;
     search_known = -1;
@@ -227,9 +229,9 @@ module marfa_corr_tb;
     note("rst_axil_n low");
   endtask
 
-  task automatic release_host_reset();
+  task automatic release_host_reset(bit phase_high = 1);
     @(negedge clk);
-    while (!cycle[0])
+    while (cycle[0] != phase_high)
       @(negedge clk);
     rst_axil_n = 1;
     host_rise = cycle + 1;
@@ -239,7 +241,8 @@ module marfa_corr_tb;
 
   // clear the register mirror
   task automatic settle_host_reset();
-    wait_until(next_bus_edge(host_fall + 2) + 2);
+    wait_until(reset_edge(1, host_fall) + 2);
+    lane_cfg_change_end = cycle;
     ctrl_register = 0;
     for (int i = 0; i < 5; i++)
       chan_en_register[i] = 0;
@@ -250,6 +253,35 @@ module marfa_corr_tb;
     bank_known = 0;
     overrun_known = 0;
   endtask
+
+  // Check that the AXI4-Lite outputs change only at edges that end a cycle
+  // with div2_phase high, in and out of reset. A change from an unknown value
+  // is allowed. Before the first host reset has acted, the values of a
+  // two-state start count as unknown.
+  logic [40:0] bus_outputs_before = 0;
+  bit          bus_outputs_judged = 0;
+  logic        phase_at_edge = 0;
+
+  function automatic string bus_outputs_text(logic [40:0] value);
+    return $sformatf("awready %b wready %b bvalid %b bresp %b arready %b rvalid %b rresp %b rdata %h", value[40],
+                     value[39], value[38], value[37:36], value[35], value[34], value[33:32], value[31:0]);
+  endfunction
+
+  always @(posedge clk)
+    phase_at_edge = div2_phase;
+
+  always @(negedge clk) begin
+    logic [40:0] outputs;
+    logic [40:0] changed;
+    outputs = {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rresp, axil_rdata};
+    for (int b = 0; b < 41; b++)
+      changed[b] = !$isunknown(bus_outputs_before[b]) && outputs[b] !== bus_outputs_before[b];
+    if (bus_outputs_judged && changed != 0 && !phase_at_edge)
+      fail($sformatf("AXI4-Lite outputs changed at edge %0d, which ends a cycle with div2_phase low: %s, were %s",
+                     cycle, bus_outputs_text(outputs), bus_outputs_text(bus_outputs_before)));
+    bus_outputs_before = outputs;
+    bus_outputs_judged = reset_phase(1, cycle + 1) != 3;
+  end
 
   // case files
 
@@ -270,6 +302,7 @@ module marfa_corr_tb;
   int case_lanes = 0;
   int case_blocks = 0;
   int case_frames = 0;
+  logic [79:0] case_events [$];
   string case_folder = "";
 
   function automatic bit file_exists(string path);
@@ -286,6 +319,7 @@ module marfa_corr_tb;
   endfunction
 
   task automatic load_case(string name);
+    int states;
     case_folder = {case_root, "/", name};
     if (!file_exists(case_file("meta.hex"))) begin
       fail($sformatf("case file %s is missing", case_file("meta.hex")));
@@ -296,6 +330,11 @@ module marfa_corr_tb;
     case_lanes = int'(meta_file[1]);
     case_blocks = int'(meta_file[2]);
     case_frames = int'(meta_file[3]);
+    states = int'(meta_file[5]);
+    case_events.delete();
+    if (meta_count > 5 + states)
+      for (int i = 0; i < int'(meta_file[6 + states]); i++)
+        case_events.push_back(meta_file[7 + states + i][79:0]);
     if (file_exists(case_file("host.hex"))) begin
       $readmemh(case_file("host.hex"), host_file);
       host_count = int'(host_file[0]);
@@ -325,8 +364,8 @@ module marfa_corr_tb;
     if (fft_count != case_frames * FRAME_BEATS || prod_count != fft_count || frame_count != case_frames)
       fail($sformatf("case %s: %0d FFT beats, %0d products and %0d frame banks for %0d frames", name, fft_count,
                      prod_count, frame_count, case_frames));
-    note($sformatf("case %s: LANES %0d, %0d blocks, %0d frames, %0d host writes, %0d dump beats", name, case_lanes,
-                   case_blocks, case_frames, host_count, dump_count));
+    note($sformatf("case %s: LANES %0d, %0d blocks, %0d frames, %0d host writes, %0d dump beats, %0d host events", name,
+                   case_lanes, case_blocks, case_frames, host_count, dump_count, case_events.size()));
   endtask
 
   // host access
@@ -430,6 +469,14 @@ module marfa_corr_tb;
     note("host program loaded");
   endtask
 
+  task automatic read_context_part(int word, int part, logic [31:0] expected);
+    logic [31:0] data;
+    int response;
+    int tag;
+    tag = u_host.post_read(CONTEXT_BASE + 16 * word + 4 * part, OKAY, expected, 1);
+    u_host.wait_read(tag, data, response);
+  endtask
+
   // read back state words
   task automatic check_state_words(int first_channel, int last_channel);
     for (int channel = first_channel; channel <= last_channel; channel++)
@@ -528,6 +575,7 @@ module marfa_corr_tb;
   bit     sb_computed [PASSES];
   bit     sb_applied [PASSES];
   logic [MAX_LANES-1:0] sb_enables [PASSES];
+  logic [31:0]  sb_config [PASSES][MAX_LANES];
   logic [127:0] sb_start [PASSES][MAX_LANES];
   logic [127:0] sb_rates [PASSES][MAX_LANES];
   logic [127:0] sb_end [PASSES][MAX_LANES];
@@ -588,7 +636,7 @@ module marfa_corr_tb;
         continue;
       channel = pass_index * lanes + lane;
       result = run_channel(sb_start[pass_index][lane], sb_rates[pass_index][lane], channel % 2,
-                           lane_cfg_register[lane], sb_block);
+                           sb_config[pass_index][lane], sb_block);
       sb_end[pass_index][lane] = result.state;
       for (int t = 0; t < TAPS; t++)
         beats.push_back('{data: result.taps[t], user: {channel[7:0], t[2:0]}, last: (t == 7), block_end: 0,
@@ -654,9 +702,22 @@ module marfa_corr_tb;
   // A pass started after the previous poll was taken and before this one
   // answered, and two starts lie at least a pass of samples apart.
   function automatic void sb_pass_seen(int pass_index);
+    longint earliest;
     sb_seen[pass_index] = status_response_edge;
     sb_after[pass_index] = sb_last_poll;
     sb_pass = pass_index;
+
+    // take the lane settings in force at the pass start
+    earliest = sb_after[pass_index];
+    if (pass_index == 0 && block_done[sb_block] > earliest)
+      earliest = block_done[sb_block];
+    if (pass_index > 0 && sb_after[pass_index - 1] + BLOCK_SAMPLES > earliest)
+      earliest = sb_after[pass_index - 1] + BLOCK_SAMPLES;
+    if (lane_cfg_change_end > earliest || lane_cfg_change_start > lane_cfg_change_end)
+      fail($sformatf("bench: LANE_CFG changed between edges %0d and %0d, too near the start of pass %0d, which lies between edges %0d and %0d",
+                     lane_cfg_change_start, lane_cfg_change_end, pass_index, earliest, sb_seen[pass_index]));
+    for (int lane = 0; lane < MAX_LANES; lane++)
+      sb_config[pass_index][lane] = lane_cfg_register[lane];
     if (pass_index == 0)
       sb_snapshot(0);
     else if (sb_after[pass_index - 1] != 0 && status_response_edge - sb_after[pass_index - 1] < BLOCK_SAMPLES)
@@ -1390,8 +1451,11 @@ module marfa_corr_tb;
     foreach (unmapped[i])
       read_check(unmapped[i], data);
 
-    // write and read context words
+    // Write and read context words with every channel disabled, so that
+    // no state write is refused and no read finds a word never written.
     set_ctrl(3'b000);
+    for (int i = 0; i < 5; i++)
+      write_word(CHAN_EN_ADDRESS + 4 * i, 32'h0);
     post_context_word(240, {$urandom, $urandom, $urandom, $urandom});
     post_context_word(RATE_WORD_BASE, {$urandom, $urandom, $urandom, $urandom});
     post_context_word(MAX_CHANNELS - 1, {$urandom, $urandom, $urandom, $urandom});
@@ -1487,6 +1551,8 @@ module marfa_corr_tb;
     u_host.ar_delay_max = 3;
     u_host.bready_percent = 40;
     u_host.rready_percent = 40;
+    for (int i = 0; i < 8; i++)
+      post_context_word(246 + i, {$urandom, $urandom, $urandom, $urandom});
     for (int i = 0; i < 60; i++) begin
       address = registers[1 + $urandom_range(registers.size() - 2)];
       write_word(address, $urandom);
@@ -1617,17 +1683,84 @@ module marfa_corr_tb;
     check_state_words(0, 3 * lanes - 1);
   endtask
 
+  // Reset the host while a write or a read response is held, with the pin
+  // falling and rising in cycles with div2_phase high or low. A read of ID
+  // and the given write are offered before the release, so that the first
+  // bus edge after the readies rise must take them.
+  task automatic reset_holding_response(bit hold_write, bit phase_high, logic [15:0] read_address,
+                                        logic [15:0] write_address, logic [31:0] write_data);
+    logic [31:0] data;
+    int response;
+    int tag;
+    int id_tag;
+    int write_tag;
+    longint expected_edge;
+    string kind;
+    kind = "read";
+    if (hold_write)
+      kind = "write";
+    note($sformatf("host reset with a %s response held, pin changing with div2_phase %0d", kind, phase_high));
+
+    // hold the response
+    if (hold_write) begin
+      u_host.bready_percent = 0;
+      tag = u_host.post_write(LANE_CFG_ADDRESS + 4, lane_cfg_register[1], 4'hF, OKAY);
+      while (axil_bvalid !== 1'b1)
+        @(negedge clk);
+    end else begin
+      u_host.rready_percent = 0;
+      tag = u_host.post_read(read_address, EITHER, 0, 0);
+      while (axil_rvalid !== 1'b1)
+        @(negedge clk);
+    end
+    wait_cycles(3 + $urandom_range(2));
+    assert_host_reset(phase_high);
+    if (hold_write)
+      u_host.wait_write(tag, response);
+    else
+      u_host.wait_read(tag, data, response);
+    if (response != ABORTED)
+      fail($sformatf("a %s response held at the host reset was taken", kind));
+    u_host.bready_percent = 100;
+    u_host.rready_percent = 100;
+    settle_host_reset();
+
+    // offer accesses across the release
+    wait_cycles(10);
+    id_tag = u_host.post_read(ID_ADDRESS, OKAY, identity(), 1);
+    write_tag = u_host.post_write(write_address, write_data, 4'hF, OKAY);
+    release_host_reset(phase_high);
+    u_host.wait_read(id_tag, data, response);
+    u_host.wait_write(write_tag, response);
+    expected_edge = reset_edge(1, host_rise) + 2;
+    note($sformatf("after the host reset: read taken at edge %0d, write at edge %0d, pin rose before edge %0d",
+                   u_host.read_accept_edge[id_tag], u_host.write_accept_edge[write_tag], host_rise));
+    if (u_host.read_accept_edge[id_tag] != expected_edge || u_host.write_accept_edge[write_tag] != expected_edge)
+      fail($sformatf("first accesses after the host reset taken at edges %0d and %0d, expected %0d",
+                     u_host.read_accept_edge[id_tag], u_host.write_accept_edge[write_tag], expected_edge));
+
+    // check reset values
+    read_check(CTRL_ADDRESS, data);
+    for (int i = 0; i < 5; i++)
+      read_check(CHAN_EN_ADDRESS + 4 * i, data);
+    for (int l = 0; l < MAX_LANES; l++)
+      read_check(LANE_CFG_ADDRESS + 4 * l, data);
+  endtask
+
   task automatic run_reset_axil();
     longint seen;
+    logic [79:0] host_event;
+    logic [79:0] next_event;
+    logic [15:0] write_address;
+    logic [31:0] write_data;
     logic [31:0] data;
-    logic [31:0] config_value;
+    logic [127:0] held_word;
     int response;
-    int write_tag;
-    int read_tag;
-    int id_tag;
-    int config_tag;
-    longint expected_edge;
-    load_case("base");
+    int block;
+    int pass_index;
+    int reset_pass;
+    int held_channel;
+    load_case("lanecfg");
     bring_up(1);
     post_random_spectra(0);
     host_idle();
@@ -1644,60 +1777,80 @@ module marfa_corr_tb;
     wait_block_done(0, cycle + 5000);
     send_varied_block(0, 16'h0F00, 80);
 
-    // Reset the host in pass 6, after pass 7's contexts were read, with a
-    // write and a read waiting for their responses.
-    wait_pass(0, 6, cycle + 60000, seen);
-    wait_until(seen + 2000);
-    stop_frames();
-    pause_scoreboard();
-    u_host.bready_percent = 0;
-    u_host.rready_percent = 0;
-    write_tag = u_host.post_write(LANE_CFG_ADDRESS + 4, lane_cfg_register[1], 4'hF, OKAY);
-    read_tag = u_host.post_read(CONTEXT_BASE + 16, EITHER, 0, 0);
-    wait_cycles(30);
-    sb_case_blocks = 0;
-    assert_host_reset();
-    u_host.wait_write(write_tag, response);
-    if (response != ABORTED)
-      fail("a write in progress at the host reset was answered");
-    u_host.wait_read(read_tag, data, response);
-    if (response != ABORTED)
-      fail("a read in progress at the host reset was answered");
-    u_host.bready_percent = 100;
-    u_host.rready_percent = 100;
-    settle_host_reset();
+    // Make the case's host events 2,500 cycles into their passes. The write
+    // that follows a host reset in the same pass is offered across each
+    // release.
+    block = -1;
+    pass_index = -1;
+    reset_pass = -1;
+    held_channel = 0;
+    held_word = 0;
+    for (int i = 0; i < case_events.size(); i++) begin
+      host_event = case_events[i];
+      if (int'(host_event[75:72]) != block || int'(host_event[67:64]) != pass_index) begin
+        block = int'(host_event[75:72]);
+        pass_index = int'(host_event[67:64]);
+        wait_pass(block, pass_index, cycle + 80000, seen);
+        wait_until(seen + 2500);
+      end
 
-    // offer accesses across the release
-    wait_cycles(20);
-    config_value = 32'h0001_9C4B;
-    id_tag = u_host.post_read(ID_ADDRESS, OKAY, identity(), 1);
-    config_tag = u_host.post_write(LANE_CFG_ADDRESS + 4 * (lanes - 1), config_value, 4'hF, OKAY);
-    release_host_reset();
-    u_host.wait_read(id_tag, data, response);
-    u_host.wait_write(config_tag, response);
-    expected_edge = next_bus_edge(host_rise + 2) + 2;
-    note($sformatf("after the host reset: read taken at edge %0d, write at edge %0d, pin rose before edge %0d",
-                   u_host.read_accept_edge[id_tag], u_host.write_accept_edge[config_tag], host_rise));
-    if (u_host.read_accept_edge[id_tag] != expected_edge || u_host.write_accept_edge[config_tag] != expected_edge)
-      fail($sformatf("first accesses after the host reset taken at edges %0d and %0d, expected %0d",
-                     u_host.read_accept_edge[id_tag], u_host.write_accept_edge[config_tag], expected_edge));
+      // write a register and check that the pass goes on
+      if (!host_event[48]) begin
+        write_word(host_event[47:32], host_event[31:0]);
+        note($sformatf("host event: %h written with %h in pass %0d", host_event[47:32], host_event[31:0], pass_index));
+        read_status(data, response);
+        if (response == OKAY && int'(data[7:4]) != pass_index)
+          fail($sformatf("bench: STATUS shows pass %0d after the write planned for pass %0d", data[7:4], pass_index));
+        continue;
+      end
 
-    // check reset values
-    read_check(CTRL_ADDRESS, data);
-    for (int i = 0; i < 5; i++)
-      read_check(CHAN_EN_ADDRESS + 4 * i, data);
-    for (int l = 0; l < MAX_LANES; l++)
-      read_check(LANE_CFG_ADDRESS + 4 * l, data);
-    read_status(data, response);
-    sb_pause = 0;
+      // reset the host four times in the pass, the last time while the
+      // response to a read of a state word of the pass is held
+      write_address = CTRL_ADDRESS;
+      write_data = 0;
+      if (i + 1 < case_events.size()) begin
+        next_event = case_events[i + 1];
+        if (next_event[75:64] == host_event[75:64] && !next_event[48]) begin
+          write_address = next_event[47:32];
+          write_data = next_event[31:0];
+          i++;
+        end
+      end
+      note($sformatf("host event: host resets in pass %0d", pass_index));
+      stop_frames();
+      pause_scoreboard();
+      reset_pass = pass_index;
+      held_channel = pass_index * lanes + find_lane(pass_index, 1);
+      held_word = context_mirror[held_channel];
+      reset_holding_response(1, 1, ID_ADDRESS, write_address, write_data);
+      reset_holding_response(0, 0, ID_ADDRESS, write_address, write_data);
+      reset_holding_response(1, 0, ID_ADDRESS, write_address, write_data);
+      reset_holding_response(0, 1, CONTEXT_BASE + 16 * held_channel, write_address, write_data);
+      read_status(data, response);
+      if (response == OKAY && int'(data[7:4]) != pass_index)
+        fail($sformatf("bench: STATUS shows pass %0d after the host resets planned for pass %0d", data[7:4], pass_index));
+      sb_pause = 0;
+    end
 
-    // finish the two passes, then check every state word
-    wait_pass(0, 9, cycle + 30000, seen);
-    wait_until(seen + SNAPSHOT_DELAY + 2 * sb_poll_cycles);
+    // The host reset emptied the context read register, so after the
+    // write-back a read of part 1 of the word held before goes to the memory.
+    if (reset_pass < 0)
+      fail("bench: the case has no host reset");
+    else begin
+      wait_pass(block, reset_pass + 2, cycle + 30000, seen);
+      if (context_mirror[held_channel][63:32] === held_word[63:32])
+        fail($sformatf("bench: part 1 of the state word of channel %0d did not change in its pass", held_channel));
+      read_context_part(held_channel, 1, context_mirror[held_channel][63:32]);
+      note($sformatf("part 1 of channel %0d after its write-back read, %h before the host reset", held_channel,
+                     held_word[63:32]));
+    end
+
+    // finish the block, then check every state word
+    wait_replayed(0, cycle + 80000);
     sb_run = 0;
     u_dumps.mode = 0;
     u_dumps.wait_drained(cycle + 3000);
-    check_state_words(0, channels - 1);
+    end_of_tracking(1);
   endtask
 
   task automatic run_state_writes();
@@ -1707,7 +1860,6 @@ module marfa_corr_tb;
     int responses;
     int refused;
     bit opened;
-    bit done;
     int channel_a;
     int channel_b;
     int channel_c;
@@ -1715,7 +1867,14 @@ module marfa_corr_tb;
     int channel_e;
     int channel_f;
     int channel_g;
+    int channel_held;
+    int channel_first_part;
+    int channel_idle;
+    int channel_last;
+    int tag;
     logic [127:0] value;
+    logic [127:0] word_before;
+    logic [127:0] other_before;
     load_case("base");
     bring_up(1);
     sb_run = 1;
@@ -1762,46 +1921,45 @@ module marfa_corr_tb;
     wait_until(seen + 2000);
     write_state(channel_c, new_state(channel_c), SLVERR, response);
 
-    // write in the shadow after clearing the enable
+    // Write in the shadow after clearing the enable. The context was read
+    // with the enable set, so the channel is pending and the memory keeps
+    // its word.
     set_enable(channel_d, 0);
     value = new_state(channel_d);
     write_state(channel_d, value, SLVERR, response);
+    check_state_words(channel_d, channel_d);
 
     // write live after clearing the enable
     wait_pass(0, 5, cycle + 30000, seen);
     wait_until(seen + 2000);
     write_state(channel_d, value, SLVERR, response);
+    check_state_words(channel_d, channel_d);
 
-    // repeat until the write-back
+    // Repeat with parts that do not commit until the write-back opens the
+    // word, then read back the state that the pass left.
     wait_until(seen + 6000);
     opened = 0;
-    done = 0;
     refused = 0;
     responses = 0;
-    for (int attempt = 0; attempt < 600 && !done; attempt++)
-      for (int part = 0; part < 4 && !done; part++) begin
-        response = 0;
-        begin
-          int tag;
-          tag = u_host.post_write(CONTEXT_BASE + 16 * channel_d + 4 * part, value[32*part +: 32], 4'hF, EITHER, 0);
-          u_host.wait_write(tag, response);
-        end
+    for (int attempt = 0; attempt < 600 && !opened; attempt++)
+      for (int part = 0; part < 3 && !opened; part++) begin
+        tag = u_host.post_write(CONTEXT_BASE + 16 * channel_d + 4 * part, value[32*part +: 32], 4'hF, EITHER, 0);
+        u_host.wait_write(tag, response);
         responses++;
-        if (response == SLVERR) begin
+        if (response == SLVERR)
           refused++;
-          if (opened)
-            fail($sformatf("state write to channel %0d refused again after it had been taken", channel_d));
-        end else if (response == OKAY) begin
-          if (!opened)
-            sb_apply(5);
+        else if (response == OKAY) begin
           opened = 1;
           mirror_write(CONTEXT_BASE + 16 * channel_d + 4 * part, value[32*part +: 32], 4'hF);
-          done = (part == 3);
         end
       end
     note($sformatf("pending channel %0d: %0d of %0d parts refused before the write-back", channel_d, refused, responses));
-    if (!done)
+    if (!opened)
       fail($sformatf("state word of channel %0d never opened after its pass", channel_d));
+    sb_apply(5);
+    check_state_words(channel_d, channel_d);
+
+    // write the new state, then run from it in the next block
     write_state(channel_d, value, OKAY, response);
     check_state_words(channel_d, channel_d);
     set_enable(channel_d, 1);
@@ -1819,10 +1977,65 @@ module marfa_corr_tb;
     wait_until(seen + 2000);
     write_state(channel_f, new_state(channel_f), SLVERR, response);
 
+    // Read a running channel's state word whole and part 0 again. After the
+    // write-back, parts 1 to 3 still come from the read register, and a new
+    // read of part 0 brings the advanced word.
+    channel_held = 10 * lanes + find_lane(10, 1);
+    channel_first_part = 12 * lanes + find_lane(12, 1);
+    channel_idle = 13 * lanes + find_lane(13, 0);
+    channel_last = 15 * lanes + find_lane(15, 1);
+    note($sformatf("context read register: held %0d, part 2 first %0d, idle %0d, over a write %0d", channel_held,
+                   channel_first_part, channel_idle, channel_last));
+    wait_pass(0, 10, cycle + 30000, seen);
+    wait_until(seen + 1000);
+    word_before = context_mirror[channel_held];
+    check_state_words(channel_held, channel_held);
+    read_context_part(channel_held, 0, word_before[31:0]);
+    wait_pass(0, 12, cycle + 30000, seen);
+    wait_until(seen + 1000);
+    for (int part = 1; part < 4; part++)
+      read_context_part(channel_held, part, word_before[32*part +: 32]);
+    if (context_mirror[channel_held][63:32] === word_before[63:32])
+      fail($sformatf("bench: part 1 of the state word of channel %0d did not change in its pass", channel_held));
+    check_state_words(channel_held, channel_held);
+
+    // A part other than 0 of another word comes from the memory, and loads
+    // that word into the read register.
+    other_before = context_mirror[channel_first_part];
+    if (context_mirror[channel_idle][95:64] === context_mirror[channel_held][95:64] ||
+        context_mirror[channel_idle][95:64] === other_before[95:64])
+      fail($sformatf("bench: part 2 of the state words of channels %0d, %0d and %0d is not distinct", channel_held,
+                     channel_idle, channel_first_part));
+    read_context_part(channel_idle, 2, context_mirror[channel_idle][95:64]);
+    read_context_part(channel_first_part, 2, other_before[95:64]);
+    wait_pass(0, 14, cycle + 30000, seen);
+    wait_until(seen + 1000);
+    read_context_part(channel_first_part, 1, other_before[63:32]);
+    if (context_mirror[channel_first_part][63:32] === other_before[63:32])
+      fail($sformatf("bench: part 1 of the state word of channel %0d did not change in its pass", channel_first_part));
+    check_state_words(channel_first_part, channel_first_part);
+
+    // A host write of the held word empties the read register.
+    read_context_part(channel_idle, 0, context_mirror[channel_idle][31:0]);
+    post_context_word(channel_idle, new_state(channel_idle));
+    host_idle();
+    read_context_part(channel_idle, 1, context_mirror[channel_idle][63:32]);
+
+    // So does a write of another word, seen after the write-back.
+    wait_pass(0, 15, cycle + 30000, seen);
+    wait_until(seen + 1000);
+    word_before = context_mirror[channel_last];
+    read_context_part(channel_last, 0, word_before[31:0]);
+    post_context_word(250, {$urandom, $urandom, $urandom, $urandom});
+    host_idle();
+
     // Run the next block from the new states. STATUS is polled every few
     // cycles while that replay starts, to see the pass field it shows then.
     wait_replayed(0, block_done[0] + 120000);
     u_dumps.wait_drained(cycle + 2000);
+    if (context_mirror[channel_last][63:32] === word_before[63:32])
+      fail($sformatf("bench: part 1 of the state word of channel %0d did not change in its pass", channel_last));
+    read_context_part(channel_last, 1, context_mirror[channel_last][63:32]);
     check_state_words(0, channels - 1);
     sb_poll_cycles = 2;
     wait_cycles(250);

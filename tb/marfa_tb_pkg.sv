@@ -100,6 +100,10 @@ package marfa_tb_pkg;
   bit           pending [MAX_CHANNELS];
   int           active_bank = -1;
 
+  // span of the last LANE_CFG write or host reset, from its start to its end
+  longint lane_cfg_change_start = 0;
+  longint lane_cfg_change_end = 0;
+
   // accepted sample blocks
   logic [15:0] block_data [MAX_BLOCKS][BLOCK_BEATS];
   longint block_done [MAX_BLOCKS];
@@ -167,18 +171,24 @@ package marfa_tb_pkg;
     return edge_number[0] ? edge_number + 1 : edge_number;
   endfunction
 
+  // Edge at which a reset pin change reaches the logic. The host reset
+  // passes a third register that loads at the end of cycles with div2_phase
+  // low, so the host logic takes it at the bus edge that ends the next cycle.
+  function automatic longint reset_edge(bit host_domain, longint pin_edge);
+    return host_domain ? next_bus_edge(pin_edge + 3) : pin_edge + 2;
+  endfunction
+
   // Phase of the outputs in the cycle that ends at the edge. It is 0 while
   // running, 1 while entering reset (either value allowed), 2 at reset values
-  // and 3 before any reset has acted. Host registers enter and leave reset on
-  // bus edges only.
+  // and 3 before any reset has acted.
   function automatic int reset_phase(bit host_domain, longint edge_number);
     longint first_fall = host_domain ? host_first_fall : core_first_fall;
     longint fall = host_domain ? host_fall : core_fall;
     longint rise = host_domain ? host_rise : core_rise;
     bit held = host_domain ? host_held : core_held;
-    longint enter = host_domain ? next_bus_edge(fall + 2) : fall + 2;
-    longint leave = host_domain ? next_bus_edge(rise + 2) : rise + 2;
-    longint first_enter = host_domain ? next_bus_edge(first_fall + 2) : first_fall + 2;
+    longint enter = reset_edge(host_domain, fall);
+    longint leave = reset_edge(host_domain, rise);
+    longint first_enter = reset_edge(host_domain, first_fall);
     if (edge_number <= first_enter)
       return 3;
     if (edge_number >= fall + 2 && edge_number <= enter)
@@ -238,6 +248,10 @@ package marfa_tb_pkg;
 
   function automatic bit is_register(logic [15:0] address);
     return address < 16'h0100 && register_mapped(address);
+  endfunction
+
+  function automatic bit is_lane_cfg(logic [15:0] address);
+    return address >= LANE_CFG_ADDRESS && address <= LANE_CFG_ADDRESS + 36;
   endfunction
 
   // predict a write response
@@ -342,6 +356,8 @@ package marfa_tb_pkg;
     if (address >= CONTEXT_BASE && address < SPECTRA_BASE) begin
       word = (address - CONTEXT_BASE) >> 4;
       data = context_mirror[word][32*address[3:2] +: 32];
+      if (!context_known[word])
+        fail($sformatf("bench: context word %0d is read but was never written", word));
       return context_known[word];
     end
     response = SLVERR;

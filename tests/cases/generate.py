@@ -30,6 +30,12 @@ empty prod.hex. The entries of meta.hex are:
     4   CTRL value of the last host write
     5   number S of state words that follow (CHANNELS, or 0 without tracking)
     6.. state word of channels 0 to S - 1 after the run, 32 digits each
+    6 + S  number E of host events that follow
+    7 + S..  host event, 20 digits: data in bits 31:0, address in 47:32,
+          bit 48 set for a host reset, pass in 67:64 and block in 75:72
+
+A host event is made by the testbench a few thousand samples into its pass,
+after the contexts of the next pass were read.
 
 The expected results come from host.hex itself: the writes are applied to the
 model's host memory, and the tracker and spectral multiply run from what they
@@ -96,6 +102,7 @@ class Case:
     frame_banks: list = field(default_factory=list)
     rng: np.random.Generator = None
     empty_products: bool = False
+    events: list = field(default_factory=list)
 
     @property
     def channels(self):
@@ -234,6 +241,31 @@ def base(lanes):
     return case
 
 
+def lanecfg(lanes):
+    rng = np.random.default_rng(107)
+    case = tracking_case(lanes, rng, blocks=1, variant=1)
+    case.enables = np.zeros(case.channels, dtype=bool)
+
+    # Lane 2 runs across a LANE_CFG write in pass 3, and lanes 0 and
+    # LANES - 1 across the host resets in pass 6. The resets clear the
+    # enables, so lane 0 stops from pass 8.
+    for pass_index in [2, 3, 4, 5]:
+        case.enables[pass_index * lanes + 2] = True
+    for pass_index in [5, 6, 7]:
+        case.enables[pass_index * lanes + lanes - 1] = True
+    for pass_index in [6, 7, 8, 15]:
+        case.enables[pass_index * lanes] = True
+    changed = case.lane_configs[2] ^ 0x2AAAA
+    last = tracking.lane_config([2, 1, 3, 0, 1, 2, 0, 1], 2)
+    case.events = [
+        (0, 3, host.LANE_CFG + 4 * 2, changed),
+        (0, 6, None, 0),
+        (0, 6, host.LANE_CFG + 4 * (lanes - 1), last),
+    ]
+    case.signal_channels = [3 * lanes + 2]
+    return case
+
+
 def tie_input(rng, stored, sign):
     """A 12-bit bin whose product with stored ties in both parts, or at least the real one."""
     candidates = rng.integers(-2048, 2048, (8192, 2))
@@ -300,6 +332,7 @@ CASES = {
     "codewrap": codewrap,
     "search": search,
     "base": base,
+    "lanecfg": lanecfg,
 }
 
 
@@ -332,10 +365,14 @@ def generate(name, lanes, out):
         tracker = memory.tracker()
         beats = []
         dumps = []
-        for _ in range(case.blocks):
+        for block in range(case.blocks):
             i_values, q_values = synthesize_block(tracker, case.signal_channels, 0.25, case.rng)
             beats.extend(samples.pack_beats(i_values, q_values).tolist())
-            dumps.extend(tracker.run_block(i_values, q_values))
+            if case.events:
+                events = [(event[1], event[2], event[3]) for event in case.events if event[0] == block]
+                dumps.extend(tracker.run_block(i_values, q_values, *memory.block_settings(events)))
+            else:
+                dumps.extend(tracker.run_block(i_values, q_values))
         states = tracker.context[: case.channels]
         write_hex(folder / "samples.hex", beats, 4)
         write_hex(folder / "dumps.hex", [beat.word() for beat in dumps], 20)
@@ -355,9 +392,13 @@ def generate(name, lanes, out):
     elif case.empty_products:
         write_hex(folder / "prod.hex", [], 17)
 
-    # case parameters and final state words
-    meta = [lanes, case.blocks, len(case.frames), case.ctrl, len(states)] + list(states)
-    write_hex(folder / "meta.hex", meta, [8] * 5 + [32] * len(states))
+    # case parameters, final state words and host events
+    events = []
+    for block, pass_index, address, data in case.events:
+        reset = address is None
+        events.append((block << 72) | (pass_index << 64) | (int(reset) << 48) | ((0 if reset else address) << 32) | data)
+    meta = [lanes, case.blocks, len(case.frames), case.ctrl, len(states)] + list(states) + [len(events)] + events
+    write_hex(folder / "meta.hex", meta, [8] * 5 + [32] * len(states) + [8] + [20] * len(events))
     print(f"{name}: {len(writes)} host writes")
 
 
