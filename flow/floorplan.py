@@ -104,6 +104,11 @@ def main():
     core_area = (design["cells"] + macro_area) / utilization
     core_height = snap(math.sqrt(core_area * aspect), row_height)
     core_width = snap(core_height / aspect, site_width)
+
+    # Keep the outline frozen with the RTL
+    if os.environ.get("CORE_WIDTH") and os.environ.get("CORE_HEIGHT"):
+        core_width = snap(number("CORE_WIDTH"), site_width)
+        core_height = snap(number("CORE_HEIGHT"), row_height)
     margin = number("CORE_MARGIN")
     core = (margin, margin, margin + core_width, margin + core_height)
     die = (0, 0, core[2] + margin, core[3] + margin)

@@ -32,11 +32,13 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Collect the scan flops where the first placement left them
+# Collect the scan flops where the first placement left them, with the
+# clock net that each one hangs on
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match $::env(SCAN_TWIN_PREFIX)* [[$inst getMaster] getName]]} {
-    lappend flops [list $inst {*}[center $inst]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    lappend flops [list $inst {*}[center $inst] [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]]
   }
 }
 set total [llength $flops]
@@ -45,17 +47,40 @@ if {$total < $chain_count} {
 }
 
 # Cut the core into strips of equal flop count from west to east
-# Each chain runs down the west half of its strip and back up the east half,
-# so that both of its ends lie near its pins on the north edge.
+# Inside a strip the chain takes the flops of one clock net after another,
+# from north to south. A hop between two clock gates shares only the top of
+# the tree, and the derates on the rest of both branches cost it 10 to 20 ps
+# of hold at the fast corner, where a hop inside one gate's group shares its
+# subtree.
 set flops [lsort -integer -index 1 $flops]
 set chains {}
 set sync_ends 0
+set clock_nets [dict create]
 for {set k 0} {$k < $chain_count} {incr k} {
   set strip [lrange $flops [expr {$k * $total / $chain_count}] [expr {($k + 1) * $total / $chain_count - 1}]]
-  set half [expr {[llength $strip] / 2}]
-  set chain [concat \
-    [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
-    [lsort -integer -increasing -index 2 [lrange $strip $half end]]]
+  set groups [dict create]
+  foreach flop $strip {
+    dict lappend groups [lindex $flop 3] $flop
+    dict set clock_nets [lindex $flop 3] 1
+  }
+  set order {}
+  dict for {net members} $groups {
+    set y 0
+    foreach flop $members {
+      incr y [lindex $flop 2]
+    }
+    lappend order [list $net [expr {$y / [llength $members]}]]
+  }
+  set chain {}
+  set downward 1
+  foreach entry [lsort -integer -decreasing -index 1 $order] {
+    set members [lsort -integer -index 2 [dict get $groups [lindex $entry 0]]]
+    if {$downward} {
+      set members [lreverse $members]
+    }
+    lappend chain {*}$members
+    set downward [expr {!$downward}]
+  }
 
   # Move a synchronizer's first stage away from the chain's end
   set last [llength $chain]
@@ -195,5 +220,5 @@ foreach sink $sinks {
 set_dont_touch [get_cells scan_enable_buffer_0_*]
 set_dont_touch [get_nets scan_enable_0_*]
 
-puts "scan stitch: $total flops in $chain_count chains of [llength [lindex $chains 0]] to [llength [lindex $chains end]],\
+puts "scan stitch: $total flops of [dict size $clock_nets] clock nets in $chain_count chains of [llength [lindex $chains 0]] to [llength [lindex $chains end]],\
  $sync_ends synchronizer ends moved, $buffers scan enable buffers in $level levels"

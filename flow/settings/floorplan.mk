@@ -1,9 +1,13 @@
 # Floorplan, pins, grid and scan swap
 
 # Outline: height over width is 1/1.5
+# The core was sized to 53% at the RTL freeze and stays at that size, so
+# later RTL fixes change the utilization, not the outline.
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 0.666667
 export CORE_MARGIN = 2.16
+export CORE_WIDTH = 244.998
+export CORE_HEIGHT = 163.350
 
 # Macro row, queried as MASTER:INSTANCE_PATTERN
 export MACRO_SAMPLE = fakeram_256x64:*
