@@ -111,14 +111,14 @@ load. This 2% is the block's share of the drop. The chip's own drop from its
 supply to the straps adds to it, and the chip's budget must allow for the
 sum.
 
-The sign-off command measured 0.54% on ``VDD`` and 0.63% on ``VSS`` inside
-the block (run R06), with the macros at the specification's power figures.
+The sign-off command measured 0.62% on ``VDD`` and 0.47% on ``VSS`` inside
+the block (run R07), with the macros at the specification's power figures.
 *Marfa-CORR specification*, section Power grid, gives the figures.
 
 Scan
 ----
 
-The block has 16 scan chains of 800 or 801 flops, from ``scan_in[i]`` to
+The block has 16 scan chains of 806 or 807 flops, from ``scan_in[i]`` to
 ``scan_out[i]``. Hold ``scan_en`` high to shift, at up to 100 MHz, and low
 in functional operation. ``scan_en`` also opens all clock gates of the
 block. Each flop of a chain inverts its data, because the ASAP7 scan flop
@@ -159,3 +159,10 @@ which drives only a two-entry skid buffer. The replay time holds for a sink
 that takes the ``8 * LANES`` beats of each pass (48 with six lanes) before
 the next pass ends. A slower sink makes the replay wait, and a long enough
 wait overruns the sample banks.
+
+The host software reads a channel's state word with part 0 first. That read
+takes the whole word into the block's read register, and the reads of parts
+1 to 3 of the same word that follow come from it, so they belong to one state
+even when the sequencer writes the word back in between. A write of any
+context word, or a host reset, ends this, and the next read goes to the
+memory again.

@@ -24,25 +24,26 @@ Data flow
 unit              function                                  cells, plan cells,
                                                             (est.)      synthesized
 ================= ========================================= =========== =============
-``smp_buffer``    sample stream input, packing into 64-bit  700         713
+``smp_buffer``    sample stream input, packing into 64-bit  700         711
                   words, ping-pong banks, replay serializer
-``code_fetch``    code macros, 508-to-144-bit funnel,       2,500       2,714
+``code_fetch``    code macros, 508-to-144-bit funnel,       2,500       2,709
                   window broadcast
-``pass_seq``      block and pass control, context swap and  1,800       2,397
-                  write-back, window load order
-``corr_lane``     carrier and code NCOs, wipe-off, tap      4,300 a     5,032 to
-                  replicas, 16 accumulators, context        lane        5,237 a lane
+``pass_seq``      block and pass control, context swap and  1,800       2,587
+                  write-back, window load order, host
+                  read register
+``corr_lane``     carrier and code NCOs, wipe-off, tap      4,300 a     5,017 to
+                  replicas, 16 accumulators, context        lane        5,219 a lane
                   shadow
-``dump_out``      dump shadow chain, output skid buffer     6,300       7,092
-``spec_mul``      spectral multiply, rounding, saturation,  3,200       5,667
+``dump_out``      dump shadow chain, output skid buffer     6,300       7,089
+``spec_mul``      spectral multiply, rounding, saturation,  3,200       5,508
                   spectra banks
-``host_if``       AXI4-Lite slave, register file,           2,000       2,076
+``host_if``       AXI4-Lite slave, register file,           2,000       2,078
                   wide-word staging
-``marfa_corr``    top level with the units, ``LANES``                   134, and 3 in
+``marfa_corr``    top level with the units, ``LANES``                   155, and 3 in
                   lanes, reset synchronizers and unit                   each of the
                   clock gates                                           two reset
                                                                         synchronizers
-total                                                       50,900 at   51,343 at
+total                                                       50,900 at   51,274 at
                                                             eight lanes six lanes
 ================= ========================================= =========== =============
 
@@ -433,8 +434,8 @@ the staging register, and register-group gates sit under them. The context
 shadows and the swap have a separate gate, as described above. With no
 lane or search active, only the trunk up to the unit gates toggles.
 
-At least 92% of the flops must sit behind a gate. The design has 95 clock
-gates, and 99.97% of its 12,802 flops sit behind one. Only the four flops of
+At least 92% of the flops must sit behind a gate. The design has 96 clock
+gates, and 99.96% of its 12,908 flops sit behind one (run R07). Only the four flops of
 the reset synchronizers and the bus-phase register of the host reset run
 free.
 
@@ -454,9 +455,13 @@ must stay at or under 35% of all cells.
 Scan
 ----
 
-All flops are scan flops, in 16 chains of 800 or 801 flops from
+All flops are scan flops, in 16 chains of 806 or 807 flops from
 ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched by location after
-the first global placement. In the RTL ``scan_out`` is tied low and
+the first global placement. The core is cut into 16 strips of equal flop
+count from west to east, one for each chain. Inside a strip the chain takes
+the flops of one clock gate after another, from north to south, so that most
+hops stay inside one gate's subtree of the clock tree and need no hold
+repair. In the RTL ``scan_out`` is tied low and
 ``scan_in`` is not read. ``scan_en`` reaches the scan enable of every flop
 through a buffer tree, and it opens all clock gates through their test
 enable. The macros are not in the chains.
@@ -543,10 +548,10 @@ the M9 straps, and the flow's own estimate at the slow corner with an
 activity of 0.1 are these.
 
 ======= ====================== ====================== =======
-rail    sign-off (run R06)     flow estimate (R06)    limit
+rail    sign-off (run R07)     flow estimate (R07)    limit
 ======= ====================== ====================== =======
-VDD     0.54%                  0.84%                  2%
-VSS     0.63%                  0.77%                  2%
+VDD     0.62%                  0.89%                  2%
+VSS     0.47%                  0.74%                  2%
 ======= ====================== ====================== =======
 
 The macros' power is the figure in the table above, not a measurement, so
@@ -561,16 +566,19 @@ start or end at a macro rest on its typical-only model, so their slack is an
 estimate.
 
 ======= ============ ====================
-check   corner       worst slack (R06)
+check   corner       worst slack (R07)
 ======= ============ ====================
-setup   slow (SS)    +34.1 ps
-hold    fast (FF)    +7.7 ps
+setup   slow (SS)    +46.9 ps
+hold    fast (FF)    +10.1 ps
 ======= ============ ====================
 
-Hold repair adds about 12,300 delay cells, 18% of all cells, and this is a
-known weakness. Most of them sit on scan hops between gated branches of the
-clock tree, where the 5% clock derates cost 10 to 20 ps of hold. Stitching
-each chain within one branch would remove most of them.
+Hold repair adds about 6,200 delay cells, 10% of the 61,345 cells of the
+routed design (run R07). About 4,200 of them lie on functional paths into
+register data inputs and about 1,000 on scan hops. Paths between registers
+on different gated branches of the clock tree need them most, because the
+5% clock derates cost such a path 10 to 20 ps of hold. Before the chains
+took one clock gate's flops after another (run R06), hold repair added
+about 12,300 cells, 18% of all cells, most of them on scan hops.
 
 Sizes and margins
 -----------------
@@ -594,9 +602,9 @@ Synthesis at the current RTL, at the slow corner, gives these totals.
 =================================== ================
 item                                value
 =================================== ================
-cells                               51,343
-registers                           12,802
-standard-cell area                  7,683.7 um2
+cells                               51,274
+registers                           12,908
+standard-cell area                  7,709.8 um2
 macro area (Liberty)                12,383.5 um2
 =================================== ================
 
@@ -624,7 +632,11 @@ utilization ``U``, the core of aspect 1.5 is::
 
 The height is rounded to whole rows of 0.27 um and the width to whole sites
 of 0.054 um. The cell area counts every flop at the size of the scan flop
-that replaces it.
+that replaces it. The table gives the sizing at the RTL freeze. The core
+then stays at that size, and the floorplan takes it from its settings, so
+the fixes of findings 12 and 14 in *Marfa-CORR design review* raised the
+starting utilization to 53.1% (8,650.8 um2 of cells) and left the outline
+as it was.
 
 ==================================== ======================
 item                                 value

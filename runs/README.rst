@@ -17,6 +17,8 @@ R03   9df9302   bench, mutants   n/a      n/a   n/a    n/a       n/a     n/a    
 R04   70046d6   routed, GDS      +30.3    0     +7.8   0         0       7,684            sign-off timing met
 R05   4272975   whole sign-off   +34.7    0     +7.7   0         0       7,684            FAIL on structure only
 R06   cc73de0   whole sign-off   +34.1    0     +7.7   0         0       7,684            SIGNOFF PASS
+R07   1513783   whole sign-off   +46.9    0     +10.1  0         0       7,710            SIGNOFF PASS, hold cells
+                                                                                          halved
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
