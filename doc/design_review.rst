@@ -73,8 +73,9 @@ named below are those of the sign-off command's bench check.
        each clock gate in that domain.
      - The project's four-state reset check, in which no control output may
        be unknown after reset, passed on the RTL, the synthesized netlist and
-       the placed netlist. Gate-level runs from random starts have no
-       recorded result yet.
+       the placed netlist. The sign-off command's gate-level runs of every
+       bench run from three random starts and from all ones passed on the
+       synthesized and the final netlist (run R07).
    * - 5
      - At half load with lanes 0 to 3 active, only the active lanes' dump
        stages shift. Beats from lanes 0 to 3 cannot pass lanes 4 to 7, the
@@ -84,8 +85,10 @@ named below are those of the sign-off command's bench check.
      - The whole chain shifts, each beat carries a valid flag, and beats of
        lanes that ran disabled are dropped at the output. The claim that
        idle lanes cost no power in the chain was withdrawn.
-     - ``half``, checking the dumps of each active lane and the replay time
-       over two blocks. Passed.
+     - ``half``, checking the dumps of each active lane over two blocks,
+       which cannot all arrive if the chain does not empty. It prints the
+       replay times, and the sign-off goal on the ``workload`` run's replay
+       figure bounds the replay. Passed.
    * - 6
      - The plan counted 1,800 cells for ``code_fetch``, which is too few for
        the 508-to-144-bit funnel and the window broadcast.
@@ -168,7 +171,8 @@ named below are those of the sign-off command's bench check.
        its output reaches the host logic and its clock gates. The host reset
        then starts and ends with a bus cycle.
      - A bench monitor that fails on any change of an ``axil_*`` output at a
-       ``clk`` edge that is not a bus edge, at every time, and four host
+       ``clk`` edge that is not a bus edge, from the first host reset on,
+       in and out of reset, and four host
        resets in ``reset_axil`` with a held read or write response and the
        pin falling in either phase. Before the fix the monitor failed at the
        resets whose pin fell with ``div2_phase`` low. Passed after it, with

@@ -353,10 +353,14 @@ its bus outputs change only at those edges.
 The constraints declare the paths from the ``axil_*`` inputs and to the
 ``axil_*`` outputs as two-cycle paths within ``clk``. Such an exception is
 only correct while the registers at its ends load on bus edges alone, and
-static timing cannot see the enables that make this so. The testbench
-therefore asserts for each capturing register of these paths that it loads
-only in cycles with ``div2_phase`` high. Without that assertion a change in
-``host_if`` could create a one-cycle path that sign-off would still pass. All
+static timing cannot see the enables that make this so. Assertions in
+``host_if`` therefore check that each capturing register of these paths and
+each ``axil_*`` output changes only at the end of cycles with ``div2_phase``
+high, in reset too, and that the host reset changes only as a bus cycle
+starts. The testbench also fails on any change of an ``axil_*`` output away
+from a bus edge, from the first host reset on. Without these checks a
+change in ``host_if`` could create a one-cycle path that sign-off would
+still pass. All
 other paths are single-cycle, including those from the host registers into
 the core.
 
@@ -682,14 +686,14 @@ limit for the 16 passes                            107,520
 sample cycles (16 x 6,656)                         106,496
 idle cycles between passes (15 x 13)               195
 wait before pass 0 (about 3 x ``LANES`` + 18)      36
-end of pass 15 to the end of the replay (rest)     24
+end of pass 15 to its last dump beat (rest)        24
 replay, measured by the ``workload`` run           106,751
 margin                                             769
 ================================================== ==============
 
 The testbench's ``workload`` run counts the replay from the acceptance of a
-block's last beat to the end of the replay, as ``STATUS`` shows it, and
-reports it as ``replay_cycles``. The 13 idle cycles between passes cover
+block's last beat to the edge at which the dump sink takes the last dump
+beat of pass 15, and reports it as ``replay_cycles``. The 13 idle cycles between passes cover
 the drain of the lane pipeline, the swap and the window load. Up to 64 idle
 cycles between passes would still fit.
 
@@ -748,3 +752,123 @@ scan (shift)   ``scan_*`` in and out        north  40% of      4,000     5,972
 
 The host figures span two cycles of ``clk``, as described under Clocking. In
 the ``func`` mode the scan ports take the default of 40% of the 941 ps period.
+
+Verification
+------------
+
+The design is checked by a self-checking testbench (``tb/``) against a
+reference model in Python (``model/``). The model computes what the ports
+show, but not when. It runs the lane function of each enabled channel with
+the rate clamp and the code window, stops if an accumulator leaves 24 bits,
+writes back the finished states and lists the dumps in port order. It
+multiplies FFT frames by the bank taken at each ``fft_sof``, and its host
+memory applies the address map, byte strobes, wide-word staging and refused
+writes. The model's tests run with ``python3 -m unittest model.test_model``.
+
+The case folders in ``tests/cases/`` are generated from the model with fixed
+seeds and are not edited by hand. They hold the host writes, the sample and
+FFT beats, and the dumps, products and final state words that the model
+computes from them. The generator defaults to eight lanes, so give it the
+lane count of the RTL::
+
+    python3 tests/cases/generate.py --lanes 6
+
+The testbench ``marfa_corr_tb`` was written from *Marfa-CORR interface*, not
+from the RTL. Its host model, sources and dump sink drive and sample the
+ports at falling edges of ``clk``, with random data on idle lines. It keeps a
+mirror of the host registers and memories and a model of the lane and the
+multiply, which must agree with the case. Blocks and frames that a run makes
+itself are checked against that model alone. A scoreboard polls ``STATUS``
+and computes each pass from the contexts and lane settings at its start.
+These checks are active in all runs:
+
+* Dump beats come in the expected order, hold until taken and all arrive.
+* Each counted FFT beat gives its products 7 cycles later, and ``prod_valid``
+  is low at other times.
+* The host model predicts each response and read from the mirror, and drives
+  random values on the ``axil_*`` inputs in cycles that do not end on a bus
+  edge. A monitor fails on a change of an ``axil_*`` output at a ``clk`` edge
+  that is not a bus edge, in and out of reset, and assertions in ``host_if``
+  check the same for its bus registers and outputs.
+* ``smp_tready`` matches its prediction in each cycle. The outputs of a
+  domain in reset are low, and outside reset no control output is unknown.
+
+Runs
+~~~~
+
+A run uses the case of the same name unless the table names another. The
+reset checks follow *Marfa-CORR interface*, section Clocks and resets.
+
+================ ============================================ ====================================
+run              drives                                       checks
+================ ============================================ ====================================
+``workload``     two blocks at one beat in 80 cycles, all     dumps, products and state words
+                 channels on, rates at and above the clamp,   against the case, replay figure,
+                 12 frames in a loop with bank changes        power window
+``idle``         all channels off, the block sent twice, the  no dump or product, power window
+                 second time at the front-end rate, no search
+``half``         lower half of the lanes on, lane 0 off in    dumps of both blocks, state words,
+                 pass 0 and on in pass 1, the second block    power window
+                 sent during the first replay
+``reset_core``   case ``base``, search on, dumps held in pass outputs low, dumps dropped, state
+                 7, core reset in pass 8 with host accesses,  writes taken or refused, first beat
+                 release with a beat and a frame waiting      within 4 cycles, next block
+``reset_axil``   case ``lanecfg``, lane settings changed in   held responses dropped, accesses
+                 pass 3, four host resets in pass 6 with a    taken at the bus edge after the
+                 response held and the pin changing in either readies rise, dumps with the
+                 phase, accesses offered across each release  settings of each pass start
+``codewrap``     lane 0 starting passes at chips 0 to 2,      dumps and state words, then all
+                 3,953, 4,000, 4,091 and others near the code state words rewritten and read
+                 end, rates at and above the clamp
+``state_writes`` case ``base``, state writes before the       OKAY or SLVERR and the word after
+                 context read, in the shadow, live, pending   each write, whole reads across a
+                 and after the write-back                     write-back, dumps of the next block
+``backpressure`` case ``base``, ``dump_tready`` at random,    dumps held until taken, state words
+                 low for 9,000 cycles at a time, then pulsed
+``overrun``      three blocks from case ``base``, back to     ``smp_tready``, ``STATUS.OVERRUN``
+                 back at one beat a cycle                     set and cleared, dumps
+``search``       extremes, saturation and ties, bank changes  products, refused writes to the
+                 within frames, long and short frames,        active bank, bank change at the next
+                 spectra writes                               ``fft_sof``
+``host``         no case, registers, byte strobes, unmapped   responses and reads, the old or the
+                 addresses, wide words, address and data in   new value where the order is free
+                 either order
+================ ============================================ ====================================
+
+Run ``make bench`` to run them one after another in the project's simulator,
+which ``tools/`` names. A run passes when its log in ``build/bench/`` ends
+with ``BENCH PASS``. The sign-off command runs the same runs in its own
+simulator, where a failed assertion also fails a run. It measures coverage
+over them, requires them to catch mutants drawn from the RTL, and repeats
+them on the synthesized and the final netlist from random starting states.
+``make function`` runs the bench, coverage and mutant checks, and ``make ci``
+includes it.
+
+The ``workload`` run prints ``FIGURE replay_cycles``, the cycles from the
+acceptance of the last sample beat of its second block to that of the last
+dump beat of its pass 15. The sign-off command holds it to the
+specification's limit of 107,520 cycles, and the bench only prints a note
+above it. The ``workload``, ``idle`` and ``half`` runs print
+``FIGURE power_start_ns`` and ``FIGURE power_end_ns`` around a power window
+of 20,500 cycles, from 20,000 cycles after their first block is complete.
+
+Project checks
+~~~~~~~~~~~~~~
+
+Scripts in ``checks/`` measure the targets that the sign-off command does
+not, with the limits given above. Each ends with a pass or fail line and
+fails when it cannot run. ``make checks`` runs the first six,
+``make signoff`` runs them after the sign-off command, and ``make ci`` runs
+the last:
+
+* ``check-gating``, the share of flops behind a clock gate
+* ``check-vt``, the share of SLVT cells
+* ``check-reset``, unknown control outputs after reset, in four states
+* ``check-scan``, a random pattern shifted through each of the 16 chains
+* ``check-power``, idle and half-load power against full load in the windows
+* ``check-util``, utilization at the floorplan and after placement
+* ``floorplan-check``, macro row, keep-outs, pin sides, chains and layers
+
+Runs that decided something are recorded in ``runs/``, with the verdict
+lines of the sign-off command and of these checks. ``runs/signoff.csv`` holds
+the figures that the sign-off command recorded in the last whole sign-off.

@@ -1,5 +1,5 @@
 R07: host reset and read fixes, scan chains by clock gate
-========================================================
+=========================================================
 
 Commit ``1513783``, rebuilt by ``make signoff SIGNOFF_ARGS=--record`` from a
 clean clone: every stage from synthesis to GDS and views, the sign-off
