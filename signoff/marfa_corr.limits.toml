@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling on synthesized size: twice the planned 50,000 cells
-cells = 100000
+# planned size: about 50,000 cells (the size check allows 1.5 times)
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.0
@@ -94,3 +94,9 @@ macro_mw.fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_replay_cycles"
 max = 107520
+
+# outline frozen with the RTL: core 244.998 x 163.350 um (1.5 to 1, 53%)
+# inside a 2.16 um margin, so the die is 249.318 x 167.670 um
+[[goal]]
+figure = "die_area_um2"
+max = 41804
