@@ -489,35 +489,46 @@ module host_if #(
     end
   end
 
+  // Note the first host reset taken at a bus edge
+  // The bus checks wait for it, because before it the registers and the
+  // gate's latch may hold any value. The register drives only assertions,
+  // so synthesis removes it.
+  logic reset_taken = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset & div2_phase)
+      reset_taken <= 1'b1;
+  end
+
   // Check the two-cycle paths: registers fed by the bus and the outputs
   // change only at the end of a cycle with div2_phase high, in reset too
-  assert property (@(posedge clk) disable iff ($isunknown(reset))
+  assert property (@(posedge clk) disable iff (~reset_taken)
                    $changed(write_address) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff ($isunknown(reset))
+  assert property (@(posedge clk) disable iff (~reset_taken)
                    $changed(write_data) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff ($isunknown(reset))
+  assert property (@(posedge clk) disable iff (~reset_taken)
                    $changed(write_strobe) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff ($isunknown(reset))
+  assert property (@(posedge clk) disable iff (~reset_taken)
                    $changed(read_address) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff ($isunknown(reset))
+  assert property (@(posedge clk) disable iff (~reset_taken)
                    $changed(write_state) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff ($isunknown(reset))
+  assert property (@(posedge clk) disable iff (~reset_taken)
                    $changed(read_state) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff ($isunknown(reset))
+  assert property (@(posedge clk) disable iff (~reset_taken)
                    $changed(axil_awready) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff ($isunknown(reset))
+  assert property (@(posedge clk) disable iff (~reset_taken)
                    $changed(axil_wready) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff ($isunknown(reset))
+  assert property (@(posedge clk) disable iff (~reset_taken)
                    $changed(axil_bvalid) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff ($isunknown(reset))
+  assert property (@(posedge clk) disable iff (~reset_taken)
                    $changed(axil_bresp) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff ($isunknown(reset))
+  assert property (@(posedge clk) disable iff (~reset_taken)
                    $changed(axil_arready) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff ($isunknown(reset))
+  assert property (@(posedge clk) disable iff (~reset_taken)
                    $changed(axil_rvalid) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff ($isunknown(reset))
+  assert property (@(posedge clk) disable iff (~reset_taken)
                    $changed(axil_rdata) |-> $past(div2_phase));
-  assert property (@(posedge clk) disable iff ($isunknown(reset))
+  assert property (@(posedge clk) disable iff (~reset_taken)
                    $changed(axil_rresp) |-> $past(div2_phase));
 
   // Check that the reset itself starts and ends with a bus cycle
