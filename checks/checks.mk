@@ -21,9 +21,9 @@ POWER_DEF ?= $(CHECK_RESULTS)/7_final.def
 POWER_SDC ?= constraints/func.sdc
 UTIL_DEFS ?= $(CHECK_RESULTS)/2_floorplan.def $(CHECK_RESULTS)/3_place.def
 
-.PHONY: checks check-gating check-vt check-reset check-scan check-power check-util
+.PHONY: checks check-gating check-vt check-reset check-scan check-power check-util check-gate-activity
 
-checks: check-gating check-vt check-reset check-scan check-power check-util
+checks: check-gating check-vt check-reset check-scan check-power check-util check-gate-activity
 
 check-gating:
 	$(check_run) checks/clock_gating.py $(GATING_NETLIST)
@@ -45,3 +45,7 @@ check-power:
 
 check-util:
 	$(check_run) checks/utilization.py $(UTIL_DEFS)
+
+# The RTL with a monitor bound to every clock gate
+check-gate-activity:
+	$(check_run) checks/gate_activity.py

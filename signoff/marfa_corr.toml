@@ -39,3 +39,15 @@ reason = "asynchronous reset pins, each sampled by a two-stage synchronizer"
 what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "every register and memory part is a 32-bit word, so the two low byte-address bits select nothing; the write strobes carry the byte lanes"
+
+[[fault]]
+name = "lane_pipe_gate_open"
+patch = "tests/faults/lane_pipe_gate_open.patch"
+command = "make check-gate-activity"
+says = "g_lane[2].u_lane.u_pipe_gate never closes in a window"
+
+[[fault]]
+name = "spectral_unit_gate_open"
+patch = "tests/faults/spectral_unit_gate_open.patch"
+command = "make check-gate-activity"
+says = "u_spec_mul.u_unit_gate open in the idle window"
