@@ -158,3 +158,12 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/7_final.gds
 $(VIEWS_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/7_final.v
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# Where hold repair put its cells, and the clock arrivals behind the largest group
+.PHONY: hold-report
+hold-report: $(REPORTS_DIR)/7_final_hold_cells.rpt
+
+$(REPORTS_DIR)/7_final_hold_cells.rpt: $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/6_eco.spef flow/hold_report.tcl
+	set -o pipefail && $(PNR_RUN) flow/hold_report.tcl 2>&1 | tail -5 > $(LOG_DIR)/7_final_hold_cells.log
+	@test -s $@ || { echo "hold-report: no report written"; exit 1; }
+	@head -30 $@
