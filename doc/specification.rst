@@ -436,7 +436,10 @@ Clock gates stand behind the wrapper ``clk_gate`` around the ASAP7 ICG, with
 root of the tree serve each lane, the dump chain, the spectral multiply and
 the staging register, and register-group gates sit under them. The context
 shadows and the swap have a separate gate, as described above. With no
-lane or search active, only the trunk up to the unit gates toggles.
+lane or search active, the lanes' datapath gates and the multiply's unit
+gate stay closed. The sample buffer, the sequencer, the dump chain and the
+host interface run as the sample stream and the replay need, and each
+lane's context gates open for its context reads and the swap once a pass.
 
 At least 92% of the flops must sit behind a gate. The design has 96 clock
 gates, and 99.96% of its 12,908 flops sit behind one (run R07). Only the four flops of
@@ -789,7 +792,9 @@ These checks are active in all runs:
   random values on the ``axil_*`` inputs in cycles that do not end on a bus
   edge. A monitor fails on a change of an ``axil_*`` output at a ``clk`` edge
   that is not a bus edge, in and out of reset, and assertions in ``host_if``
-  check the same for its bus registers and outputs.
+  check the same for its bus registers and outputs from the first host reset
+  on. Before that reset the registers and the gate's latch can hold any
+  value, so a run from random register values would fail them at once.
 * ``smp_tready`` matches its prediction in each cycle. The outputs of a
   domain in reset are low, and outside reset no control output is unknown.
 
@@ -844,6 +849,21 @@ them on the synthesized and the final netlist from random starting states.
 ``make function`` runs the bench, coverage and mutant checks, and ``make ci``
 includes it.
 
+Three mutants survive, and no port can tell any of them from the design
+within this specification. Two hold a clock gate open: the pipeline gate of
+a lane (the ``reset`` term of its enable set to 1) and the unit gate of the
+spectral multiply (the same term of ``unit_enable``). Each costs power but
+changes nothing that *Marfa-CORR interface* defines. The extra edges load
+registers whose contents go unused, or change ``prod_data`` while
+``prod_valid`` is low, when it is undefined. ``check-gate-activity`` below sees both, and the
+sign-off configuration plants each as a fault that this check must catch.
+The third removes the reset of ``sum_valid`` in the multiply. Its source
+``product_valid`` is itself reset, so two edges of the synchronized reset
+clear ``sum_valid`` while ``rounded_valid`` and ``prod_valid`` are still
+held. A reset pin held low for four cycles, as *Marfa-CORR interface*
+requires, gives four such edges. Only a pulse that a single edge samples
+would let a product in flight reach ``prod_valid``.
+
 The ``workload`` run prints ``FIGURE replay_cycles``, the cycles from the
 acceptance of the last sample beat of its second block to that of the last
 dump beat of its pass 15. The sign-off command holds it to the
@@ -857,7 +877,7 @@ Project checks
 
 Scripts in ``checks/`` measure the targets that the sign-off command does
 not, with the limits given above. Each ends with a pass or fail line and
-fails when it cannot run. ``make checks`` runs the first six,
+fails when it cannot run. ``make checks`` runs the first seven,
 ``make signoff`` runs them after the sign-off command, and ``make ci`` runs
 the last:
 
@@ -867,6 +887,13 @@ the last:
 * ``check-scan``, a random pattern shifted through each of the 16 chains
 * ``check-power``, idle and half-load power against full load in the windows
 * ``check-util``, utilization at the floorplan and after placement
+* ``check-gate-activity``, the edges that each clock gate passes in the
+  power windows of the ``workload``, ``half`` and ``idle`` runs, counted on
+  the RTL by a monitor bound to every gate. Every gate must close in some
+  window, and the gates of idle lanes and of the multiply must stay shut in
+  the ``half`` and ``idle`` windows, but for one set of context reads and a
+  swap a pass. Four gates that stay open or unclocked through every window
+  are judged over the whole run after reset, with the ``host`` run added.
 * ``floorplan-check``, macro row, keep-outs, pin sides, chains and layers
 
 Runs that decided something are recorded in ``runs/``, with the verdict
