@@ -28,7 +28,7 @@ endif
 # Project checks beside sign-off
 -include checks/checks.mk
 
-.PHONY: synth floorplan place equiv equiv-synth equiv-place early bench function signoff ci clean readme-picture
+.PHONY: synth floorplan place equiv equiv-synth equiv-place early bench function signoff release ci clean readme-picture
 
 # Content stamps
 # Each stage keeps a hash of its inputs' content in a .inputs file beside its
@@ -193,6 +193,22 @@ signoff: final views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(DESIGN_NAME).log || status=1; \
 	$(MAKE) --no-print-directory -k checks 2>&1 | tee build/signoff/checks.log || status=1; \
 	exit $$status
+
+# Release: a fresh clone of the committed head beside this checkout, built
+# from nothing to the views, then the sign-off command with its release bars
+# and the own checks. The clone stands beside the checkout because the
+# sign-off command compares the locked limits from the project's parent
+# folder. The run's figures are recorded in the clone and copied to
+# runs/signoff.csv here, to be committed with the run's record.
+RELEASE_DIR ?= ../$(notdir $(CURDIR))-release
+release:
+	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: commit or drop the changes first"; exit 1; }
+	rm -rf $(RELEASE_DIR)
+	git clone --quiet --no-local --no-hardlinks . $(RELEASE_DIR)
+	@mkdir -p build
+	@echo "release: commit $$(git -C $(RELEASE_DIR) rev-parse --short HEAD)" | tee build/release.log
+	$(MAKE) -C $(RELEASE_DIR) signoff SIGNOFF_ARGS="--release --record" 2>&1 | tee -a build/release.log
+	cp $(RELEASE_DIR)/runs/signoff.csv runs/signoff.csv
 
 # What CI runs: the function checks, the flow through placement, the
 # placed netlist's equivalence, the early sign-off and the floorplan check
