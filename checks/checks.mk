@@ -18,6 +18,7 @@ SCAN_NETLIST ?= $(CHECK_RESULTS)/7_final.v
 POWER_NETLIST ?= $(CHECK_RESULTS)/7_final.v
 POWER_SPEF ?= $(CHECK_RESULTS)/6_eco.spef
 POWER_DEF ?= $(CHECK_RESULTS)/7_final.def
+POWER_REPORT ?= $(or $(REPORTS_DIR),build/flow/reports)/power_loads.rpt
 POWER_SDC ?= constraints/func.sdc
 UTIL_DEFS ?= $(CHECK_RESULTS)/2_floorplan.def $(CHECK_RESULTS)/3_place.def
 
@@ -41,7 +42,8 @@ check-scan:
 
 # Wires come from the SPEF when it exists, else from the placed DEF
 check-power:
-	$(check_run) checks/power.py $(POWER_NETLIST) --spef $(POWER_SPEF) --def $(POWER_DEF) --sdc $(POWER_SDC)
+	$(check_run) checks/power.py $(POWER_NETLIST) --spef $(POWER_SPEF) --def $(POWER_DEF) --sdc $(POWER_SDC) \
+	  --report $(POWER_REPORT)
 
 check-util:
 	$(check_run) checks/utilization.py $(UTIL_DEFS)

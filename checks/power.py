@@ -2,6 +2,8 @@
 # Load-case power ratios
 
 import argparse
+import gzip
+import math
 import os
 import re
 import subprocess
@@ -19,6 +21,9 @@ SCRIPT = os.path.join(simulation.ROOT, "checks", "power.tcl")
 MARK = re.compile(r"^FIGURE (power_start_ns|power_end_ns) (\d+)\s*$")
 GROUP = re.compile(r"^power group (\w+) (\S+) (\S+) (\S+) (\S+)\s*$")
 COUNT = re.compile(r"^(saif|unannotated)\s+(\d+)$")
+NOMINAL = re.compile(r"^\s*nom_(voltage|temperature)\s*:\s*([-+0-9.eE]+)\s*;")
+GROUPS = ("total", "sequential", "combinational", "clock", "macro", "pad")
+CELL_GROUPS = ("sequential", "combinational", "clock")
 
 # Each load case and its limit as a share of full load
 LOADS = (("workload", None), ("half", 60.0), ("idle", 15.0))
@@ -55,6 +60,76 @@ def verdict_line(log):
     return lines[-1] if lines else "no bench verdict"
 
 
+def corner_conditions(library):
+    """Nominal supply and temperature of a Liberty file"""
+    found = {}
+    with (gzip.open if library.endswith(".gz") else open)(library, "rt", errors="replace") as text:
+        for number, line in enumerate(text):
+            match = NOMINAL.match(line)
+            if match:
+                found.setdefault(match.group(1), float(match.group(2)))
+            if len(found) == 2 or number > 2000:
+                break
+    if len(found) != 2:
+        raise ValueError(f"no nominal voltage and temperature in {library}")
+    return found["voltage"], found["temperature"]
+
+
+def read_analysis(log):
+    """Power groups in mW (internal, switching, leakage, total) and annotation counts of a power log"""
+    groups = {}
+    counts = {}
+    with open(log, errors="replace") as text:
+        for line in text:
+            match = GROUP.match(line.strip())
+            if match:
+                try:
+                    groups[match.group(1)] = [float(value) for value in match.groups()[1:]]
+                except ValueError:
+                    raise ValueError(f"unreadable figure in {log}: {line.strip()}")
+            match = COUNT.match(line.strip())
+            if match:
+                counts[match.group(1)] = int(match.group(2))
+    missing = [group for group in GROUPS if group not in groups] + [count for count in ("saif", "unannotated")
+                                                                     if count not in counts]
+    if missing:
+        raise ValueError(f"{log} gives no {', '.join(missing)}")
+
+    # Check that the parts add up, since the report lists them apart
+    for group, values in groups.items():
+        if not all(math.isfinite(value) and value >= 0 for value in values):
+            raise ValueError(f"{log}: group {group} has figures {values}")
+        if abs(sum(values[:3]) - values[3]) > 1e-5 + 1e-4 * values[3]:
+            raise ValueError(f"{log}: the parts of group {group} do not add up to {values[3]} mW")
+    for index in range(4):
+        parts = sum(groups[group][index] for group in GROUPS[1:])
+        if abs(parts - groups["total"][index]) > 1e-5 + 1e-4 * groups["total"][index]:
+            raise ValueError(f"{log}: the groups do not add up to the total {groups['total'][index]} mW")
+    return groups, counts
+
+
+def write_report(path, rows, heading, verdict):
+    """One row per load case, idle first"""
+    columns = ("load", "bench run", "window ns", "from cycle", "cycles", "cells", "switching", "internal",
+               "leakage", "clock", "sequential", "combinational", "macros", "of full", "corner", "parasitics",
+               "activity file")
+    widths = [max(len(column), *(len(row[index]) for row in rows)) for index, column in enumerate(columns)]
+    folder = os.path.dirname(path)
+    if folder:
+        os.makedirs(folder, exist_ok=True)
+    with open(path + ".part", "w") as report:
+        report.write("\n".join(heading) + "\n\n")
+        for line in (columns, ["-" * width for width in widths], *rows):
+            report.write("  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() + "\n")
+        report.write(f"\n{verdict}\n")
+    os.replace(path + ".part", path)
+
+
+def shown(path):
+    relative = os.path.relpath(os.path.abspath(path), simulation.ROOT)
+    return path if relative.startswith("..") else relative
+
+
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell power of the final netlist in three load cases")
     parser.add_argument("netlist")
@@ -69,7 +144,17 @@ def main():
     parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs for every run")
     parser.add_argument("--run", action="append", default=[], metavar="LOAD=TEST",
                         help="bench run for a load case (default: workload, half and idle)")
+    parser.add_argument("--report", default=os.path.join(simulation.ROOT, "build", "flow", "reports",
+                                                         "power_loads.rpt"),
+                        help="table of the load cases (default build/flow/reports/power_loads.rpt)")
     arguments = parser.parse_args()
+
+    # Remove the last report first, so that a run that cannot finish leaves none behind
+    try:
+        if os.path.exists(arguments.report):
+            os.remove(arguments.report)
+    except OSError as error:
+        cannot_run(CHECK, f"cannot remove the last report {arguments.report}: {error}")
     tests = {load: load for load, _ in LOADS}
     for choice in arguments.run:
         load, _, test = choice.partition("=")
@@ -101,6 +186,7 @@ def main():
         rtl_files = ["rtl/files.f"] + simulation.project_models(macros_only=False)
         bench = bench_files()
         libraries = kit.liberty_files(arguments.corner, masters)
+        voltage, temperature = corner_conditions(libraries[0])
         lefs = kit.lef_files(masters)
     except (OSError, EnvironmentError, ValueError, netlist.NetlistError) as error:
         cannot_run(CHECK, str(error))
@@ -172,24 +258,18 @@ def main():
     for run, (process, output, power_log) in analyses.items():
         process.wait()
         output.close()
-        groups = {}
-        counts = {}
-        with open(power_log, errors="replace") as text:
-            for line in text:
-                match = GROUP.match(line.strip())
-                if match:
-                    groups[match.group(1)] = [float(value) for value in match.groups()[1:]]
-                match = COUNT.match(line.strip())
-                if match:
-                    counts[match.group(1)] = int(match.group(2))
-        if process.returncode != 0 or len(groups) != 6 or len(counts) != 2:
+        if process.returncode != 0:
             cannot_run(CHECK, f"the power analysis of {run} failed, see {power_log}")
+        try:
+            groups, counts = read_analysis(power_log)
+        except (OSError, ValueError) as error:
+            cannot_run(CHECK, f"the power analysis of {run} failed, {error}")
 
         # Names that static timing cannot match leave pins without activity
         if counts["saif"] < 0.95 * (counts["saif"] + counts["unannotated"]):
             cannot_run(CHECK, f"static timing matched the activity of only {counts['saif']} pins in {run}, "
                               f"{counts['unannotated']} stay without, see {power_log}")
-        cells = sum(groups[group][3] for group in ("sequential", "combinational", "clock"))
+        cells = sum(groups[group][3] for group in CELL_GROUPS)
         results[run] = (*windows[run], cells, groups)
 
     # Compare each load case with full load
@@ -200,7 +280,7 @@ def main():
     figures = []
     for run, limit in LOADS:
         start, end, cells, groups = results[run]
-        leakage = sum(groups[group][2] for group in ("sequential", "combinational", "clock"))
+        leakage = sum(groups[group][2] for group in CELL_GROUPS)
         share = 100.0 * cells / full if full > 0 else float("nan")
         print(f"  {run:9s} {start:8d}-{end:<8d} {cells:9.3f} {groups['clock'][3]:9.3f} {leakage:11.4f}"
               f" {groups['macro'][3]:10.3f} {share:6.1f}%  {'' if limit is None else f'{limit:g}% at most'}")
@@ -210,6 +290,32 @@ def main():
     figure = (f"{', '.join(figures)} of full load {full:.3f} mW, standard cells only, "
               f"{arguments.corner} corner, loads from {wire_text}; activity of the bench runs "
               + ", ".join(f"test={tests[run]} {results[run][0]} to {results[run][1]} ns" for run, _ in LOADS))
+
+    # Write the table of the load cases
+    corner = f"{arguments.corner} ({kit.CORNERS[arguments.corner]} {voltage:g} V {temperature:g} C)"
+    parasitics = {"spef": shown(arguments.spef or ""), "def": f"estimate from {shown(arguments.def_file or '')}",
+                  "none": "none"}[wires]
+    rows = []
+    for run, name in (("idle", "idle"), ("half", "half"), ("workload", "full")):
+        start, end, cells, groups = results[run]
+        parts = [sum(groups[group][index] for group in CELL_GROUPS) for index in (1, 0, 2)]
+        rows.append([name, f"test={tests[run]}", f"{start}-{end}", str(round(start / arguments.period)),
+                     str(round((end - start) / arguments.period)), f"{cells:.3f}", *(f"{part:.3f}" for part in parts),
+                     *(f"{groups[group][3]:.3f}" for group in ("clock", "sequential", "combinational", "macro")),
+                     f"{100.0 * cells / full:.1f}%" if full > 0 else "n/a", corner, parasitics,
+                     shown(os.path.join(folder, f"{run}_pins.saif"))])
+    heading = [f"Power of {design.name} by load case in mW, netlist {shown(arguments.netlist)}",
+               "Standard cells are the sequential, combinational and clock groups of static timing. The clock group",
+               "holds the clock buffers and clock gates. Macros are counted apart, from their Liberty.",
+               f"Each activity file was made from the simulator's net file beside it, over the window, with "
+               f"+period_ns={arguments.period}."]
+    verdict = (f"{CHECK} {'PASS' if passed else 'FAIL'}: "
+               + ", ".join(figures) + f" of full load {full:.3f} mW")
+    try:
+        write_report(arguments.report, rows, heading, verdict)
+    except OSError as error:
+        cannot_run(CHECK, f"cannot write {arguments.report}: {error}")
+    print(f"power: load cases in {arguments.report}", flush=True)
     finish(CHECK, passed, figure)
 
 
