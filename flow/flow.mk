@@ -23,11 +23,13 @@ $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.def &: $(RESULTS_DIR)/
 	$(check_pnr_run)
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	set -o pipefail && $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+	@$(call record,$(FLOORPLAN_STAMP),$(FLOORPLAN_INPUTS),$(PNR_VERSION))
 
 $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v &: $(RESULTS_DIR)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(check_pnr_run)
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	set -o pipefail && $(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_place.log
+	@$(call record,$(PLACE_STAMP),$(PLACE_INPUTS),$(PNR_VERSION))
 
 # Draw the placement with the open tool, which reads the DEF
 $(REPORTS_DIR)/3_place.png: $(RESULTS_DIR)/3_place.def flow/picture.tcl
