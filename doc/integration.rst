@@ -9,31 +9,6 @@ from the forward FFT on its west side, sends dumps to the tracking processor
 and products to the inverse FFT on its east side, and is loaded by the host
 over AXI4-Lite on its north side.
 
-Views
------
-
-===================== ==========================================================
-view                  contents
-===================== ==========================================================
-GDS                   full layout of the block with the macros merged
-LEF                   outline, pins, supply straps and obstructions
-Liberty, SS and FF    port timing of the block at the slow and fast corners,
-                      for setup and for hold
-scan netlist          gate-level Verilog after scan stitching, with the 16
-                      chains in place
-SPEF                  parasitics extracted from the routed block
-SDC, ``func``         clock at 941 ps, port budgets and the two-cycle host
-                      paths
-SDC, ``shift``        clock at 10 ns for scan shift with ``scan_en`` high
-===================== ==========================================================
-
-The macros have a typical-only timing model. Figures in these views that
-involve a macro path inside the block are estimates for that reason.
-
-The die is 249.3 by 167.7 um. The block uses M1 to M7 for signals and M9 for
-its supply straps, with M8 straps over the macros, so chip signals cannot be
-routed over it. Treat the whole outline as blocked on all layers.
-
 Clock and phase
 ---------------
 
@@ -122,9 +97,11 @@ The block has 16 scan chains of 806 or 807 flops, from ``scan_in[i]`` to
 ``scan_out[i]``. Hold ``scan_en`` high to shift, at up to 100 MHz, and low
 in functional operation. ``scan_en`` also opens all clock gates of the
 block. Each flop of a chain inverts its data, because the ASAP7 scan flop
-has only an inverted output. Whether a chain returns its input inverted
-therefore depends on its length, which the scan netlist gives with the order
-of each chain. The macros are not in the chains.
+has only an inverted output, and some hops between flops pass an inverter.
+Whether a chain returns its input inverted therefore depends on the number
+of both, not on its length alone. The scan order view gives each chain's
+flops in order and states whether the chain inverts. The macros are not in
+the chains.
 
 Port budgets
 ------------
@@ -166,3 +143,238 @@ takes the whole word into the block's read register, and the reads of parts
 even when the sequencer writes the word back in between. A write of any
 context word, or a host reset, ends this, and the next read goes to the
 memory again.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final database, netlist
+and stream of the routed block into ``build/views``. Each view can also be
+built alone by naming its file, for example ``make
+build/views/marfa_corr_ss.lib``. The views are generated and are not
+committed. Every view that is not a copy is written by ``flow/views.tcl`` in
+a layout session of its own.
+
+===================== ======================== ===============================================
+view                  file in ``build/views``  made by
+===================== ======================== ===============================================
+GDS                   ``marfa_corr.gds``       copy of the final stream, in which KLayout
+                                               merged the platform's cell layouts
+LEF                   ``marfa_corr.lef``       ``write_abstract_lef -bloat_occupied_layers``
+Liberty, SS           ``marfa_corr_ss.lib``    ``write_timing_model`` with the slow corner
+                                               alone loaded
+Liberty, FF           ``marfa_corr_ff.lib``    ``write_timing_model`` with the fast corner
+                                               alone loaded
+scan netlist          ``marfa_corr.v``         copy of the final netlist
+scan order            ``marfa_corr_scan.def``  each chain traced in the final database, as
+                                               the ``SCANCHAINS`` section of a DEF
+SPEF, SS and FF       ``marfa_corr.spef``      ``extract_parasitics`` with the platform's
+                                               rules, then ``write_spef``
+SDC, ``func``         ``marfa_corr_func.sdc``  ``write_sdc`` of ``constraints/func.sdc`` as
+                                               read against the built clock tree
+SDC, ``shift``        ``marfa_corr_shift.sdc`` ``write_sdc`` of ``constraints/shift.sdc``
+===================== ======================== ===============================================
+
+``make views-check`` reads every view back in the open tools and writes
+``build/views/readback.rpt``, as described under Read-back below.
+
+Layout and abstract
+~~~~~~~~~~~~~~~~~~~
+
+The die is 249.318 by 167.67 um. The block uses M1 to M7 for signals and M9
+for its supply straps, with M8 straps over the macros, so chip signals cannot
+be routed over it. The LEF blocks M1 to M9 over the whole outline, so treat
+the outline as blocked on all layers. Its 363 signal pins lie on M4 (west and
+east) and M5 (north), and ``VDD`` and ``VSS`` are given as their M9 straps (40
+and 41 of them).
+
+The platform ships LEF and Liberty views of the SRAM macros but no layout.
+The GDS therefore holds the cells ``fakeram7_256x256``, ``fakeram_256x128``
+and ``fakeram_256x64`` (nine instances) by name and without shapes, and you
+must merge the memories' layouts into the chip's stream. Every standard cell
+has its layout. The GDS gives the outline on layer 235/0, pin shapes on
+datatype 251 and pin labels on datatype 2 of M4, M5 and M9.
+
+Timing model
+~~~~~~~~~~~~
+
+Each Liberty view is written with one corner loaded, because with both
+loaded the fast view takes the slow corner's clock-to-output. It is written
+from a copy of the ``func`` constraints without the ``set_driving_cell``
+lines, because the clock port's driver would otherwise be counted into every
+arc. Both models time the ``func`` mode only and read the SPEF below.
+
+The SRAM macros have a typical-only timing model. Figures in these views
+that involve a macro path inside the block are estimates for that reason.
+
+Use the models as follows:
+
+* Apply your cell-delay derates to the block's instance as to any cell. The
+  model's clock-to-output arcs are nominal delays, while its setup and hold
+  tables already hold the block's 5% derates. With the 5% of the block's own
+  constraints applied at the top, the model's port slack is within 1.6 ps of
+  the flat netlist's for all but two groups (see Read-back).
+* The arcs count from the ``clk`` pin and include the block's clock tree.
+  The port budgets count from the mean clock arrival at the block's
+  registers, and the ``func`` SDC names a register clock pin near that mean
+  as ``-reference_pin``. At the top, add that pin's clock arrival to each
+  input delay and subtract it from each output delay, the late arrival for
+  ``-max`` and the early one for ``-min``. In the build of commit ``28c79bf``
+  it is 278.2 ps early and 327.1 ps late at SS, and 174.4 ps and 203.2 ps at
+  FF.
+* The model holds no path exceptions. Set the two-cycle paths of the
+  ``axil_*`` ports at the top as the ``func`` SDC sets them.
+* The model times ``rst_core_n`` and ``rst_axil_n`` as synchronous inputs of
+  the synchronizers' first stages, with the clock tree included. The block's
+  own bound on these pins (470 ps from the pin to the first stage, with the
+  clock latency ignored) cannot be carried by the model. Inside the block the
+  path takes 50.6 ps at SS, so bound the chip's reset wires to the rest, and
+  never time the model's reset pins with ``-ignore_clock_latency``, which
+  leaves the tree latency in the check and passes by about 276 ps too much.
+
+Parasitics
+~~~~~~~~~~
+
+One SPEF serves both corners. The platform's extraction rules
+(``rcx_patterns.rules``) hold a single process corner, and the sign-off
+command extracts once with the same rules and times its slow and fast
+corners on that extraction. The layout tool writes the SPEF from the final
+database, and both Liberty views are timed on it. It annotates every net
+that has a load. The 273 drivers left without parasitics are unused outputs
+of full adders, whose nets have no wire.
+
+The layout tool's extractor gives more capacitance than the open extractor
+that the sign-off command runs on the same rules, 57.7 pF against 52.2 pF
+over all nets (17% at the median net) with 2% less resistance. Timing on
+this SPEF is therefore somewhat pessimistic for setup, as the comparison
+below shows.
+
+Scan order and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``marfa_corr_scan.def`` lists each chain from ``scan_in[i]`` to
+``scan_out[i]`` as an ordered list of its scan flops, with ``SI`` and ``QN``
+as the common scan pins. A comment above each chain gives its length and
+whether it inverts. The buffers, inverters and hold cells between flops are
+not listed.
+
+The SDC views contain the drivers and loads of the block's constraints and
+count the port budgets from the reference pin named above. OpenSTA passes no
+rising edge through the kit's clock gate while its test enable is held high,
+so in the ``shift`` mode only 12 of the 12,917 registers receive a rising
+clock edge. To time the shift mode in full, read a copy of the kit's ``SEQ``
+Liberty in which the clock arc of the ``ICG`` cells has no ``when``
+condition.
+
+Read-back
+~~~~~~~~~
+
+``make views-check`` runs ``checks/views.py``, which reads each view and
+fails on a view that is missing, cannot be read or does not match:
+
+================ ======================= ==================================================
+view             read by                 checked
+================ ======================= ==================================================
+scan netlist     the project's netlist   ports, cells, drivers of every net
+                 reader
+scan order       the same reader         16 chains, each hop from ``scan_in[i]`` through
+                                         every listed flop to ``scan_out[i]`` over buffers
+                                         and inverters only, every scan flop exactly once
+SPEF             OpenROAD, with the      no warning on reading, every net with a load
+                 scan netlist            annotated
+SDC, ``func``    OpenROAD, with the      no warning on reading, setup and hold met at SS
+                 netlist and SPEF        and FF
+SDC, ``shift``   OpenROAD, with the      no warning on reading, setup and hold met at SS
+                 netlist and SPEF        on the registers that the timer clocks
+LEF              OpenROAD, with the      class, outline, every port as a pin with its
+                 technology and cell     direction and a shape, power and ground pins,
+                 LEFs                    obstructions on M1 to M9
+GDS              KLayout                 one top cell, outline equal to the LEF's, a label
+                                         for every port, every netlist cell placed as often
+                                         as in the netlist, no cell without layout but the
+                                         SRAM macros
+Liberty, SS, FF  OpenROAD, in a wrapper  no warning on reading and linking, every port as a
+                 top around the LEF and  pin with its direction, worst port slack by group
+                 model                   under the ``func`` budgets against the netlist with
+                                         the SPEF, the model 2 ps looser to 10 ps tighter
+================ ======================= ==================================================
+
+In the build of commit ``28c79bf`` every check passed. The report reads, in
+part::
+
+  PASS  scan order   16 chains of 806 to 807 flops, 12908 listed of the
+                     netlist's 12908 scan flops
+  PASS  spef         65009 nets in the netlist, 0 loaded nets without
+                     parasitics, 273 unused cell outputs without a wire
+  PASS  sdc func ss  netlist and SPEF, setup +41.8 ps, hold +28.8 ps, a
+                     rising clock edge at 12917 of 12917 registers
+  PASS  sdc func ff  netlist and SPEF, setup +228.9 ps, hold +10.2 ps, a
+                     rising clock edge at 12917 of 12917 registers
+  PASS  sdc shift ss netlist and SPEF, setup +419.4 ps, hold +45.4 ps, a
+                     rising clock edge at 12 of 12917 registers
+  PASS  lef          249.318 x 167.67 um, 363 signal pins, VDD 40 shapes on
+                     M9, VSS 41 shapes on M9, obstructions on LVTN, LVTP,
+                     M1, M2, M3, M4, M5, M6, M7, M8, M9, SLVTN, SLVTP
+  PASS  gds          top marfa_corr, outline 249.318 x 167.67 um, 365 pin
+                     labels, 143 cells placed (4 fill cells beside the
+                     netlist's), without layout: fakeram7_256x256,
+                     fakeram_256x128, fakeram_256x64
+  PASS  liberty ss   cell marfa_corr, 363 pins linked, port setup slack
+                     within 7.2 ps of the netlist's
+  PASS  liberty ff   cell marfa_corr, 363 pins linked, port hold slack
+                     within 3.1 ps of the netlist's
+
+Two groups differ by more than 2 ps between model and netlist. The model's
+check on the falling edge of ``dump_tready`` is 7.7 ps tighter than any
+falling path from that pin in the netlist, while its rising edge agrees, and
+its hold check on ``div2_phase`` at FF is 3.1 ps tighter. Both errors are on
+the safe side. The reset pins are listed but not compared, for the reason
+given under Timing model.
+
+Not read: the layout of the SRAM macros, which does not exist, DRC and LVS of
+the GDS, which sign-off runs, the ``shift`` mode at FF and behind the clock
+gates, and the scan order in any tool but the check's own script. Each check
+was seen to fail once on a broken copy of its view, and the broken copies
+are not kept.
+
+Model against sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table compares the worst port slack of each group from the models, under
+the ``func`` budgets as above, with the sign-off command's timing of the same
+routed block (``signoff run --only slack``), in the build of commit
+``28c79bf``. Sign-off's figures are the port paths in its list of the worst
+path to each endpoint. Setup is at SS and hold at FF, in picoseconds.
+
+========== ===== ====== ======== ==== ===== ======== ====
+group      ports setup  setup    diff hold  hold     diff
+                 model  sign-off      model sign-off
+========== ===== ====== ======== ==== ===== ======== ====
+``smp_*``  in    +126.0 +130.7   -4.7 +20.3 +20.6    -0.3
+``smp_*``  out   +305.1 +311.7   -6.6 +53.0 +52.8    +0.2
+``fft_*``  in    +176.1 +182.3   -6.2 +15.3 +12.7    +2.6
+``prod_*`` out   +320.5 +328.6   -8.1 +42.8 +43.2    -0.4
+``dump_*`` in    +88.4  +97.2    -8.8 +23.1 +21.4    +1.7
+``dump_*`` out   +235.9 +237.0   -1.1 +41.2 +42.5    -1.3
+``axil_*`` in    +508.6 n/a           +17.4 +16.2    +1.2
+``axil_*`` out   +697.9 +705.6   -7.7 +54.7 +53.5    +1.2
+========== ===== ====== ======== ==== ===== ======== ====
+
+Sign-off's list holds no setup figure for the ``axil_*`` inputs at SS,
+because a register path is worse at every endpoint that they reach but one
+(``axil_awvalid`` to ``axil_awready``, +602.5 ps). The open timer on the
+netlist and ``func`` SDC views with sign-off's own parasitics gives +515.7 ps
+for the group, 7.1 ps more than the model.
+
+The differences come from the parasitics. With sign-off's parasitics in
+place of the SPEF view, the netlist and SDC views give sign-off's worst
+slacks exactly (setup +46.9 ps at SS, hold +10.1 ps at FF) and every group
+within 1.1 ps of the table's sign-off column. That last 1 ps comes from the
+reference register, which the sign-off command picks at each corner on its
+own parasitics, 0.6 ps (SS) and 1.0 ps (FF) away from the SDC view's.
+
+The SPEF view's higher capacitance makes setup 1 to 8 ps worse at SS and
+moves hold by -1.3 to +2.6 ps at FF. For the ``dump_*`` inputs the model's
+7.7 ps on ``dump_tready``, described under Read-back, adds to it. The views
+are thus safe for setup but up to 2.6 ps optimistic for hold (``fft_*``
+inputs), so keep that much hold margin at the top on the ``fft_*``,
+``dump_*`` and ``axil_*`` ports.

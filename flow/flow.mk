@@ -114,7 +114,8 @@ $(REPORTS_DIR)/7_final.png: $(RESULTS_DIR)/7_final.def flow/picture.tcl
 	  > $(LOG_DIR)/7_final_picture.log 2>&1 || { tail -20 $(LOG_DIR)/7_final_picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
 
-# Hand-off views: abstract, Liberty and parasitics by corner, netlist, constraints by mode
+# Hand-off views: abstract, Liberty by corner, parasitics, netlist with its
+# chain order, constraints by mode
 # The Liberty views are written from copies of the constraints without the
 # port drivers, which would else be counted into every arc.
 VIEWS_DIR = build/views
@@ -127,7 +128,8 @@ view_run = set -o pipefail && VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_NAME=$(3) VIE
   $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/8_views_$(3).log
 
 views: $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
-       $(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+       $(VIEWS_DIR)/$(DESIGN_NAME)_scan.def $(VIEWS_DIR)/$(DESIGN_NAME).spef \
+       $(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
        $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 
 $(VIEW_SDC_DIR)/common.sdc: constraints/common.sdc
@@ -137,12 +139,15 @@ $(VIEW_SDC_DIR)/common.sdc: constraints/common.sdc
 $(VIEW_SDC_DIR)/func.sdc: constraints/func.sdc $(VIEW_SDC_DIR)/common.sdc
 	sed 's|constraints/common.sdc|$(VIEW_SDC_DIR)/common.sdc|' $< > $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib $(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef &: $(VIEW_INPUTS) $(VIEW_SDC_DIR)/func.sdc
+# One extraction serves both corners, since the platform's rules hold one
+$(VIEWS_DIR)/$(DESIGN_NAME).spef: $(VIEW_INPUTS) flow/settings/route.mk
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	$(call view_run,parasitics,slow,parasitics,$(SDC_FILE))
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib: $(VIEW_INPUTS) $(VIEW_SDC_DIR)/func.sdc $(VIEWS_DIR)/$(DESIGN_NAME).spef
 	$(call view_run,timing,slow,ss,$(VIEW_SDC_DIR)/func.sdc)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib $(VIEWS_DIR)/$(DESIGN_NAME)_ff.spef &: $(VIEW_INPUTS) $(VIEW_SDC_DIR)/func.sdc
-	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+$(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib: $(VIEW_INPUTS) $(VIEW_SDC_DIR)/func.sdc $(VIEWS_DIR)/$(DESIGN_NAME).spef
 	$(call view_run,timing,fast,ff,$(VIEW_SDC_DIR)/func.sdc)
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc constraints/common.sdc $(VIEW_INPUTS)
@@ -152,6 +157,10 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc constraints/common.sdc $(VI
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
 	$(call view_run,abstract,slow,abstract,$(SDC_FILE))
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_scan.def: $(VIEW_INPUTS) flow/settings/floorplan.mk
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	$(call view_run,chains,slow,chains,$(SDC_FILE))
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/7_final.gds
 	@mkdir -p $(VIEWS_DIR)
@@ -169,3 +178,8 @@ $(REPORTS_DIR)/7_final_hold_cells.rpt: $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)
 	set -o pipefail && $(PNR_RUN) flow/hold_report.tcl 2>&1 | tail -5 > $(LOG_DIR)/7_final_hold_cells.log
 	@test -s $@ || { echo "hold-report: no report written"; exit 1; }
 	@head -30 $@
+
+# Read every view back in the open tools, into $(VIEWS_DIR)/readback.rpt
+.PHONY: views-check
+views-check: views
+	$(PYTHON_EXE) checks/views.py --views $(VIEWS_DIR)
