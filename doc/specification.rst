@@ -456,6 +456,70 @@ the README gives its figures. The dump chain shifts
 ``8 * LANES`` times a pass in each load case, which is small beside the
 lanes.
 
+Power figures
+~~~~~~~~~~~~~
+
+Three power figures appear in the project's records. Each answers a
+different question, so compare them only as the table shows.
+
+=============== ======================= ========================= ==================
+figure          power check, full load  sign-off power check      macro power of
+                                                                  the specification
+=============== ======================= ========================= ==================
+value (R07)     24.8 mW                 69.4 mW                   25 mW
+includes        standard cells only;    standard cells 17.5 mW,   the nine macros
+                the macros' Liberty     the macros' Liberty       at 4, 3 and 2 mW
+                power (26.9 mW) is      26.9 mW, and the 25 mW    (Power grid)
+                given apart             of the specification
+                                        added to it
+corner          TT, 0.7 V, 25 C         TT, 0.7 V, 25 C           none
+activity        ``workload`` run on the ``workload`` run on the   stated figures
+                final netlist, project  final netlist, sign-off
+                simulator               command's simulator
+window          20,500 cycles inside    the whole run, 423,071    none
+                the replay (below)      cycles
+parasitics      flow extraction after   the sign-off command's    none
+                the ECO                 own extraction
+used for        idle and half-load      the static drop check     added to each
+                ratios                                            macro's Liberty
+                                                                  power by sign-off
+=============== ======================= ========================= ==================
+
+Without its macros, the sign-off figure is 17.5 mW of standard cells. It is
+an average over the whole ``workload`` run, in which the lanes replay in
+about half of the cycles, while reset, the host set-up, the first block's
+fill and the gaps after each replay hold them stopped. The power check
+measures inside a replay, with all lanes and the search running, and reads
+24.8 mW. Both read the same 26.9 mW from the macros' Liberty, which
+charges a fixed energy at each clock edge of a macro whether it is accessed
+or not. The sign-off command adds the specification's 25 mW to that figure,
+so it counts 51.9 mW of macros and 69.4 mW in all, and its static drop check
+uses this total. The drop is therefore computed at about twice the macro
+power that the specification gives, which errs on the safe side, and at
+less standard-cell power than inside a replay.
+
+Each load case's window starts 20,000 cycles after the run's first block is
+complete and lasts 20,500 cycles. The replay of that block reaches pass 3
+about 20,040 cycles after the block is complete, at 6,669 cycles a pass,
+so every window holds passes 3 to 5 whole, the last 40 cycles before pass 3
+and the first 450 cycles of pass 6. The three load cases are measured at the
+same point of a replay, so their ratios compare like with like. In the
+``workload`` window all six lanes run enabled channels, the next block
+arrives at the front-end rate and FFT frames pass through the multiply back
+to back. In the ``half`` window lanes 0 to 2 run, lanes 3 to 5 stay gated
+and the search is off. In the ``idle`` window every channel is disabled, but
+the replay still goes through its passes, so the sample buffer, the
+sequencer and the dump chain work as in the other cases.
+
+The windows represent the block while it replays, with three limits that
+were not measured. A window spans 3.07 pass intervals and holds four pass
+ends, so the work of one pass end counts once more than its share. No
+window covers a whole block period: at the front-end rate a block arrives
+every 133,120 cycles and its replay takes about 106,750, so the average over
+a period is lower than the window's in every case. In the ``workload``
+window the sources drive random values on their data lines between beats,
+while the ``half`` and ``idle`` runs hold them at zero.
+
 Synthesis maps to LVT, and SLVT goes only to paths that need it. SLVT cells
 must stay at or under 35% of all cells.
 
@@ -550,9 +614,9 @@ macro                count power     total
 ``fakeram_256x64``   4     2 mW      8 mW
 ==================== ===== ========= ========
 
-The drop measured by the sign-off command at the workload's power, fed at
-the M9 straps, and the flow's own estimate at the slow corner with an
-activity of 0.1 are these.
+The drop measured by the sign-off command at the power of its own power
+check (69.4 mW in run R07, see Power figures), fed at the M9 straps, and the
+flow's own estimate at the slow corner with an activity of 0.1 are these.
 
 ======= ====================== ====================== =======
 rail    sign-off (run R07)     flow estimate (R07)    limit
@@ -561,8 +625,9 @@ VDD     0.62%                  0.89%                  2%
 VSS     0.47%                  0.74%                  2%
 ======= ====================== ====================== =======
 
-The macros' power is the figure in the table above, not a measurement, so
-both figures are estimates.
+The flow's estimate gives each macro the figure in the table above. The
+sign-off command adds that figure to the macro's Liberty power. Neither is
+a measurement, so both drop figures are estimates.
 
 Timing after routing
 --------------------
