@@ -87,8 +87,61 @@ supply to the straps adds to it, and the chip's budget must allow for the
 sum.
 
 The sign-off command measured 0.62% on ``VDD`` and 0.47% on ``VSS`` inside
-the block (run R07), with the macros at the specification's power figures.
-*Marfa-CORR specification*, section Power grid, gives the figures.
+the block (run R07), at 69.4 mW: its power check's figure, which counts the
+macros at their Liberty power with the specification's macro figures added.
+*Marfa-CORR specification*, sections Power grid and Power figures, gives the
+figures.
+
+Power by load
+~~~~~~~~~~~~~
+
+The table gives the block's power in three load cases, from the project's
+power check on the final netlist of run R07, with the bench's own activity,
+at the typical corner (TT, 0.7 V, 25 C) and with the parasitics extracted
+from the routed layout after the ECO (``build/flow/6_eco.spef``). The
+netlist simulation has no cell delays, so glitches are not counted. All
+figures are in mW.
+
+====== ========= ======== ======= ======== ======== ========
+load   switching internal leakage standard of which macros
+                                  cells    clock
+====== ========= ======== ======= ======== ======== ========
+idle   0.60      1.27     0.10    1.98     1.15     21.17
+half   3.85      7.41     0.10    11.35    2.92     21.17
+full   8.71      16.00    0.10    24.81    5.18     26.90
+====== ========= ======== ======= ======== ======== ========
+
+The standard cells are the sum of switching, internal and leakage power.
+The clock column is part of them. It holds the clock buffers and clock
+gates, while the flip-flops' clock pins count with the flip-flops. Idle is
+8.0% and half load 45.8% of full load.
+
+The macros' figures come from the fakeram Liberty, which charges a fixed
+energy at each clock edge of a macro and almost nothing for an access. They
+count the macros whose clock runs, and the two spectra macros stop with the
+search, so idle and half load have seven. These views are placeholders. The
+specification gives 25 mW for the nine macros, and the sign-off command adds
+that to the Liberty figure in its power and drop checks. Until the macros
+have real views, allow for both figures when you plan the supply.
+
+Each load case takes its activity from one bench run on the final netlist,
+between the marks that the run prints (*Marfa-CORR specification*, section
+Power figures, says why the windows stand for their loads). ``make
+check-power`` writes the activity files into ``build/checks/power`` and
+this table into ``build/flow/reports/power_loads.rpt``.
+
+====== ============ ====================== ======= =========================
+load   bench run    window                 cycles  activity file
+====== ============ ====================== ======= =========================
+idle   ``idle``     49,637 to 68,927 ns    20,499  ``idle_pins.saif``
+half   ``half``     49,637 to 68,927 ns    20,499  ``half_pins.saif``
+full   ``workload`` 185,805 to 205,094 ns  20,498  ``workload_pins.saif``
+====== ============ ====================== ======= =========================
+
+The marks are rounded inward to whole ns, so each activity file covers
+20,498 or 20,499 of the window's 20,500 cycles. Each is made from the
+simulator's net-level file beside it (for example ``idle.saif``), with the
+activity of every net given to each cell pin on it.
 
 Scan
 ----
