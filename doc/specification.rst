@@ -603,6 +603,20 @@ that set the worst drop. The macros' supply pins on M4
 are reached through straps on M5 to M7 and M8 straps that run under the M9
 straps. The supply is fed at the block's M9 straps.
 
+The core has no M8 straps, although the requirements give M8 and M9 to the
+supply. Because the block is fed over the whole length of its M9 straps, M8
+straps in the core can lower the drop only by bringing more via stacks down
+to the rails. In the trials of *R09: an M8 layer in the core grid*, M8 straps
+between the rails, joined to M9 alone, left the drop unchanged (0.62% on VDD,
+0.47% on VSS). An M8 strap over every rail, with one more stack from M2 to M8
+between each pair of stacks, lowered it to 0.35% and 0.37%. That grid doubles
+the 15,114 stacks through M3 to M7 and takes 7% of the router's M6 capacity,
+and the grid generator cannot place its stacks. With the drop under a third
+of the limit, the core keeps its stacks to M9 only. If the chip needs a
+larger share of the drop, you can take the M8 grid after a new sign-off of
+the layout. ASAP7 gives no current-density limit. The worst current is
+36.8 uA in a stack, which has a single cut in V5.
+
 The static drop must stay at or under 2% of the supply on each rail at full
 load. The macros count as follows.
 
