@@ -87,7 +87,7 @@ supply to the straps adds to it, and the chip's budget must allow for the
 sum.
 
 The sign-off command measured 0.62% on ``VDD`` and 0.47% on ``VSS`` inside
-the block (run R07), at 69.4 mW: its power check's figure, which counts the
+the block (run R10), at 69.4 mW: its power check's figure, which counts the
 macros at their Liberty power with the specification's macro figures added.
 *Marfa-CORR specification*, sections Power grid and Power figures, gives the
 figures.
@@ -96,7 +96,7 @@ Power by load
 ~~~~~~~~~~~~~
 
 The table gives the block's power in three load cases, from the project's
-power check on the final netlist of run R07, with the bench's own activity,
+power check on the final netlist of run R10, with the bench's own activity,
 at the typical corner (TT, 0.7 V, 25 C) and with the parasitics extracted
 from the routed layout after the ECO (``build/flow/6_eco.spef``). The
 netlist simulation has no cell delays, so glitches are not counted. All
@@ -271,8 +271,8 @@ Use the models as follows:
   registers, and the ``func`` SDC names a register clock pin near that mean
   as ``-reference_pin``. At the top, add that pin's clock arrival to each
   input delay and subtract it from each output delay, the late arrival for
-  ``-max`` and the early one for ``-min``. In the build of commit ``28c79bf``
-  it is 278.2 ps early and 327.1 ps late at SS, and 174.4 ps and 203.2 ps at
+  ``-max`` and the early one for ``-min``. In the layout of run R10 it is
+  278.2 ps early and 327.1 ps late at SS, and 174.4 ps and 203.2 ps at
   FF.
 * The model holds no path exceptions. Set the two-cycle paths of the
   ``axil_*`` ports at the top as the ``func`` SDC sets them.
@@ -351,8 +351,7 @@ Liberty, SS, FF  OpenROAD, in a wrapper  no warning on reading and linking, ever
                                          the SPEF, the model 2 ps looser to 10 ps tighter
 ================ ======================= ==================================================
 
-In the build of commit ``28c79bf`` every check passed. The report reads, in
-part::
+In run R10 every check passed. The report reads, in part::
 
   PASS  scan order   16 chains of 806 to 807 flops, 12908 listed of the
                      netlist's 12908 scan flops
@@ -394,8 +393,8 @@ Model against sign-off
 
 The table compares the worst port slack of each group from the models, under
 the ``func`` budgets as above, with the sign-off command's timing of the same
-routed block (``signoff run --only slack``), in the build of commit
-``28c79bf``. Sign-off's figures are the port paths in its list of the worst
+routed block (``signoff run --only slack``), in a build of commit
+``28c79bf``, whose netlist and layout are those of run R10. Sign-off's figures are the port paths in its list of the worst
 path to each endpoint. Setup is at SS and hold at FF, in picoseconds.
 
 ========== ===== ====== ======== ==== ===== ======== ====

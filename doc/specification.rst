@@ -442,7 +442,7 @@ host interface run as the sample stream and the replay need, and each
 lane's context gates open for its context reads and the swap once a pass.
 
 At least 92% of the flops must sit behind a gate. The design has 96 clock
-gates, and 99.96% of its 12,908 flops sit behind one (run R07). Only the four flops of
+gates, and 99.96% of its 12,908 flops sit behind one (run R10). Only the four flops of
 the reset synchronizers and the bus-phase register of the host reset run
 free.
 
@@ -466,7 +466,7 @@ different question, so compare them only as the table shows.
 figure          power check, full load  sign-off power check      macro power of
                                                                   the specification
 =============== ======================= ========================= ==================
-value (R07)     24.8 mW                 69.4 mW                   25 mW
+value (R10)     24.8 mW                 69.4 mW                   25 mW
 includes        standard cells only;    standard cells 17.5 mW,   the nine macros
                 the macros' Liberty     the macros' Liberty       at 4, 3 and 2 mW
                 power (26.9 mW) is      26.9 mW, and the 25 mW    (Power grid)
@@ -629,11 +629,11 @@ macro                count power     total
 ==================== ===== ========= ========
 
 The drop measured by the sign-off command at the power of its own power
-check (69.4 mW in run R07, see Power figures), fed at the M9 straps, and the
+check (69.4 mW in run R10, see Power figures), fed at the M9 straps, and the
 flow's own estimate at the slow corner with an activity of 0.1 are these.
 
 ======= ====================== ====================== =======
-rail    sign-off (run R07)     flow estimate (R07)    limit
+rail    sign-off (run R10)     flow estimate (R10)    limit
 ======= ====================== ====================== =======
 VDD     0.62%                  0.89%                  2%
 VSS     0.47%                  0.74%                  2%
@@ -652,19 +652,24 @@ start or end at a macro rest on its typical-only model, so their slack is an
 estimate.
 
 ======= ============ ====================
-check   corner       worst slack (R07)
+check   corner       worst slack (R10)
 ======= ============ ====================
 setup   slow (SS)    +46.9 ps
 hold    fast (FF)    +10.1 ps
 ======= ============ ====================
 
-Hold repair adds about 6,200 delay cells, 10% of the 61,345 cells of the
-routed design (run R07). About 4,200 of them lie on functional paths into
-register data inputs and about 1,000 on scan hops. Paths between registers
-on different gated branches of the clock tree need them most, because the
-5% clock derates cost such a path 10 to 20 ps of hold. Before the chains
-took one clock gate's flops after another (run R06), hold repair added
-about 12,300 cells, 18% of all cells, most of them on scan hops.
+Hold repair adds 6,160 delay cells, 10% of the 61,345 cells of the routed
+design (run R10). More than half of them (3,265) serve the dump chain,
+where each segment register captures its lane's accumulator at a pass end.
+The accumulators and the segments hang under different two-level gated
+branches of the clock tree, which share only its first 55 ps. The spread
+between early and late delay over the rest, about 30 ps, nearly uses up a
+capture path of about 50 ps, so most captures need a cell to keep the 6 ps
+that repair holds in hand. *R08: where hold repair goes, and two flow
+trials* gives the paths and the trials. The fix needs the capture to share
+its clock path with the accumulators, an RTL change that waits. Before the
+chains took one clock gate's flops after another (run R06), hold repair
+added about 12,300 cells, 18% of all cells, most of them on scan hops.
 
 Sizes and margins
 -----------------

@@ -19,6 +19,13 @@ R05   4272975   whole sign-off   +34.7    0     +7.7   0         0       7,684  
 R06   cc73de0   whole sign-off   +34.1    0     +7.7   0         0       7,684            SIGNOFF PASS
 R07   1513783   whole sign-off   +46.9    0     +10.1  0         0       7,710            SIGNOFF PASS, hold cells
                                                                                           halved
+R08   04678d6   routed, flow     +41.2    0     +10.2  0         0       7,710            hold repair traced to the
+                                                                                          dump chain's clocks, two
+                                                                                          flow trials not taken
+R09   28c79bf   routed, ``ir``   +41.2    0     +10.2  0         0       7,710            core grid kept without M8
+R10   d250559   whole sign-off   +46.9    0     +10.1  0         0       7,710            SIGNOFF PASS against the
+                                                                                          updated limits, nothing
+                                                                                          pending
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
