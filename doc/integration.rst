@@ -197,6 +197,30 @@ even when the sequencer writes the word back in between. A write of any
 context word, or a host reset, ends this, and the next read goes to the
 memory again.
 
+SRAM models
+-----------
+
+The nine macros are the platform's fakerams (``fakeram7_256x256``,
+``fakeram_256x128`` and ``fakeram_256x64``). They come with LEF, a
+typical-only Liberty and a Verilog model, and with no layout. These
+parts of the hand-off rest on them and are estimates or placeholders until
+the chip's memories replace them:
+
+* Timing of every path that starts or ends at a macro. The block's
+  constraints give the macros a derate of 10% instead of 5%, at every
+  corner, because their only view is typical.
+* The macros' power, which the Liberty charges as a fixed energy at each
+  clock edge, and the static drop, which adds the specification's macro
+  figures to it.
+* DRC and LVS, which treat the macros as black boxes with their LEF pins.
+  The GDS holds them as empty cells of the same names.
+* The bench and the gate-level runs, which use functional models of the
+  memories (the project's own in ``tb/models`` in the project's simulator).
+
+Their pins are all on one vertical edge on M4, with 50 ps of hold at every
+corner. A replacement memory must keep the pin edge and the footprint, or
+the floorplan has to be redone.
+
 Views
 -----
 
@@ -394,7 +418,8 @@ Model against sign-off
 The table compares the worst port slack of each group from the models, under
 the ``func`` budgets as above, with the sign-off command's timing of the same
 routed block (``signoff run --only slack``), in a build of commit
-``28c79bf``, whose netlist and layout are those of run R10. Sign-off's figures are the port paths in its list of the worst
+``28c79bf``, whose netlist and layout are those of run R10. Sign-off's
+figures are the port paths in its list of the worst
 path to each endpoint. Setup is at SS and hold at FF, in picoseconds.
 
 ========== ===== ====== ======== ==== ===== ======== ====
