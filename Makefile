@@ -199,8 +199,8 @@ signoff: final views
 # from nothing to the views, then the sign-off command with its release bars
 # and the own checks. The clone stands beside the checkout because the
 # sign-off command compares the locked limits from the project's parent
-# folder. The run's figures are recorded in the clone and copied to
-# runs/signoff.csv here, to be committed with the run's record.
+# folder. A release records no figures: it compares them with the committed
+# runs/signoff.csv, which a whole run with --record wrote.
 RELEASE_DIR ?= ../$(notdir $(CURDIR))-release
 release:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: commit or drop the changes first"; exit 1; }
@@ -208,8 +208,7 @@ release:
 	git clone --quiet --no-local --no-hardlinks . $(RELEASE_DIR)
 	@mkdir -p build
 	@echo "release: commit $$(git -C $(RELEASE_DIR) rev-parse --short HEAD)" | tee build/release.log
-	$(MAKE) -C $(RELEASE_DIR) signoff SIGNOFF_ARGS="--release --record" 2>&1 | tee -a build/release.log
-	cp $(RELEASE_DIR)/runs/signoff.csv runs/signoff.csv
+	$(MAKE) -C $(RELEASE_DIR) signoff SIGNOFF_ARGS=--release 2>&1 | tee -a build/release.log
 
 # What CI runs: the function checks, the flow through placement, the
 # placed netlist's equivalence, the early sign-off and the floorplan check
