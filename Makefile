@@ -33,14 +33,18 @@ endif
 # Content stamps
 # Each stage keeps a hash of its inputs' content in a .inputs file beside its
 # outputs. Before make compares dates, the outputs of a stage whose inputs
-# still hash the same are touched, in stage order, and those of any other
-# stage are aged. A new date without new content therefore reruns nothing.
-# Files made from the outputs by rules of their own follow them. A dry run
-# changes no dates.
+# still hash the same are touched, in stage order, if an input is newer than
+# them, and those of any other stage are aged. A new date without new content
+# therefore reruns nothing. Outputs that are already newer than every input
+# keep their dates, so that files made from them by rules of their own, such
+# as the stream and the views, are not made again. A dry run changes no dates.
 content_hash = { printf '%s\n' '$(2)'; sha256sum $(sort $(1)) 2>&1 || true; } | sha256sum | cut -d' ' -f1
 dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+newer_input = find $(sort $(1)) -newer "$$(ls -t $(2) | tail -1)" 2> /dev/null | head -1
 refresh = $(if $(dry_run),,$(shell if [ -f $(1) ] && [ "$$(cat $(1))" = "$$($(call content_hash,$(2),$(3)))" ] \
-                  && ls $(4) > /dev/null 2>&1; then touch $(4) $(if $(5),; touch -c $(5)); else touch -c -d @0 $(4) $(5); fi))
+                  && ls $(4) > /dev/null 2>&1; then \
+                    if [ -n "$$($(call newer_input,$(2),$(4)))" ]; then touch $(4) $(if $(5),; touch -c $(5)); fi; \
+                  else touch -c -d @0 $(4) $(5); fi))
 record = $(call content_hash,$(2),$(3)) > $(1)
 
 # Libraries

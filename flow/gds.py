@@ -67,7 +67,10 @@ def main():
         if cuts[name] == 0:
             errors.append(f"no {name} vias: the signal vias are missing")
 
-    output.write(gds_file)
+    # Write no dates, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    output.write(gds_file, options)
     lines = [f"top cell {design}, {instances} cell instances, {output.cells()} cells",
              "via instances " + ", ".join(f"{name} {count}" for name, count in cuts.items())]
     lines += [f"empty by choice: {name}" for name in allowed]
