@@ -87,7 +87,7 @@ supply to the straps adds to it, and the chip's budget must allow for the
 sum.
 
 The sign-off command measured 0.62% on ``VDD`` and 0.47% on ``VSS`` inside
-the block (run R10), at 69.4 mW: its power check's figure, which counts the
+the block (runs R10 and R11), at 69.4 mW: its power check's figure, which counts the
 macros at their Liberty power with the specification's macro figures added.
 *Marfa-CORR specification*, sections Power grid and Power figures, gives the
 figures.
@@ -96,11 +96,11 @@ Power by load
 ~~~~~~~~~~~~~
 
 The table gives the block's power in three load cases, from the project's
-power check on the final netlist of run R10, with the bench's own activity,
-at the typical corner (TT, 0.7 V, 25 C) and with the parasitics extracted
-from the routed layout after the ECO (``build/flow/6_eco.spef``). The
-netlist simulation has no cell delays, so glitches are not counted. All
-figures are in mW.
+power check on the final netlist of the release run R11 (the same figures
+as R10), with the bench's own activity, at the typical corner (TT, 0.7 V,
+25 C) and with the parasitics extracted from the routed layout after the
+ECO (``build/flow/6_eco.spef``). The netlist simulation has no cell delays,
+so glitches are not counted. All figures are in mW.
 
 ====== ========= ======== ======= ======== ======== ========
 load   switching internal leakage standard of which macros
@@ -375,7 +375,8 @@ Liberty, SS, FF  OpenROAD, in a wrapper  no warning on reading and linking, ever
                                          the SPEF, the model 2 ps looser to 10 ps tighter
 ================ ======================= ==================================================
 
-In run R10 every check passed. The report reads, in part::
+In the release run R11 every check passed, as in R10. The report reads, in
+part::
 
   PASS  scan order   16 chains of 806 to 807 flops, 12908 listed of the
                      netlist's 12908 scan flops

@@ -26,6 +26,8 @@ R09   28c79bf   routed, ``ir``   +41.2    0     +10.2  0         0       7,710  
 R10   d250559   whole sign-off   +46.9    0     +10.1  0         0       7,710            SIGNOFF PASS against the
                                                                                           updated limits, nothing
                                                                                           pending
+R11   6c73a9e   release          +46.9    0     +10.1  0         0       7,710            SIGNOFF PASS with the
+                                                                                          release bars, release 1.0
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
