@@ -23,6 +23,9 @@ GATE_LINE = re.compile(r"^GATE (\S+)\.u_gate_monitor window (\d+) (\d+) run (\d+
 WINDOW_LINE = re.compile(r"^GATE WINDOW gates (\d+) edges (\d+) start (\d+) end (\d+) run (\d+)\s*$")
 MARK = re.compile(r"^FIGURE (power_start_ns|power_end_ns) (\d+)\s*$")
 LANE = re.compile(r"^g_lane\[(\d+)\]\.u_lane\.(\w+)$")
+# Each dump segment's gate hangs under its lane's gate, and counts as a gate
+# of that lane: it passes edges only at a capture or a drain of a lane that ran
+SEGMENT = re.compile(r"^u_dump_out\.g_segment\[(\d+)\]\.(u_segment_gate)$")
 GROUP_INDEX = re.compile(r"(g_\w+)\[(\d+)\]")
 
 # A pass replays the whole block at one sample a cycle, so no pass is shorter
@@ -88,7 +91,7 @@ def read_log(log, instance):
 
 
 def lane_of(path):
-    match = LANE.match(path)
+    match = LANE.match(path) or SEGMENT.match(path)
     return (int(match.group(1)), match.group(2)) if match else (None, None)
 
 

@@ -23,7 +23,12 @@ module corr_lane (
   input  logic [17:0]         lane_config,
 
   output logic [7:0][23:0]    accumulator_i,
-  output logic [7:0][23:0]    accumulator_q
+  output logic [7:0][23:0]    accumulator_q,
+
+  // The lane's gated clock, which also clocks the lane's dump segment, and
+  // the segment's request to pass its edges
+  input  logic                segment_request,
+  output logic                lane_gated_clk
 );
 
   // Replica choices, magnitude times the wiped sample
@@ -129,13 +134,16 @@ module corr_lane (
     .gated_clk   (swap_clk)
   );
 
-  // Stop the datapath while the lane is idle
+  // Stop the datapath while the lane is idle. The gate also passes the
+  // edges of the lane's dump segment, which hangs under it.
   clk_gate u_lane_gate (
     .clk         (clk),
-    .enable      (reset | active | window_load),
+    .enable      (reset | active | window_load | segment_request),
     .test_enable (test_enable),
     .gated_clk   (lane_clk)
   );
+
+  assign lane_gated_clk = lane_clk;
 
   clk_gate u_pipe_gate (
     .clk         (lane_clk),

@@ -11,6 +11,8 @@ module dump_out #(
   input  logic                          capture,
   input  logic [7:0]                    capture_base,
   input  logic [LANES-1:0]              lane_ran,
+  input  logic [LANES-1:0]              lane_clk,
+  output logic [LANES-1:0]              segment_request,
   input  logic [LANES-1:0][7:0][23:0]   accumulator_i,
   input  logic [LANES-1:0][7:0][23:0]   accumulator_q,
   output logic                          dump_empty,
@@ -25,15 +27,20 @@ module dump_out #(
   localparam logic [7:0] BEAT_COUNT = 8'(BEATS);
   localparam logic [3:0] LAST_LANE  = 4'(LANES - 1);
 
-  // Clocks
+  // Clocks. Each segment's gate hangs under the gate of its lane, so that
+  // the segment shares the lane's clock branch with the accumulators it
+  // captures from.
   logic             dump_clk;
   logic [LANES-1:0] segment_clk;
   logic             skid_clk;
 
-  // Chain, position 0 at the output. Lane l holds positions
-  // 8 (LANES - 1 - l) to 8 (LANES - 1 - l) + 7, tap 0 first.
-  logic [BEATS-1:0][47:0] chain_data;
-  logic [BEATS-1:0]       chain_valid;
+  // Segments, one a lane, tap 0 first. The beat at the output is tap 0 of
+  // the draining lane's segment. Lanes drain from the last to lane 0, and
+  // only the draining segment shifts.
+  logic [LANES-1:0][47:0] segment_head;
+  logic [LANES-1:0]       lane_kept;
+  logic [47:0]            beat_data;
+  logic                   beat_valid;
   logic [7:0]             chain_remaining;
   logic                   chain_shift;
 
@@ -66,27 +73,20 @@ module dump_out #(
     .gated_clk   (dump_clk)
   );
 
-  // Shift every stage while the chain drains. Each segment takes its last
-  // beat from tap 0 of the segment of the lane to its west.
+  // A segment takes its lane's accumulators at the capture when the lane
+  // ran, and shifts only while its own lane drains. Segments of lanes that
+  // did not run are neither loaded nor shifted, since their beats are
+  // dropped, and their lanes' gates stay shut.
   for (genvar l = 0; l < LANES; l++) begin : g_segment
-    localparam int FIRST = 8 * (LANES - 1 - l);
-
     logic [7:0][47:0] segment_data;
-    logic [7:0]       segment_valid;
-    logic [47:0]      west_data;
-    logic             west_valid;
+    logic             segment_enable;
 
-    if (l == 0) begin : g_west_end
-      assign west_data  = '0;
-      assign west_valid = 1'b0;
-    end else begin : g_west_lane
-      assign west_data  = chain_data[FIRST + 8];
-      assign west_valid = chain_valid[FIRST + 8];
-    end
+    assign segment_enable     = (capture & lane_ran[l]) | (chain_shift & lane_kept[l] & (out_lane == 4'(l)));
+    assign segment_request[l] = segment_enable;
 
     clk_gate u_segment_gate (
-      .clk         (dump_clk),
-      .enable      (reset | capture | chain_shift),
+      .clk         (lane_clk[l]),
+      .enable      (segment_enable),
       .test_enable (test_enable),
       .gated_clk   (segment_clk[l])
     );
@@ -97,22 +97,32 @@ module dump_out #(
           segment_data[t] <= {accumulator_q[l][t], accumulator_i[l][t]};
         end
       end else begin
-        segment_data <= {west_data, segment_data[7:1]};
+        segment_data <= {48'd0, segment_data[7:1]};
       end
     end
 
-    always_ff @(posedge segment_clk[l]) begin
-      if (reset) begin
-        segment_valid <= '0;
-      end else if (capture) begin
-        segment_valid <= {8{lane_ran[l]}};
-      end else begin
-        segment_valid <= {west_valid, segment_valid[7:1]};
+    assign segment_head[l] = segment_data[0];
+  end
+
+  // Note which lanes ran in the pass that the chain holds
+  always_ff @(posedge dump_clk) begin
+    if (reset) begin
+      lane_kept <= '0;
+    end else if (capture) begin
+      lane_kept <= lane_ran;
+    end
+  end
+
+  // Take the beat from the draining lane
+  always_comb begin
+    beat_data  = '0;
+    beat_valid = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (out_lane == 4'(l)) begin
+        beat_data  = segment_head[l];
+        beat_valid = lane_kept[l];
       end
     end
-
-    assign chain_data[FIRST +: 8]  = segment_data;
-    assign chain_valid[FIRST +: 8] = segment_valid;
   end
 
   // Count the beats left and name the beat at the output
@@ -143,7 +153,7 @@ module dump_out #(
   assign out_channel = pass_base + {4'b0, out_lane};
 
   // Drop beats of lanes that ran disabled
-  assign skid_push = chain_shift & chain_valid[0];
+  assign skid_push = chain_shift & beat_valid;
   assign skid_pop  = dump_tvalid & dump_tready;
 
   clk_gate u_skid_gate (
@@ -169,7 +179,7 @@ module dump_out #(
 
   // Sign-extend each part to 32 bits ahead of the port register, so that
   // every port bit has a flop of its own
-  assign chain_extended  = {{8{chain_data[0][47]}}, chain_data[0][47:24], {8{chain_data[0][23]}}, chain_data[0][23:0]};
+  assign chain_extended  = {{8{beat_data[47]}}, beat_data[47:24], {8{beat_data[23]}}, beat_data[23:0]};
   assign entry1_extended = {{8{entry1_data[47]}}, entry1_data[47:24], {8{entry1_data[23]}}, entry1_data[23:0]};
 
   always_ff @(posedge skid_clk) begin
@@ -185,7 +195,7 @@ module dump_out #(
       end
     end
     if (skid_push) begin
-      entry1_data <= chain_data[0];
+      entry1_data <= beat_data;
       entry1_user <= {out_channel, out_tap};
       entry1_last <= (out_tap == 3'd7);
     end

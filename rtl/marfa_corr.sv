@@ -112,6 +112,8 @@ module marfa_corr #(
 
   logic [LANES-1:0][7:0][23:0] accumulator_i;
   logic [LANES-1:0][7:0][23:0] accumulator_q;
+  logic [LANES-1:0]            lane_gated_clk;
+  logic [LANES-1:0]            segment_request;
 
   // Chains are stitched in the layout
   assign scan_out = '0;
@@ -281,27 +283,31 @@ module marfa_corr #(
       .window_data      (window_data),
       .lane_config      (lane_config[l]),
       .accumulator_i    (accumulator_i[l]),
-      .accumulator_q    (accumulator_q[l])
+      .accumulator_q    (accumulator_q[l]),
+      .segment_request  (segment_request[l]),
+      .lane_gated_clk   (lane_gated_clk[l])
     );
   end
 
   dump_out #(
     .LANES (LANES)
   ) u_dump_out (
-    .clk           (clk),
-    .reset         (core_reset),
-    .test_enable   (scan_en),
-    .capture       (capture),
-    .capture_base  (capture_base),
-    .lane_ran      (lane_active),
-    .accumulator_i (accumulator_i),
-    .accumulator_q (accumulator_q),
-    .dump_empty    (dump_empty),
-    .dump_tdata    (dump_tdata),
-    .dump_tvalid   (dump_tvalid),
-    .dump_tready   (dump_tready),
-    .dump_tlast    (dump_tlast),
-    .dump_tuser    (dump_tuser)
+    .clk             (clk),
+    .reset           (core_reset),
+    .test_enable     (scan_en),
+    .capture         (capture),
+    .capture_base    (capture_base),
+    .lane_ran        (lane_active),
+    .lane_clk        (lane_gated_clk),
+    .segment_request (segment_request),
+    .accumulator_i   (accumulator_i),
+    .accumulator_q   (accumulator_q),
+    .dump_empty      (dump_empty),
+    .dump_tdata      (dump_tdata),
+    .dump_tvalid     (dump_tvalid),
+    .dump_tready     (dump_tready),
+    .dump_tlast      (dump_tlast),
+    .dump_tuser      (dump_tuser)
   );
 
   spec_mul u_spec_mul (

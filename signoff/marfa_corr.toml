@@ -47,6 +47,12 @@ command = "make check-gate-activity"
 says = "g_lane[2].u_lane.u_pipe_gate never closes in a window"
 
 [[fault]]
+name = "dump_segment_gate_idle_open"
+patch = "tests/faults/dump_segment_gate_idle_open.patch"
+command = "make check-gate-activity"
+says = "u_dump_out.g_segment[3].u_segment_gate open in the half window"
+
+[[fault]]
 name = "spectral_unit_gate_open"
 patch = "tests/faults/spectral_unit_gate_open.patch"
 command = "make check-gate-activity"
