@@ -31,6 +31,94 @@ clock_tree_synthesis \
 report_cts -out_file $reports/4_cts_tree.rpt
 puts "clock tree built at [expr {[clock seconds] - $start}] s"
 
+# Clock the macros ahead of the registers that drive them
+# A macro input needs 50 ps of hold, more than a scan flop's clock to output,
+# so each input took a hold cell while the tree clocked the macros with the
+# registers. Paths into and out of the macros keep over 90 ps of setup.
+# The tree drives each macro through a chain of buffers of its own. The
+# macro's clock pin moves up that chain, buffer by buffer, as long as the
+# arrival at the buffer's input lies at most MACRO_CLOCK_ADVANCE (ps, slow
+# corner) ahead of the macro's, and the buffers that it passes are removed.
+# The pin never joins a net that drives other sinks, whose latency it would
+# change.
+if {$::env(MACRO_CLOCK_ADVANCE) > 0} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set removed 0
+  foreach macro $macros {
+    set clock_iterm [$macro findITerm $::env(MACRO_CLOCK_PIN)]
+    set macro_pin [get_pins [$macro getName]/$::env(MACRO_CLOCK_PIN)]
+    set macro_arrival [get_property $macro_pin arrival_max_rise]
+    set net [$clock_iterm getNet]
+    set passed {}
+    set target $net
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || [llength [$net getITerms]] != 2
+          || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set buffer [$driver getInst]
+      set input ""
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input $iterm
+        }
+      }
+      if {[llength [[$input getNet] getITerms]] != 2} {
+        break
+      }
+      set input_pin [get_pins [$buffer getName]/[[$input getMTerm] getName]]
+      if {$macro_arrival - [get_property $input_pin arrival_max_rise] > $::env(MACRO_CLOCK_ADVANCE)} {
+        break
+      }
+      lappend passed $buffer
+      set net [$input getNet]
+      set target $net
+    }
+    if {[llength $passed] == 0} {
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $target
+    # Remove the passed buffers from the macro upwards while they drive nothing
+    foreach buffer $passed {
+      set output "NULL"
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+        break
+      }
+      odb::dbInst_destroy $buffer
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+    estimate_parasitics -placement
+    set new_arrival [get_property [get_pins [$macro getName]/$::env(MACRO_CLOCK_PIN)] arrival_max_rise]
+    puts [format "macro clock: %s moved up %d buffers, %.1f ps earlier at the slow corner" \
+      [$macro getName] [llength $passed] [expr {$macro_arrival - $new_arrival}]]
+  }
+  puts "macro clock: $removed tree buffers removed"
+}
+
 # Count the cells, to tell each repair's share
 proc count_cells {} {
   set count 0
@@ -54,7 +142,7 @@ puts [format "after the tree: setup %.1f ps (slow), hold %.1f ps (fast), %.1f ps
 # Repair slew, load and setup
 set cells_before [count_cells]
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
 set cells_setup [count_cells]
 
 # Repair hold at both corners, with the delay cells freed for this step alone

@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 # Repair slew, load, setup and hold on the extracted wires
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use $::env(HOLD_DELAY_CELLS)

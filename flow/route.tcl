@@ -108,7 +108,7 @@ set repaired 0
 if {$setup_slack < $::env(ROUTE_REPAIR_SETUP) || min($hold_fast, $hold_slow) < $::env(ROUTE_REPAIR_HOLD)} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
   unset_dont_use $::env(HOLD_DELAY_CELLS)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   set_dont_use $::env(HOLD_DELAY_CELLS)

@@ -18,5 +18,13 @@ export CLOCK_PORT_SPREAD = 30
 # Hold margin at both corners, for the extracted wires to come
 export HOLD_SLACK_MARGIN = 6
 
+# Setup margin at the slow corner that the repairs from the tree on aim for
+export SETUP_SLACK_MARGIN = 20
+
 # Delay cells that hold repair alone may use
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# Macros clocked ahead of their drivers by up to this much, in ps at the
+# slow corner, and the name of their clock pin
+export MACRO_CLOCK_ADVANCE = 70
+export MACRO_CLOCK_PIN = clk

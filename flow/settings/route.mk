@@ -4,7 +4,7 @@
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 
 # Slack below which the global routing result is repaired before detailed routing
-export ROUTE_REPAIR_SETUP = 0
+export ROUTE_REPAIR_SETUP = $(SETUP_SLACK_MARGIN)
 export ROUTE_REPAIR_HOLD = 0
 
 # Setup slack, 5% of the period, below which detailed routing is not started
