@@ -36,10 +36,14 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
 }
 set unused 0
 set missed {}
+# An output that the netlist leaves unconnected has no net at all, which the
+# timer names NULL.
 foreach name [regexp -all -inline {\S+/\S+} $text] {
   set pin [get_pins -quiet $name]
   set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+  if {$pin ne "" && ($net eq "" || $net eq "NULL")} {
+    incr unused
+  } elseif {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
       && [llength [get_ports -quiet -of_objects $net]] == 0} {
     incr unused
   } else {
