@@ -10,8 +10,10 @@ covers it. Findings 6 and 7 are the two smaller corrections, and finding 8
 was found later, while the specification was written. Findings 9 and 10 came
 from the first runs of the testbench and of the mutant check. Findings 11 to
 14 are cases from a second reading of the plan against the requirements,
-each worked through the design as built with a directed test. The bench runs
-named below are those of the sign-off command's bench check.
+each worked through the design as built with a directed test. Finding 15 is
+a change after release 1.0, whose reason is a run record rather than a
+failing case. The bench runs named below are those of the sign-off
+command's bench check.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +212,36 @@ named below are those of the sign-off command's bench check.
        that part 0 read, then that a new read gives the model's next state,
        and that writes and host resets empty the register. Before the fix
        it failed with parts of the new word. Passed after it.
+
+   * - 15
+     - Found in the layout of release 1.0 (*R08: where hold repair goes,
+       and two flow trials*). At each pass end every dump segment register
+       captures its lane's accumulator. The accumulators launch under the
+       lane gate and the accumulate gate, the segments capture under the
+       dump gate and the segment gate, and the two clock paths share only
+       the first 55 ps of the tree. The spread between early and late delay
+       over the rest nearly uses up a 50 ps capture path, so hold repair
+       put 3,265 of its 6,160 cells on the segments' inputs.
+     - low
+     - Each segment's gate hangs under its lane's gate, which also opens
+       for the segment's capture and drain, so the capture shares the
+       lane's branch of the tree with the accumulators. Only the draining
+       lane's segment shifts, and a multiplexer takes its tap 0 to the skid
+       buffer, so no beat crosses from one lane's branch to another. A
+       segment of a lane that did not run is neither loaded nor shifted,
+       and its lane gate stays shut. This keeps the output of finding 5
+       (every lane's beats leave, in order, in ``8 * LANES`` cycles)
+       without shifting idle lanes. *R12: the dump chain's clock structure,
+       and the trials for release 1.1* weighs the options.
+     - Every bench run passed. The equivalence proofs of the synthesized
+       and the placed netlist with the new RTL passed. The project's gate
+       activity check counts each segment gate as a gate of its lane and
+       failed on a fault that opens the segment gates in idle lanes. A
+       scratch wrapper, not kept, ran release 1.0 and the new RTL side by
+       side on every bench run at six and eight lanes and found no output
+       that differed in any cycle, apart from ``dump_tdata`` while
+       ``dump_tvalid`` is low. Hold repair at the segment inputs fell to
+       410 cells (R13).
 
 The other budgets of the plan were recomputed and found closing. They are
 derived in *Marfa-CORR specification*, section Sizes and margins, where the

@@ -86,8 +86,8 @@ load. This 2% is the block's share of the drop. The chip's own drop from its
 supply to the straps adds to it, and the chip's budget must allow for the
 sum.
 
-The sign-off command measured 0.62% on ``VDD`` and 0.47% on ``VSS`` inside
-the block (runs R10 and R11), at 69.4 mW: its power check's figure, which counts the
+The sign-off command measured 0.59% on ``VDD`` and 0.73% on ``VSS`` inside
+the block (run R13), at 69.3 mW: its power check's figure, which counts the
 macros at their Liberty power with the specification's macro figures added.
 *Marfa-CORR specification*, sections Power grid and Power figures, gives the
 figures.
@@ -96,25 +96,25 @@ Power by load
 ~~~~~~~~~~~~~
 
 The table gives the block's power in three load cases, from the project's
-power check on the final netlist of the release run R11 (the same figures
-as R10), with the bench's own activity, at the typical corner (TT, 0.7 V,
-25 C) and with the parasitics extracted from the routed layout after the
-ECO (``build/flow/6_eco.spef``). The netlist simulation has no cell delays,
-so glitches are not counted. All figures are in mW.
+power check on the final netlist of run R13, with the bench's own activity,
+at the typical corner (TT, 0.7 V, 25 C) and with the parasitics extracted
+from the routed layout after the ECO (``build/flow/6_eco.spef``). The
+netlist simulation has no cell delays, so glitches are not counted. All
+figures are in mW.
 
 ====== ========= ======== ======= ======== ======== ========
 load   switching internal leakage standard of which macros
                                   cells    clock
 ====== ========= ======== ======= ======== ======== ========
-idle   0.60      1.27     0.10    1.98     1.15     21.17
-half   3.85      7.41     0.10    11.35    2.92     21.17
-full   8.71      16.00    0.10    24.81    5.18     26.90
+idle   0.57      1.07     0.11    1.76     0.94     21.17
+half   3.76      7.12     0.11    11.00    2.62     21.17
+full   8.96      16.13    0.11    25.20    5.26     26.90
 ====== ========= ======== ======= ======== ======== ========
 
 The standard cells are the sum of switching, internal and leakage power.
 The clock column is part of them. It holds the clock buffers and clock
 gates, while the flip-flops' clock pins count with the flip-flops. Idle is
-8.0% and half load 45.8% of full load.
+7.0% and half load 43.6% of full load.
 
 The macros' figures come from the fakeram Liberty, which charges a fixed
 energy at each clock edge of a macro and almost nothing for an access. They
@@ -146,7 +146,7 @@ activity of every net given to each cell pin on it.
 Scan
 ----
 
-The block has 16 scan chains of 806 or 807 flops, from ``scan_in[i]`` to
+The block has 16 scan chains of 804 or 805 flops, from ``scan_in[i]`` to
 ``scan_out[i]``. Hold ``scan_en`` high to shift, at up to 100 MHz, and low
 in functional operation. ``scan_en`` also opens all clock gates of the
 block. Each flop of a chain inverts its data, because the ASAP7 scan flop
@@ -188,7 +188,10 @@ The dump sink follows AXI4-Stream rules and may stall with ``dump_tready``,
 which drives only a two-entry skid buffer. The replay time holds for a sink
 that takes the ``8 * LANES`` beats of each pass (48 with six lanes) before
 the next pass ends. A slower sink makes the replay wait, and a long enough
-wait overruns the sample banks.
+wait overruns the sample banks. Since release 1.1 ``dump_tdata`` has no
+defined value while ``dump_tvalid`` is low (*Marfa-CORR interface*, section
+Dumps), so the sink must sample it only with a beat. The dump ports' pins
+and timing budgets are unchanged.
 
 The host software reads a channel's state word with part 0 first. That read
 takes the whole word into the block's read register, and the reads of parts
@@ -288,15 +291,15 @@ Use the models as follows:
 * Apply your cell-delay derates to the block's instance as to any cell. The
   model's clock-to-output arcs are nominal delays, while its setup and hold
   tables already hold the block's 5% derates. With the 5% of the block's own
-  constraints applied at the top, the model's port slack is within 1.6 ps of
-  the flat netlist's for all but two groups (see Read-back).
+  constraints applied at the top, the model's port slack is within 0.7 ps of
+  the flat netlist's for all but three groups (see Read-back).
 * The arcs count from the ``clk`` pin and include the block's clock tree.
   The port budgets count from the mean clock arrival at the block's
   registers, and the ``func`` SDC names a register clock pin near that mean
   as ``-reference_pin``. At the top, add that pin's clock arrival to each
   input delay and subtract it from each output delay, the late arrival for
-  ``-max`` and the early one for ``-min``. In the layout of run R10 it is
-  278.2 ps early and 327.1 ps late at SS, and 174.4 ps and 203.2 ps at
+  ``-max`` and the early one for ``-min``. In the layout of run R13 it is
+  250.7 ps early and 299.5 ps late at SS, and 155.4 ps and 183.6 ps at
   FF.
 * The model holds no path exceptions. Set the two-cycle paths of the
   ``axil_*`` ports at the top as the ``func`` SDC sets them.
@@ -304,9 +307,10 @@ Use the models as follows:
   the synchronizers' first stages, with the clock tree included. The block's
   own bound on these pins (470 ps from the pin to the first stage, with the
   clock latency ignored) cannot be carried by the model. Inside the block the
-  path takes 50.6 ps at SS, so bound the chip's reset wires to the rest, and
-  never time the model's reset pins with ``-ignore_clock_latency``, which
-  leaves the tree latency in the check and passes by about 276 ps too much.
+  path takes 48.9 ps at SS (run R13), so bound the chip's reset wires to the
+  rest, and never time the model's reset pins with ``-ignore_clock_latency``,
+  which leaves the tree latency in the check and passes by about 247 ps too
+  much.
 
 Parasitics
 ~~~~~~~~~~
@@ -316,14 +320,15 @@ One SPEF serves both corners. The platform's extraction rules
 command extracts once with the same rules and times its slow and fast
 corners on that extraction. The layout tool writes the SPEF from the final
 database, and both Liberty views are timed on it. It annotates every net
-that has a load. The 273 drivers left without parasitics are unused outputs
-of full adders, whose nets have no wire.
+that has a load. The 261 drivers left without parasitics in run R13 are
+unused outputs of full adders, whose nets have no wire. Five of them have no
+net at all in the netlist.
 
 The layout tool's extractor gives more capacitance than the open extractor
-that the sign-off command runs on the same rules, 57.7 pF against 52.2 pF
-over all nets (17% at the median net) with 2% less resistance. Timing on
-this SPEF is therefore somewhat pessimistic for setup, as the comparison
-below shows.
+that the sign-off command runs on the same rules, 64.2 pF against 58.2 pF
+over all nets in run R13 (17% at the median net) with 2% less resistance.
+Timing on this SPEF is therefore pessimistic for setup on most ports, as the
+comparison below shows.
 
 Scan order and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,7 +342,7 @@ not listed.
 The SDC views contain the drivers and loads of the block's constraints and
 count the port budgets from the reference pin named above. OpenSTA passes no
 rising edge through the kit's clock gate while its test enable is held high,
-so in the ``shift`` mode only 12 of the 12,917 registers receive a rising
+so in the ``shift`` mode only 12 of the 12,875 registers receive a rising
 clock edge. To time the shift mode in full, read a copy of the kit's ``SEQ``
 Liberty in which the clock arc of the ``ICG`` cells has no ``when``
 condition.
@@ -375,37 +380,43 @@ Liberty, SS, FF  OpenROAD, in a wrapper  no warning on reading and linking, ever
                                          the SPEF, the model 2 ps looser to 10 ps tighter
 ================ ======================= ==================================================
 
-In the release run R11 every check passed, as in R10. The report reads, in
-part::
+In run R13 the read-back first failed its three constraint checks. They
+read their views cleanly and met setup and hold, but each warned at its
+timing step, because the check looked up the net of each of the five
+full-adder outputs that have no net in the netlist (see Parasitics) and
+took the timer's NULL for a net. Since commit ``8551e81`` the check counts
+such an output as unused, and on R13's views every check passes. The
+report reads, in part::
 
-  PASS  scan order   16 chains of 806 to 807 flops, 12908 listed of the
-                     netlist's 12908 scan flops
-  PASS  spef         65009 nets in the netlist, 0 loaded nets without
-                     parasitics, 273 unused cell outputs without a wire
-  PASS  sdc func ss  netlist and SPEF, setup +41.8 ps, hold +28.8 ps, a
-                     rising clock edge at 12917 of 12917 registers
-  PASS  sdc func ff  netlist and SPEF, setup +228.9 ps, hold +10.2 ps, a
-                     rising clock edge at 12917 of 12917 registers
-  PASS  sdc shift ss netlist and SPEF, setup +419.4 ps, hold +45.4 ps, a
-                     rising clock edge at 12 of 12917 registers
+  PASS  scan order   16 chains of 804 to 805 flops, 12866 listed of the
+                     netlist's 12866 scan flops
+  PASS  spef         62251 nets in the netlist, 0 loaded nets without
+                     parasitics, 261 unused cell outputs without a wire
+  PASS  sdc func ss  netlist and SPEF, setup +44.0 ps, hold +31.3 ps, a
+                     rising clock edge at 12875 of 12875 registers
+  PASS  sdc func ff  netlist and SPEF, setup +226.3 ps, hold +10.2 ps, a
+                     rising clock edge at 12875 of 12875 registers
+  PASS  sdc shift ss netlist and SPEF, setup +421.1 ps, hold +39.5 ps, a
+                     rising clock edge at 12 of 12875 registers
   PASS  lef          249.318 x 167.67 um, 363 signal pins, VDD 40 shapes on
                      M9, VSS 41 shapes on M9, obstructions on LVTN, LVTP,
                      M1, M2, M3, M4, M5, M6, M7, M8, M9, SLVTN, SLVTP
   PASS  gds          top marfa_corr, outline 249.318 x 167.67 um, 365 pin
-                     labels, 143 cells placed (4 fill cells beside the
+                     labels, 156 cells placed (4 fill cells beside the
                      netlist's), without layout: fakeram7_256x256,
                      fakeram_256x128, fakeram_256x64
   PASS  liberty ss   cell marfa_corr, 363 pins linked, port setup slack
-                     within 7.2 ps of the netlist's
+                     within 6.1 ps of the netlist's
   PASS  liberty ff   cell marfa_corr, 363 pins linked, port hold slack
-                     within 3.1 ps of the netlist's
+                     within 4.1 ps of the netlist's
 
-Two groups differ by more than 2 ps between model and netlist. The model's
-check on the falling edge of ``dump_tready`` is 7.7 ps tighter than any
-falling path from that pin in the netlist, while its rising edge agrees, and
-its hold check on ``div2_phase`` at FF is 3.1 ps tighter. Both errors are on
-the safe side. The reset pins are listed but not compared, for the reason
-given under Timing model.
+Three groups differ by more than 2 ps between model and netlist. The
+model's setup check on the falling edge of ``dump_tready`` is 6.1 ps
+tighter than any falling path from that pin in the netlist, while its
+rising edge agrees. At FF its hold checks are 4.1 ps tighter on
+``dump_tready``, 2.7 ps on the falling edge of ``smp_tvalid`` and 2.8 ps on
+``div2_phase``. All these errors are on the safe side. The reset pins are
+listed but not compared, for the reason given under Timing model.
 
 Not read: the layout of the SRAM macros, which does not exist, DRC and LVS of
 the GDS, which sign-off runs, the ``shift`` mode at FF and behind the clock
@@ -417,42 +428,44 @@ Model against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The table compares the worst port slack of each group from the models, under
-the ``func`` budgets as above, with the sign-off command's timing of the same
-routed block (``signoff run --only slack``), in a build of commit
-``28c79bf``, whose netlist and layout are those of run R10. Sign-off's
-figures are the port paths in its list of the worst
+the ``func`` budgets as above, with the sign-off command's own timing of the
+same routed block in run R13 (commit ``05cd207``), from whose build the views
+were made. Sign-off's figures are the port paths in its list of the worst
 path to each endpoint. Setup is at SS and hold at FF, in picoseconds.
 
-========== ===== ====== ======== ==== ===== ======== ====
-group      ports setup  setup    diff hold  hold     diff
-                 model  sign-off      model sign-off
-========== ===== ====== ======== ==== ===== ======== ====
-``smp_*``  in    +126.0 +130.7   -4.7 +20.3 +20.6    -0.3
-``smp_*``  out   +305.1 +311.7   -6.6 +53.0 +52.8    +0.2
-``fft_*``  in    +176.1 +182.3   -6.2 +15.3 +12.7    +2.6
-``prod_*`` out   +320.5 +328.6   -8.1 +42.8 +43.2    -0.4
-``dump_*`` in    +88.4  +97.2    -8.8 +23.1 +21.4    +1.7
-``dump_*`` out   +235.9 +237.0   -1.1 +41.2 +42.5    -1.3
-``axil_*`` in    +508.6 n/a           +17.4 +16.2    +1.2
-``axil_*`` out   +697.9 +705.6   -7.7 +54.7 +53.5    +1.2
-========== ===== ====== ======== ==== ===== ======== ====
+========== ===== ====== ======== ===== ===== ======== =====
+group      ports setup  setup    diff  hold  hold     diff
+                 model  sign-off       model sign-off
+========== ===== ====== ======== ===== ===== ======== =====
+``smp_*``  in    +157.8 +164.9   -7.1  +24.5 +24.7    -0.2
+``smp_*``  out   +235.5 +236.0   -0.5  +64.4 +63.8    +0.6
+``fft_*``  in    +232.9 +230.9   +2.0  +17.0 +17.1    -0.1
+``prod_*`` out   +180.5 +189.3   -8.8  +62.7 +63.7    -1.0
+``dump_*`` in    +96.0  +107.1   -11.1 +17.3 +19.3    -2.0
+``dump_*`` out   +238.6 +237.0   +1.6  +42.1 +43.3    -1.2
+``axil_*`` in    +507.0 n/a            +19.6 +19.5    +0.1
+``axil_*`` out   +693.6 +698.3   -4.7  +54.0 +53.4    +0.6
+========== ===== ====== ======== ===== ===== ======== =====
 
 Sign-off's list holds no setup figure for the ``axil_*`` inputs at SS,
-because a register path is worse at every endpoint that they reach but one
-(``axil_awvalid`` to ``axil_awready``, +602.5 ps). The open timer on the
-netlist and ``func`` SDC views with sign-off's own parasitics gives +515.7 ps
-for the group, 7.1 ps more than the model.
+because a register path is worse at every endpoint that they reach. The open
+timer on the netlist and ``func`` SDC views with sign-off's own parasitics
+gives +514.2 ps for the group, 7.2 ps more than the model.
 
-The differences come from the parasitics. With sign-off's parasitics in
-place of the SPEF view, the netlist and SDC views give sign-off's worst
-slacks exactly (setup +46.9 ps at SS, hold +10.1 ps at FF) and every group
-within 1.1 ps of the table's sign-off column. That last 1 ps comes from the
-reference register, which the sign-off command picks at each corner on its
-own parasitics, 0.6 ps (SS) and 1.0 ps (FF) away from the SDC view's.
+The differences come from the parasitics and from the reference register.
+With sign-off's parasitics in place of the SPEF view, the netlist and SDC
+views give sign-off's worst slacks exactly (setup +49.8 ps at SS, hold
++10.0 ps at FF) and every group within 1.8 ps of the table's sign-off
+column. That remainder comes from the reference register, which the
+sign-off command picks at each corner on its own parasitics, 1.7 ps (SS)
+and 0.3 ps (FF) away from the SDC view's.
 
-The SPEF view's higher capacitance makes setup 1 to 8 ps worse at SS and
-moves hold by -1.3 to +2.6 ps at FF. For the ``dump_*`` inputs the model's
-7.7 ps on ``dump_tready``, described under Read-back, adds to it. The views
-are thus safe for setup but up to 2.6 ps optimistic for hold (``fft_*``
-inputs), so keep that much hold margin at the top on the ``fft_*``,
-``dump_*`` and ``axil_*`` ports.
+The SPEF view's parasitics make setup up to 9.9 ps worse at SS on most
+groups but 3.5 ps better on the ``fft_*`` inputs, and move hold by -1.0 to
++2.2 ps at FF. For the ``dump_*`` inputs the model's 6.1 ps (SS) and 4.1 ps
+(FF) on ``dump_tready``, described under Read-back, add to it. The views are
+thus optimistic for setup by 2.0 ps on the ``fft_*`` inputs and 1.6 ps on
+the ``dump_*`` outputs, and for hold by up to 0.6 ps on the ``smp_*`` and
+``axil_*`` outputs. Keep 2 ps of setup margin at the top on the ``fft_*``
+inputs and ``dump_*`` outputs, and 1 ps of hold margin on the ``smp_*`` and
+``axil_*`` ports.

@@ -226,7 +226,8 @@ tap in order 0 to 7. ``dump_tdata[31:0]`` is the tap's I accumulator and
 bits. ``dump_tuser[2:0]`` is the tap and ``dump_tuser[10:3]`` the channel.
 ``dump_tlast`` is high on tap 7. Within a pass the channels leave in
 descending lane order, from lane ``LANES - 1`` to lane 0. Beats follow
-AXI4-Stream rules, and a beat is held until ``dump_tready`` takes it. If the
+AXI4-Stream rules, and a beat is held until ``dump_tready`` takes it. While
+``dump_tvalid`` is low, ``dump_tdata`` has no defined value. If the
 dumps of a pass have not all left when the next pass ends, the replay
 waits. The throughput figure holds for a sink that takes ``8 * LANES``
 beats within each pass of 6,656 cycles.

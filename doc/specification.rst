@@ -24,26 +24,27 @@ Data flow
 unit              function                                  cells, plan cells,
                                                             (est.)      synthesized
 ================= ========================================= =========== =============
-``smp_buffer``    sample stream input, packing into 64-bit  700         711
+``smp_buffer``    sample stream input, packing into 64-bit  700         713
                   words, ping-pong banks, replay serializer
-``code_fetch``    code macros, 508-to-144-bit funnel,       2,500       2,709
+``code_fetch``    code macros, 508-to-144-bit funnel,       2,500       2,657
                   window broadcast
-``pass_seq``      block and pass control, context swap and  1,800       2,587
+``pass_seq``      block and pass control, context swap and  1,800       2,563
                   write-back, window load order, host
                   read register
 ``corr_lane``     carrier and code NCOs, wipe-off, tap      4,300 a     5,017 to
-                  replicas, 16 accumulators, context        lane        5,219 a lane
+                  replicas, 16 accumulators, context        lane        5,209 a lane
                   shadow
-``dump_out``      dump shadow chain, output skid buffer     6,300       7,089
-``spec_mul``      spectral multiply, rounding, saturation,  3,200       5,508
+``dump_out``      dump segments, beat multiplexer, output   6,300       6,932
+                  skid buffer
+``spec_mul``      spectral multiply, rounding, saturation,  3,200       5,628
                   spectra banks
-``host_if``       AXI4-Lite slave, register file,           2,000       2,078
+``host_if``       AXI4-Lite slave, register file,           2,000       2,102
                   wide-word staging
-``marfa_corr``    top level with the units, ``LANES``                   155, and 3 in
+``marfa_corr``    top level with the units, ``LANES``                   162, and 3 in
                   lanes, reset synchronizers and unit                   each of the
                   clock gates                                           two reset
                                                                         synchronizers
-total                                                       50,900 at   51,274 at
+total                                                       50,900 at   51,105 at
                                                             eight lanes six lanes
 ================= ========================================= =========== =============
 
@@ -226,24 +227,26 @@ chip 0 or at chips 3,950 to 4,091.
 Dumps
 ~~~~~
 
-At a pass end each lane copies its 16 accumulators into its dump shadow (16
-x 24 bits) with a valid flag for each beat, and the accumulators restart with
-the next sample. The flag is set when the lane's channel ran enabled. The
-shadows form a chain from lane 0 east to the dump pins, and the chain leaves
-the lanes in order from lane ``LANES - 1`` down to lane 0. The beat format is
-given in *Marfa-CORR interface*, section Dumps.
+At a pass end each lane that ran an enabled channel copies its 16
+accumulators into its dump segment (16 x 24 bits), and the accumulators
+restart with the next sample. A flag for each lane notes whether it ran.
+The lanes leave in order from lane ``LANES - 1`` down to lane 0, eight beats
+each. The beat format is given in *Marfa-CORR interface*, section Dumps.
 
-The whole chain shifts one beat a cycle while the output has room. Beats from
-western lanes pass through all stages east of them, and no stage may stay
-gated while the chain drains. Beats with a clear flag are dropped at the
-output. ``dump_tready`` drives only a two-entry skid buffer at the output,
-and the shift enable of the chain comes from the buffer's registered state.
-The 55% port budget leaves too little of the cycle to fan ``dump_tready`` out
-to the whole chain.
+Only the segment of the lane whose beats are leaving shifts, one beat a
+cycle while the output has room, and a multiplexer takes tap 0 of that
+segment to the output. The beats of a lane whose flag is clear are counted
+out in the same eight cycles and dropped, and its segment is neither loaded
+nor shifted. Each segment's clock gate hangs under the gate of its lane, so
+that the segment and the accumulators that it copies share the lane's
+branch of the clock tree (Clock gating and power). ``dump_tready`` drives
+only a two-entry skid buffer at the output, and the shift enable comes
+from the buffer's registered state. The 55% port budget leaves too little
+of the cycle to fan ``dump_tready`` out to the six segments.
 
-With ``dump_tready`` high the chain drains in about ``8 * LANES`` cycles (48
-at six lanes). If it still holds beats at the next pass end, the replay
-waits.
+With ``dump_tready`` high the segments drain in about ``8 * LANES`` cycles
+(48 at six lanes). If beats are still waiting at the next pass end, the
+replay waits.
 
 Spectral multiply
 -----------------
@@ -373,19 +376,20 @@ shift  ``clk``   10 ns     scan shift at 100 MHz, ``scan_en`` high
 
 The clock tree is built of LVT buffers with its skew bounded at 25 ps, and
 the tree builder estimates its wires with the values of M5. The macros' clock
-pins sit on the same tree as the registers. The latencies below are taken
-after routing.
+pins sit on the same tree as the registers, and the flow clocks five of
+them ahead of the registers that drive their inputs (Timing after routing).
+The latencies below are taken after routing (run R13).
 
 ============================================== ===============================
 item                                           value
 ============================================== ===============================
-buffers                                        698, ``BUFx8`` to ``BUFx24``
+buffers                                        697, ``BUFx8`` to ``BUFx24``
 levels                                         10
-register latency, slow corner                  267.6 to 291.2 ps, mean 279.2 ps
-register latency, fast corner                  159.8 to 178.1 ps
-port registers, distance from the mean         at most 8.3 ps
-macro clock pins, distance from the mean       at most 10.7 ps
-slew at the clock pins, typical corner         27.9 ps
+register latency, slow corner                  265.9 to 291.7 ps, mean 274.8 ps
+register latency, fast corner                  161.3 to 178.2 ps
+port registers, distance from the mean         at most 16.6 ps
+macro clock pins against their drivers, slow   6.6 to 38.5 ps ahead
+slew at the clock pins, typical corner         28.9 ps
 ============================================== ===============================
 
 Resets
@@ -437,12 +441,24 @@ root of the tree serve each lane, the dump chain, the spectral multiply and
 the staging register, and register-group gates sit under them. The context
 shadows and the swap have a separate gate, as described above. With no
 lane or search active, the lanes' datapath gates and the multiply's unit
-gate stay closed. The sample buffer, the sequencer, the dump chain and the
+gate stay closed. The sample buffer, the sequencer, the dump output and the
 host interface run as the sample stream and the replay need, and each
 lane's context gates open for its context reads and the swap once a pass.
 
+Each lane's dump segment has its gate under the lane's gate, beside the
+accumulate gate, and not under the dump output's unit gate. The lane gate
+also opens for the segment's capture at a pass end and for its eight beats
+of the drain, when the lane ran in that pass. The capture from the
+accumulators therefore shares the lane's branch of the clock tree down to
+the buffer behind the lane gate, and only the two sibling gates and their
+subtrees lie apart. Release 1.0 clocked the segments under the dump gate,
+so that launch and capture shared only the first 55 ps of the tree, and
+hold repair put 3,265 cells on the segments' inputs (*R08: where hold
+repair goes, and two flow trials*). The dump gate now clocks only the beat
+counter, the lane flags and the skid buffer.
+
 At least 92% of the flops must sit behind a gate. The design has 96 clock
-gates, and 99.96% of its 12,908 flops sit behind one (run R10). Only the four flops of
+gates, and 99.96% of its 12,866 flops sit behind one (run R13). Only the four flops of
 the reset synchronizers and the bus-phase register of the host reset run
 free.
 
@@ -452,9 +468,8 @@ nothing active and must stay at or under 15% of full load. The half-load run
 has half the lanes and no search and must stay at or under 60%. By flop count
 the two ratios come to about 5% and 48% (estimates). The project's power
 check measures them on the final netlist from the bench's own activity, and
-the README gives its figures. The dump chain shifts
-``8 * LANES`` times a pass in each load case, which is small beside the
-lanes.
+the README gives its figures. Each segment of a lane that ran shifts
+eight times a pass, which is small beside the lanes.
 
 Power figures
 ~~~~~~~~~~~~~
@@ -466,8 +481,8 @@ different question, so compare them only as the table shows.
 figure          power check, full load  sign-off power check      macro power of
                                                                   the specification
 =============== ======================= ========================= ==================
-value (R10)     24.8 mW                 69.4 mW                   25 mW
-includes        standard cells only;    standard cells 17.5 mW,   the nine macros
+value (R13)     25.2 mW                 69.3 mW                   25 mW
+includes        standard cells only;    standard cells 17.4 mW,   the nine macros
                 the macros' Liberty     the macros' Liberty       at 4, 3 and 2 mW
                 power (26.9 mW) is      26.9 mW, and the 25 mW    (Power grid)
                 given apart             of the specification
@@ -485,15 +500,15 @@ used for        idle and half-load      the static drop check     added to each
                                                                   power by sign-off
 =============== ======================= ========================= ==================
 
-Without its macros, the sign-off figure is 17.5 mW of standard cells. It is
+Without its macros, the sign-off figure is 17.4 mW of standard cells. It is
 an average over the whole ``workload`` run, in which the lanes replay in
 about half of the cycles, while reset, the host set-up, the first block's
 fill and the gaps after each replay hold them stopped. The power check
 measures inside a replay, with all lanes and the search running, and reads
-24.8 mW. Both read the same 26.9 mW from the macros' Liberty, which
+25.2 mW. Both read the same 26.9 mW from the macros' Liberty, which
 charges a fixed energy at each clock edge of a macro whether it is accessed
 or not. The sign-off command adds the specification's 25 mW to that figure,
-so it counts 51.9 mW of macros and 69.4 mW in all, and its static drop check
+so it counts 51.9 mW of macros and 69.3 mW in all, and its static drop check
 uses this total. The drop is therefore computed at about twice the macro
 power that the specification gives, which errs on the safe side, and at
 less standard-cell power than inside a replay.
@@ -526,7 +541,7 @@ must stay at or under 35% of all cells.
 Scan
 ----
 
-All flops are scan flops, in 16 chains of 806 or 807 flops from
+All flops are scan flops, in 16 chains of 804 or 805 flops from
 ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched by location after
 the first global placement. The core is cut into 16 strips of equal flop
 count from west to east, one for each chain. Inside a strip the chain takes
@@ -569,7 +584,8 @@ margins.
 Each macro input needs about one hold buffer at the fast corner, because the
 macros' 50 ps hold time with 10 ps uncertainty exceeds the clock-to-output
 time of a scan flop. The channels keep room for a buffer on each of the 1,242
-macro inputs, and hold repair put about one buffer on each.
+macro inputs. Release 1.0 took about one on each. With five macros clocked
+ahead of their drivers (Timing after routing), run R13 needs fewer.
 
 The band above the macro row holds the lanes, the dump chain, the sequencer,
 the host interface and the flight path of the spectral multiply. The
@@ -629,15 +645,19 @@ macro                count power     total
 ==================== ===== ========= ========
 
 The drop measured by the sign-off command at the power of its own power
-check (69.4 mW in run R10, see Power figures), fed at the M9 straps, and the
+check (69.3 mW in run R13, see Power figures), fed at the M9 straps, and the
 flow's own estimate at the slow corner with an activity of 0.1 are these.
 
 ======= ====================== ====================== =======
-rail    sign-off (run R10)     flow estimate (R10)    limit
+rail    sign-off (run R13)     flow estimate (R13)    limit
 ======= ====================== ====================== =======
-VDD     0.62%                  0.89%                  2%
-VSS     0.47%                  0.74%                  2%
+VDD     0.59%                  0.97%                  2%
+VSS     0.73%                  1.17%                  2%
 ======= ====================== ====================== =======
+
+The worst node of each rail lies at a clock buffer of the multiply's tree,
+on the row above the spectra macros (at x = 215 and 227 um). In release
+1.0 (run R10) the drop was 0.62% on VDD and 0.47% on VSS.
 
 The flow's estimate gives each macro the figure in the table above. The
 sign-off command adds that figure to the macro's Liberty power. Neither is
@@ -652,24 +672,32 @@ start or end at a macro rest on its typical-only model, so their slack is an
 estimate.
 
 ======= ============ ====================
-check   corner       worst slack (R10)
+check   corner       worst slack (R13)
 ======= ============ ====================
-setup   slow (SS)    +46.9 ps
-hold    fast (FF)    +10.1 ps
+setup   slow (SS)    +49.8 ps
+hold    fast (FF)    +10.0 ps
 ======= ============ ====================
 
-Hold repair adds 6,160 delay cells, 10% of the 61,345 cells of the routed
-design (run R10). More than half of them (3,265) serve the dump chain,
-where each segment register captures its lane's accumulator at a pass end.
-The accumulators and the segments hang under different two-level gated
-branches of the clock tree, which share only its first 55 ps. The spread
-between early and late delay over the rest, about 30 ps, nearly uses up a
-capture path of about 50 ps, so most captures need a cell to keep the 6 ps
-that repair holds in hand. *R08: where hold repair goes, and two flow
-trials* gives the paths and the trials. The fix needs the capture to share
-its clock path with the accumulators, an RTL change that waits. Before the
-chains took one clock gate's flops after another (run R06), hold repair
-added about 12,300 cells, 18% of all cells, most of them on scan hops.
+Hold repair adds 3,201 delay cells, 5.5% of the 58,489 cells of the routed
+design (run R13). Each dump segment captures its lane's accumulators at a
+pass end, and the two share the lane's branch of the clock tree down to the
+buffer behind the lane gate (Clock gating and power). The worst capture
+meets hold with about 17 ps and no repair cell, and the segments' inputs
+take 410 cells, about half of them on scan hops. In release 1.0 the two hung
+under different gated branches that shared only the first 55 ps of the
+tree, and the segments' inputs took 3,265 of 6,160 cells (*R08: where hold
+repair goes, and two flow trials*). *R12: the dump chain's clock
+structure, and the trials for release 1.1* gives the options and trials.
+
+The largest group left is the macro inputs, whose 50 ps hold time exceeds a
+scan flop's clock to output. After the tree is built, each macro's clock
+pin moves up the chain of buffers that drives it alone, by up to 70 ps at
+the slow corner and onto no net with other sinks. Five macros move up by 10
+to 35 ps (R13), and the others keep the tree's latency. Setup repair from
+the tree on keeps a margin of 20 ps, since the trials without it ended
+under the 40 ps that release 1.1 keeps. Before the chains took one clock
+gate's flops after another (run R06), hold repair added about 12,300
+cells, 18% of all cells, most of them on scan hops.
 
 Sizes and margins
 -----------------
@@ -693,9 +721,9 @@ Synthesis at the current RTL, at the slow corner, gives these totals.
 =================================== ================
 item                                value
 =================================== ================
-cells                               51,274
-registers                           12,908
-standard-cell area                  7,709.8 um2
+cells                               51,105
+registers                           12,866
+standard-cell area                  7,697.1 um2
 macro area (Liberty)                12,383.5 um2
 =================================== ================
 
@@ -976,7 +1004,10 @@ the last:
   the RTL by a monitor bound to every gate. Every gate must close in some
   window, and the gates of idle lanes and of the multiply must stay shut in
   the ``half`` and ``idle`` windows, but for one set of context reads and a
-  swap a pass. Four gates that stay open or unclocked through every window
+  swap a pass. The gate of each dump segment counts as a gate of its lane,
+  and the sign-off configuration plants a fault that opens these gates in
+  idle lanes.
+  Four gates that stay open or unclocked through every window
   are judged over the whole run after reset, with the ``host`` run added.
 * ``floorplan-check``, macro row, keep-outs, pin sides, chains and layers
 

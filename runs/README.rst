@@ -28,6 +28,11 @@ R10   d250559   whole sign-off   +46.9    0     +10.1  0         0       7,710  
                                                                                           pending
 R11   6c73a9e   release          +46.9    0     +10.1  0         0       7,710            SIGNOFF PASS with the
                                                                                           release bars, release 1.0
+R12   05cd207   routed, flow     +43.3    0     +10.2  0         0       7,697            dump chain clocked under
+                                                                                          its lanes, macros clocked
+                                                                                          ahead, 3,201 hold cells
+R13   05cd207   whole sign-off   +49.8    0     +10.0  0         0       7,697            SIGNOFF PASS, recorded;
+                                                                                          hold cells 3,201
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
