@@ -65,8 +65,8 @@ the shadow of each lane. At the pass start the lanes exchange shadow and live
 state, ``code_fetch`` reads the code window of each lane's channel, and the
 lanes load their windows one lane a cycle. Each lane wipes the carrier off
 the samples, forms the replicas of its eight taps and keeps 16 sums. At the
-pass end the sums move into the dump shadows, and ``dump_out`` shifts them
-east to the dump pins while the next pass runs. During that pass
+pass end the sums move into the lanes' dump segments, and ``dump_out`` sends
+them to the east pins lane by lane while the next pass runs. During that pass
 ``pass_seq`` writes the finished states back to the context memory and loads
 the shadows again.
 
