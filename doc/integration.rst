@@ -96,11 +96,11 @@ Power by load
 ~~~~~~~~~~~~~
 
 The table gives the block's power in three load cases, from the project's
-power check on the final netlist of run R13, with the bench's own activity,
-at the typical corner (TT, 0.7 V, 25 C) and with the parasitics extracted
-from the routed layout after the ECO (``build/flow/6_eco.spef``). The
-netlist simulation has no cell delays, so glitches are not counted. All
-figures are in mW.
+power check on the final netlist of run R13 (the release run R14 gave the
+same table), with the bench's own activity, at the typical corner (TT,
+0.7 V, 25 C) and with the parasitics extracted from the routed layout after
+the ECO (``build/flow/6_eco.spef``). The netlist simulation has no cell
+delays, so glitches are not counted. All figures are in mW.
 
 ====== ========= ======== ======= ======== ======== ========
 load   switching internal leakage standard of which macros
@@ -232,7 +232,9 @@ and stream of the routed block into ``build/views``. Each view can also be
 built alone by naming its file, for example ``make
 build/views/marfa_corr_ss.lib``. The views are generated and are not
 committed. Every view that is not a copy is written by ``flow/views.tcl`` in
-a layout session of its own.
+a layout session of its own. The figures in this section come from run R13.
+The release run R14 of release 1.1 (commit ``eac04ca``) built every view
+byte for byte the same as R13, and its read-back passed all checks.
 
 ===================== ======================== ===============================================
 view                  file in ``build/views``  made by

@@ -33,6 +33,8 @@ R12   05cd207   routed, flow     +43.3    0     +10.2  0         0       7,697  
                                                                                           ahead, 3,201 hold cells
 R13   05cd207   whole sign-off   +49.8    0     +10.0  0         0       7,697            SIGNOFF PASS, recorded;
                                                                                           hold cells 3,201
+R14   eac04ca   release          +49.8    0     +10.0  0         0       7,697            SIGNOFF PASS with the
+                                                                                          release bars, release 1.1
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
