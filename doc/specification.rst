@@ -557,6 +557,92 @@ inverts the data. Whether a chain returns its input inverted therefore depends
 on its length, and a chain of even length returns it as sent. The scan shift
 check traces each chain and measures its length and inversion.
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a fix of function found after
+tape-out can be made in the metal layers alone. They stand in 54 islands of
+15 cells each, 810 cells in all, which is 1.4% of the routed cells. Every
+cell is LVT, like the registers and the clock tree.
+
+========= ==================== ========== =====
+kind      cell                 per island total
+========= ==================== ========== =====
+``inv``   ``INVx2``            2          108
+``nand2`` ``NAND2x1``          2          108
+``nor2``  ``NOR2x1``           2          108
+``and2``  ``AND2x2``           1          54
+``or2``   ``OR2x2``            1          54
+``aoi22`` ``AOI22x1``          1          54
+``oai22`` ``OAI22x1``          1          54
+``xor2``  ``XOR2x1``           1          54
+``buf2``  ``BUFx2``            1          54
+``buf4``  ``BUFx4``            1          54
+``sdff``  ``SDFHx1``           1          54
+``tie``   ``TIELOx1``          1          54
+========= ==================== ========== =====
+
+The mix follows the block's logic, which is mostly counters, multiplexers,
+adders and enables. An AOI22 or OAI22 also serves as a two-input AOI or OAI
+with one input tied, and the two buffers can drive a rewired net of high
+fanout or delay a path for hold.
+
+The islands follow one rule over the whole core. The core is divided into a
+grid of 9 columns by 6 rows, each cell of it 27.2 um square, and an island
+stands at the centre of each grid cell. A centre that falls on a macro or its
+keep-out moves to the nearest point of a standard-cell row that holds the
+island, so the islands of the macro band line the macros' edges and the
+channels between them. An island's cells stand side by side in one row,
+centred on its point. With this grid no point of a standard-cell row lies
+farther than about 20 um from an island. No island is placed for a known
+fix.
+
+Each island's tie cell drives a net that holds every input of the island
+low, the flop's clock, data, scan enable and scan input included. The
+outputs are left unconnected. Names give the grid column (0 to 8, west to
+east), the grid row (0 to 5, south to north), the kind and a count:
+
+============================== ==========================================
+name                           object
+============================== ==========================================
+``spare_x3_y2_nand2_1``        the second NAND2 of the island in column 3, row 2
+``spare_x3_y2_tie``            the island's tie cell
+``spare_x3_y2_lo``             the tie cell's net
+============================== ==========================================
+
+The spares are made in the placement stage, after the scan chains are
+stitched and after the repairs of that stage, and the detailed placement that
+follows legalizes them with the rest. They are then locked in place, and
+every spare but the flops, and every tie net, is marked don't-touch. Later
+legalization, timing and hold repair, resizing and buffer removal therefore
+leave them alone. The flops are not marked, because the tree builder refuses
+a don't-touch flop. Their clock pins hang on the tie net, so no clock reaches
+them, the tree builder never sees them as sinks, and the repairs find no timed
+path through them. They stay out of the scan chains and are not scan
+stitched. The spares stay in the final database, the DEF, the stream, the
+netlists and the views.
+
+The placement stage lists the islands, and the spare report lists each island
+with its cells, used and free, and measures the largest distance from a
+standard-cell row to an island. The layout picture marks the islands.
+
+A spare counts as used once the metal change connects one of its outputs to
+a load or one of its inputs to a net other than its tie net. The project's
+own checks recognise spares by their name:
+
+==================== =======================================================
+check                free spares
+==================== =======================================================
+clock gating         left out of the flop count, and listed
+threshold voltage    counted with the other standard cells
+reset                free spare flops left out, since they hold no state
+scan shift           free spare flops left out of the chain count, and listed
+power                counted, with their leakage and no switching
+utilization          counted as standard-cell area
+==================== =======================================================
+
+A used spare counts as the logic or register it has become.
+
 Floorplan
 ---------
 
