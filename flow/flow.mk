@@ -14,7 +14,7 @@ place: $(RESULTS_DIR)/3_place.odb $(REPORTS_DIR)/3_place.png
 
 FLOORPLAN_SCRIPTS = flow/load.tcl flow/floorplan.tcl flow/floorplan.py flow/grid.tcl flow/scan_swap.tcl \
                     flow/settings/platform.mk flow/settings/floorplan.mk
-PLACE_SCRIPTS = flow/load.tcl flow/procs.tcl flow/place.tcl flow/scan_stitch.tcl flow/settings/place.mk
+PLACE_SCRIPTS = flow/load.tcl flow/procs.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/settings/place.mk
 
 # PNR_RUN runs the place-and-route tool on one Tcl script
 check_pnr_run = $(if $(PNR_RUN),,$(error PNR_RUN, the command that runs a layout script, is not set))

@@ -42,7 +42,12 @@ puts "second global placement done at [expr {[clock seconds] - $start}] s"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+
+# Spare cell islands, legalized with the rest and then fixed in place
+source flow/spares.tcl
+set spare_islands [spare_place_islands]
 detailed_placement
+set spare_count [spare_lock]
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
@@ -82,6 +87,8 @@ set check [open $reports/3_place_unconstrained.rpt]
 foreach line [split [string trim [read $check]] \n] {
   if {[regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} $line]} continue
   if {[regexp {^  (\S+)$} $line -> name]} {
+    # A spare flop's pins, tied low and unclocked, are no endpoints of the design
+    if {[is_spare [lindex [split $name /] 0]]} continue
     regsub -all {([][])} $name {\\\1} pattern
     set endpoint [get_pins -quiet $pattern]
     if {[llength $endpoint] == 0} {
@@ -137,7 +144,7 @@ foreach inst [$block getInsts] {
 # Trace the scan enable tree as the repairs left it
 set se_pins 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SE] ne "NULL"} {
+  if {[$inst findITerm SE] ne "NULL" && ![is_spare [$inst getName]]} {
     incr se_pins
   }
 }
@@ -179,6 +186,25 @@ foreach net {VDD VSS} {
   }
 }
 
+# Count the spares and list the islands, node and placed centre in um
+set spare_expected 0
+foreach {kind master count} [spare_kinds] {
+  incr spare_expected $count
+}
+set spare_expected [expr {[llength $spare_islands] * ($spare_expected + 1)}]
+if {$spare_count != $spare_expected} {
+  lappend faults "$spare_count spare cells placed, $spare_expected planned"
+}
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set island_file [open $reports/3_place_spare_islands.rpt w]
+puts $island_file "# island node_x node_y placed_x placed_y (um)"
+foreach island $spare_islands {
+  lassign $island name node_x node_y x y
+  puts $island_file [format "%s %.3f %.3f %.3f %.3f" $name \
+    [expr {double($node_x) / $units}] [expr {double($node_y) / $units}] [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+close $island_file
+
 # Sum up
 set summary [open $reports/3_place.rpt w]
 foreach line [list \
@@ -188,6 +214,7 @@ foreach line [list \
   [format "setup goal               %8.1f ps" $::env(PLACE_SLACK_GOAL)] \
   [format "SLVT share               %8.1f %%" [expr {100.0 * $slvt / $cells}]] \
   "scan enable tree         [format %8d $levels] levels, at most $widest loads a net" \
+  "spare cells              [format %8d $spare_count] in [llength $spare_islands] islands" \
   "unconstrained endpoints  [format %8d [llength $unconstrained]]" \
   "unmatched queries        [format %8d [llength $unmatched]]" \
   "stage time               [format %8d [expr {[clock seconds] - $start}]] s"] {
