@@ -2,10 +2,11 @@
 #
 # One island stands at each node of an even grid of SPARE_GRID columns by
 # rows over the core. A node that falls on no standard-cell row (on a macro
-# or its halo) takes the nearest row point instead. Each island holds the
-# cells of SPARE_CELLS in one row, centred on its point, and a tie cell whose
-# net holds every input of the island low; outputs stay open. Names are
-# SPARE_PREFIX, the column and row of the node, and the kind with a count,
+# or its halo) takes the nearest row point that keeps SPARE_SPACING island
+# widths from every other island, so that no two islands overlap. Each island
+# holds the cells of SPARE_CELLS in one row, centred on its point, and a tie
+# cell whose net holds every input of the island low; outputs stay open. Names
+# are SPARE_PREFIX, the column and row of the node, and the kind with a count,
 # for example spare_x3_y2_nand2_1, with spare_x3_y2_tie and its net
 # spare_x3_y2_lo.
 #
@@ -58,29 +59,71 @@ proc spare_place_islands {} {
 
   set rows [$block getRows]
   set site_width [[lindex $rows 0] getSpacing]
-  set islands {}
+  set spacing [expr {$::env(SPARE_SPACING) * $width}]
+
+  # Take each node that lies on a row first, then move every other node to
+  # the nearest row point that holds the island and keeps SPARE_SPACING
+  # island widths from every island placed so far
+  set places {}
+  set moved {}
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows_of_grid} {incr j} {
       set node_x [expr {[$core xMin] + $core_width * (2 * $i + 1) / (2 * $columns)}]
       set node_y [expr {[$core yMin] + $core_height * (2 * $j + 1) / (2 * $rows_of_grid)}]
-
-      # The row under the node, else the nearest row point that holds the island
-      set best {}
+      set found 0
       foreach row $rows {
         set box [$row getBBox]
-        if {[$box xMax] - [$box xMin] < $width} continue
-        set x [expr {min(max($node_x, [$box xMin] + $half), [$box xMax] - $half)}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$node_y >= [$box yMin] && $node_y < [$box yMax]} {
-          set distance [expr {abs($x - $node_x)}]
-        } else {
-          set distance [expr {hypot($x - $node_x, $y - $node_y)}]
+        if {$node_y >= [$box yMin] && $node_y < [$box yMax] &&
+            $node_x >= [$box xMin] + $half && $node_x <= [$box xMax] - $half} {
+          dict set places "$i $j" [list $node_x $node_y $row $node_x]
+          set found 1
+          break
         }
-        if {$best eq {} || $distance < [lindex $best 0]} {
+      }
+      if {!$found} {
+        lappend moved [list $i $j $node_x $node_y]
+      }
+    }
+  }
+  foreach node $moved {
+    lassign $node i j node_x node_y
+    set best {}
+    foreach row $rows {
+      set box [$row getBBox]
+      if {[$box xMax] - [$box xMin] < $width} continue
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set clamped [expr {min(max($node_x, [$box xMin] + $half), [$box xMax] - $half)}]
+      foreach step {0 1 -1 2 -2 3 -3} {
+        set x [expr {$clamped + $step * $width}]
+        if {$x < [$box xMin] + $half || $x > [$box xMax] - $half} continue
+        set distance [expr {hypot($x - $node_x, $y - $node_y)}]
+        if {$best ne {} && $distance >= [lindex $best 0]} continue
+        set free 1
+        dict for {key place} $places {
+          lassign $place - - other_row other_x
+          set other_box [$other_row getBBox]
+          set other_y [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
+          if {hypot($x - $other_x, $y - $other_y) < $spacing} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
           set best [list $distance $row $x]
         }
       }
-      lassign $best distance row x
+    }
+    if {$best eq {}} {
+      error "spares: no free row point for the island of node $i $j"
+    }
+    lassign $best distance row x
+    dict set places "$i $j" [list $node_x $node_y $row $x]
+  }
+
+  set islands {}
+  for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows_of_grid} {incr j} {
+      lassign [dict get $places "$i $j"] node_x node_y row x
       set box [$row getBBox]
       set x [expr {[$box xMin] + (($x - $half - [$box xMin]) / $site_width) * $site_width}]
       set y [$box yMin]
