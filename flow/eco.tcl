@@ -140,6 +140,65 @@ if {$rerouted > 0} {
 } else {
   file copy -force $results/5_route.spef $results/6_eco.spef
 }
+
+# Give the endpoints that sign-off reads lower one more delay cell
+# The new cells are legalized with every other cell locked, and only the nets
+# that they cut are routed again.
+set late {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $::env(LATE_HOLD_MACRO)] {
+  set pin [get_property $path endpoint]
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set limit [expr {$master in $::env(MACRO_MASTERS) ? $::env(LATE_HOLD_MACRO) : $::env(LATE_HOLD_OTHER)}]
+  if {[get_property $path slack] < $limit} {
+    lappend late [get_full_name $pin]
+  }
+}
+if {[llength $late] > 0} {
+  global_route -start_incremental
+  unset_dont_use $::env(LATE_HOLD_CELL)
+  set late_nets {}
+  foreach name $late {
+    set buffer [insert_buffer -buffer_cell $::env(LATE_HOLD_CELL) -load_pins [get_pins $name] \
+      -buffer_name late_hold -net_name late_hold]
+    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set late_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set_dont_use $::env(LATE_HOLD_CELL)
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match late_hold* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  dict for {net_name flag} $late_nets {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/6_eco_late_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  incr violations [count_violations $reports/6_eco_late_drc.rpt]
+  write_db $results/6_eco.odb
+  write_def $results/6_eco.def
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/6_eco.spef
+  read_spef -corner slow $results/6_eco.spef
+  read_spef -corner fast $results/6_eco.spef
+  set added [concat $added [lmap name $late { string cat "late hold before $name" }]]
+}
+puts "ECO: [llength $late] endpoints took a late hold cell"
+
 set after [report_slack "after the ECO"]
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 1 > $reports/6_eco_setup.rpt
@@ -163,6 +222,7 @@ foreach line [list \
   "cells resized            [format %10d [llength $resized]]" \
   "cells moved              [format %10d [llength $moved]]" \
   "nets routed again        [format %10d $rerouted]" \
+  "late hold cells          [format %10d [llength $late]]" \
   "router violations        [format %10d $violations]" \
   "stage time               [format %10d [expr {[clock seconds] - $start}]] s"] {
   puts $line

@@ -7,6 +7,15 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 export ROUTE_REPAIR_SETUP = $(SETUP_SLACK_MARGIN)
 export ROUTE_REPAIR_HOLD = 0
 
+# Hold slack, in ps at the fast corner on the ECO's own extraction, under
+# which an endpoint takes one more delay cell after the ECO round
+# Sign-off's extraction read hold about 3.3 ps lower than the flow's at a
+# macro input and about 0.4 ps lower at a scan input, on the base with the
+# spare cells, which took two endpoints below the 10 ps of the specification.
+export LATE_HOLD_MACRO = 14
+export LATE_HOLD_OTHER = 10.8
+export LATE_HOLD_CELL = HB1xp67_ASAP7_75t_L
+
 # Setup slack, 5% of the period, below which detailed routing is not started
 export ROUTE_SETUP_FLOOR = -47
 
