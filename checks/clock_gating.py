@@ -6,6 +6,7 @@ import collections
 import os
 import re
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import kit
@@ -68,6 +69,7 @@ def main():
         print(f"clock gating: reading {arguments.netlist}", flush=True)
         design = netlist.Netlist(arguments.netlist, arguments.top)
         drivers = design.drivers(library.direction)
+        uses = design.spare_uses(library)
     except (OSError, EnvironmentError, KeyError, netlist.NetlistError) as error:
         cannot_run(CHECK, str(error))
 
@@ -75,6 +77,16 @@ def main():
     gates = [instance for instance in design.instances if kit.is_clock_gate(instance.cell)]
     print(f"clock gating: {len(design.instances)} instances, {len(flops)} flip-flops, "
           f"{len(gates)} clock gates", flush=True)
+
+    # Leave out the free spare flops, whose clock pin is tied low and which hold no state
+    spares = [flop.name for flop in flops if flop.name in uses]
+    free = sorted(name for name in spares if not uses[name])
+    left_out = set(free)
+    flops = [flop for flop in flops if flop.name not in left_out]
+    print(f"clock gating: {len(free)} free spare flops left out of the count, since their clock pin is tied low "
+          f"and they hold no state; {len(spares) - len(free)} used spare flops counted as registers")
+    for line in textwrap.wrap(" ".join(free), 100):
+        print(f"  {line}")
     if not flops:
         cannot_run(CHECK, "the netlist has no flip-flop")
 
@@ -107,7 +119,8 @@ def main():
 
     share = 100.0 * gated / len(flops)
     figure = (f"{share:.2f}% of {len(flops)} flip-flops behind a clock gate "
-              f"({len(flops) - gated} ungated), limit {arguments.limit:g}% at least")
+              f"({len(flops) - gated} ungated), limit {arguments.limit:g}% at least, "
+              f"{len(free)} free spare flops left out")
     finish(CHECK, share >= arguments.limit, figure)
 
 

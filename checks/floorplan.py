@@ -8,6 +8,10 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import kit
+import layout
+
 ORIENTS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 SOUTH_BAND = 0.6
 
@@ -109,7 +113,34 @@ def layer_number(layer):
     return int(match.group(1)) if match else 99
 
 
-def trace_chains(design, settings, faults):
+def free_spares(design, library, pin_net):
+    """Spare cells of the DEF that the nets leave on their tie nets"""
+    components = design["components"]
+
+    def loads(net):
+        found = []
+        for owner, pin in design["nets"].get(net, []):
+            if owner == "PIN":
+                found.append(f"PIN {pin}")
+            elif library.direction(components[owner]["master"], pin) == "INPUT":
+                found.append(owner)
+        return found
+
+    free = set()
+    for name, component in components.items():
+        if not kit.is_spare(name):
+            continue
+        macro = library.macros.get(component["master"])
+        if macro is None:
+            raise KeyError(f"cell {component['master']} is in no LEF")
+        pins = {pin: (direction, pin_net.get((name, pin))) for pin, direction in macro.pins.items()
+                if direction in ("INPUT", "OUTPUT")}
+        if not kit.spare_use(name, pins, loads):
+            free.add(name)
+    return free
+
+
+def trace_chains(design, settings, library, faults):
     twin = settings["SCAN_TWIN_PREFIX"]
     components = design["components"]
     scan_flops = {name for name, c in components.items() if c["master"].startswith(twin)}
@@ -117,6 +148,11 @@ def trace_chains(design, settings, faults):
     for net, terminals in design["nets"].items():
         for owner, pin in terminals:
             pin_net[(owner, pin)] = net
+
+    # Free spare flops are tied low and stay off the chains
+    free = scan_flops & free_spares(design, library, pin_net)
+    scan_flops -= free
+    print(f"scan chains: {len(free)} free spare flops left out, since they are tied low and hold no state")
 
     def next_stops(net, depth=0):
         # Follow the net through buffers and inverters to scan inputs and ports
@@ -284,7 +320,8 @@ def main():
     print("pins: " + ", ".join(f"{count} {side}" for side, count in counts.items()))
 
     # Scan chains
-    lengths = trace_chains(placed, settings, faults)
+    library = layout.read_lef(layout.platform_lefs(platform))
+    lengths = trace_chains(placed, settings, library, faults)
     count = int(settings["SCAN_CHAINS"])
     print(f"scan chains: {len([n for n in lengths if n])} of {count}, lengths {min(lengths)} to {max(lengths)}")
     if len([n for n in lengths if n]) != count:

@@ -1,5 +1,6 @@
 # ASAP7 cell classes, timing views and simulation models
 
+import functools
 import glob
 import os
 import re
@@ -10,6 +11,12 @@ SUFFIX = re.compile(r"^(?P<base>.+)_ASAP7_75t_(?P<flavour>[A-Z]+)$")
 VT_TAGS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 CORNERS = {"typical": "TT", "slow": "SS", "fast": "FF"}
 MODEL_FILES = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
+
+# Spare cells are known by the name prefix of the placement settings
+PLACE_SETTINGS = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow", "settings",
+                              "place.mk")
+SPARE_NAME = re.compile(r"^(x\d+_y\d+)_(.+)$")
+TIE_NET_SUFFIX = "_lo"
 
 
 def platform_dir():
@@ -72,6 +79,67 @@ def is_buffer(master):
 def is_inverter(master):
     base = split(master)[0] or ""
     return base.startswith("INV")
+
+
+@functools.lru_cache(maxsize=None)
+def spare_prefix():
+    """Name prefix of the spare cells, from the environment or else the placement settings"""
+    prefix = os.environ.get("SPARE_PREFIX", "").strip()
+    if prefix:
+        return prefix
+    try:
+        with open(PLACE_SETTINGS) as settings:
+            match = re.search(r"^\s*(?:export\s+)?SPARE_PREFIX\s*[:?]?=\s*(\S+)", settings.read(), re.MULTILINE)
+    except OSError:
+        match = None
+    if match is None:
+        raise EnvironmentError(f"SPARE_PREFIX is set neither in the environment nor in {PLACE_SETTINGS}")
+    return match.group(1)
+
+
+def is_spare(name):
+    return name.startswith(spare_prefix())
+
+
+def spare_island(name):
+    """The island of a spare cell or tie net (spare_x3_y2), or None"""
+    if not is_spare(name):
+        return None
+    match = SPARE_NAME.match(name[len(spare_prefix()):])
+    return spare_prefix() + match.group(1) if match else None
+
+
+def spare_kind(name):
+    """The kind of a spare cell as the settings name it (nand2, tie)"""
+    island = spare_island(name)
+    if island is None:
+        return None
+    return re.sub(r"_\d+$", "", name[len(island) + 1:])
+
+
+def spare_use(name, pins, loads):
+    """Reasons why a spare counts as used, none when it is free
+
+    pins maps each signal pin to its direction and net name (None when
+    open), and loads(net) lists the instances and ports that a net drives.
+    A spare is used once an output drives a load outside its island's tie
+    net or an input sits on another net than that tie net.
+    """
+    island = spare_island(name)
+    tie_net = island + TIE_NET_SUFFIX if island else None
+    reasons = []
+    for pin, (direction, net) in sorted(pins.items()):
+        if net is None:
+            continue
+        if direction == "OUTPUT":
+            driven = loads(net)
+            if net == tie_net:
+                driven = [load for load in driven if spare_island(load) != island]
+            if driven:
+                reasons.append(f"{pin} drives {len(driven)} load{'s' if len(driven) > 1 else ''} on {net}")
+        elif direction == "INPUT" and net != tie_net:
+            reasons.append(f"{pin} on {net}")
+    return reasons
 
 
 def liberty_files(corner, masters=()):

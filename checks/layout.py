@@ -100,6 +100,7 @@ class Def:
         self.units = 1000
         self.die = None
         self.rows = []
+        self.row_names = []
         self.components = []
 
 
@@ -121,6 +122,7 @@ def read_def(path):
                     design.die = (min(xs), min(ys), max(xs), max(ys))
                 elif words[0] == "ROW":
                     design.rows.append(_row(words))
+                    design.row_names.append(words[1])
                 elif words[0] == "COMPONENTS":
                     section = "COMPONENTS"
                 continue

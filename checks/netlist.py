@@ -1,6 +1,9 @@
 # Gate-level netlist reader
 
+import collections
 import re
+
+import kit
 
 TOKEN = re.compile(r"""
     (?P<escaped>\\\S+)
@@ -301,3 +304,40 @@ class Netlist:
                         raise NetlistError(f"net {bit_name(root)} has two drivers")
                     driven[root] = (instance, pin)
         return driven
+
+    def loads(self, direction):
+        """Map each net to the instances and output ports that it drives"""
+        driven = collections.defaultdict(list)
+        for name, kind in self.module.ports.items():
+            if kind == "output":
+                for bit in self.module.bits(name):
+                    driven[self.find(bit)].append(bit_name(bit))
+        for instance in self.instances:
+            for pin, bits in instance.pins.items():
+                if direction(instance.cell, pin) != "INPUT":
+                    continue
+                for bit in bits:
+                    driven[self.find(bit)].append(instance.name)
+        return driven
+
+    def spare_uses(self, library):
+        """Map each spare instance to the reasons why it counts as used, none when free"""
+        driven = self.loads(library.direction)
+        by_name = {}
+        for root, names in driven.items():
+            by_name[bit_name(root)] = names
+        uses = {}
+        for instance in self.instances:
+            if not kit.is_spare(instance.name):
+                continue
+            macro = library.macros.get(instance.cell)
+            if macro is None:
+                raise KeyError(f"cell {instance.cell} is in no LEF")
+            pins = {}
+            for pin, direction in macro.pins.items():
+                if direction not in ("INPUT", "OUTPUT"):
+                    continue
+                bits = instance.pins.get(pin)
+                pins[pin] = (direction, bit_name(self.find(bits[0])) if bits else None)
+            uses[instance.name] = kit.spare_use(instance.name, pins, lambda net: by_name.get(net, []))
+        return uses

@@ -12,6 +12,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import activity
 import kit
+import layout
 import netlist
 import simulation
 from verdict import cannot_run, finish
@@ -181,6 +182,7 @@ def main():
             raise FileNotFoundError(f"no netlist {arguments.netlist}")
         print(f"power: reading {arguments.netlist}", flush=True)
         design = netlist.Netlist(arguments.netlist)
+        uses = design.spare_uses(layout.read_lef(layout.platform_lefs(kit.platform_dir())))
         masters = {instance.cell for instance in design.instances}
         gate_files = [os.path.abspath(arguments.netlist)] + simulation.netlist_models(masters)
         rtl_files = ["rtl/files.f"] + simulation.project_models(macros_only=False)
@@ -188,8 +190,11 @@ def main():
         libraries = kit.liberty_files(arguments.corner, masters)
         voltage, temperature = corner_conditions(libraries[0])
         lefs = kit.lef_files(masters)
-    except (OSError, EnvironmentError, ValueError, netlist.NetlistError) as error:
+    except (OSError, EnvironmentError, KeyError, ValueError, netlist.NetlistError) as error:
         cannot_run(CHECK, str(error))
+    free = sum(1 for reasons in uses.values() if not reasons)
+    print(f"power: {len(uses)} spare cells counted with the standard cells, since they leak like them; "
+          f"{free} are free, with inputs tied low, so they do not switch, and {len(uses) - free} are used", flush=True)
     if arguments.sdc and not os.path.exists(arguments.sdc):
         cannot_run(CHECK, f"no constraints {arguments.sdc}")
     folder = simulation.build_dir("power")

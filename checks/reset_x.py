@@ -7,6 +7,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import kit
+import layout
 import netlist
 import simulation
 from verdict import cannot_run, finish
@@ -28,15 +30,24 @@ def main():
     try:
         if arguments.netlist:
             print(f"reset x: reading {arguments.netlist} for its cells", flush=True)
-            masters = {instance.cell for instance in netlist.Netlist(arguments.netlist).instances}
+            design = netlist.Netlist(arguments.netlist)
+            masters = {instance.cell for instance in design.instances}
             files = [os.path.abspath(arguments.netlist)] + simulation.netlist_models(masters)
+
+            # A free spare flop's output is open, so its unknown state reaches no sampled output
+            uses = design.spare_uses(layout.read_lef(layout.platform_lefs(kit.platform_dir())))
+            spares = [instance.name for instance in design.instances
+                      if instance.name in uses and kit.is_flop(instance.cell)]
+            free = [name for name in spares if not uses[name]]
+            print(f"reset x: {len(free)} free spare flops, tied low with open outputs, hold no state and are not "
+                  f"judged; {len(spares) - len(free)} used spare flops simulated as registers", flush=True)
             name = arguments.name or os.path.splitext(os.path.basename(arguments.netlist))[0]
         else:
             if not os.path.exists(os.path.join(simulation.ROOT, arguments.files)):
                 raise FileNotFoundError(f"no RTL file list {arguments.files}")
             files = [arguments.files] + simulation.project_models(macros_only=False)
             name = arguments.name or "rtl"
-    except (OSError, netlist.NetlistError) as error:
+    except (OSError, KeyError, netlist.NetlistError) as error:
         cannot_run(CHECK, str(error))
     log = os.path.join(simulation.build_dir("reset_x"), f"{name}.log")
 

@@ -6,6 +6,7 @@ import os
 import random
 import re
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import kit
@@ -116,6 +117,7 @@ def main():
         print(f"scan shift: reading {arguments.netlist}", flush=True)
         design = netlist.Netlist(arguments.netlist)
         drivers = design.drivers(library.direction)
+        uses = design.spare_uses(library)
     except (OSError, EnvironmentError, KeyError, netlist.NetlistError) as error:
         cannot_run(CHECK, str(error))
     for port in ("scan_en", "scan_in", "scan_out"):
@@ -133,7 +135,16 @@ def main():
     faults = [f"chain {chain.index} {chain.fault}" for chain in chains if chain.fault]
 
     # Every flop must be a scan flop on exactly one chain, shifting under scan_en
+    # A free spare flop has every input on its tie net and stays off the chains.
     flops = [instance for instance in design.instances if kit.is_flop(instance.cell)]
+    spares = [flop.name for flop in flops if flop.name in uses]
+    free = sorted(name for name in spares if not uses[name])
+    left_out = set(free)
+    flops = [flop for flop in flops if flop.name not in left_out]
+    print(f"scan shift: {len(free)} free spare flops left out of the chain count, since they are tied low and "
+          f"hold no state; {len(spares) - len(free)} used spare flops judged as registers")
+    for line in textwrap.wrap(" ".join(free), 100):
+        print(f"  {line}")
     plain = [flop.name for flop in flops if not kit.is_scan_flop(flop.cell)]
     chained = {}
     shared = []
@@ -207,7 +218,7 @@ def main():
         print(f"scan shift: {fault}")
     lengths = [len(chain.flops) for chain in chains]
     figure = (f"{passing} of {count} chains shift correctly, lengths {min(lengths)} to {max(lengths)}, "
-              f"{len(chained)} of {len(flops)} flops chained")
+              f"{len(chained)} of {len(flops)} flops chained, {len(free)} free spare flops left out")
     finish(CHECK, not faults, figure)
 
 

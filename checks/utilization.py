@@ -58,19 +58,26 @@ def main():
             design = layout.read_def(path)
             x0, y0, x1, y1 = layout.core_box(design, library)
             total = areas([component.master for component in design.components], library)
+            spares = [component.master for component in design.components if kit.is_spare(component.name)]
+            spare_area = areas(spares, library)["cells"]
         except (OSError, ValueError, KeyError, IndexError) as error:
             cannot_run(CHECK, f"{path}: {error}")
         core = (x1 - x0) * (y1 - y0) / design.units ** 2
         used = total["cells"] + total["macros"]
         share = 100.0 * used / core
         with_taps = 100.0 * (used + total["tap"]) / core
-        figures.append((os.path.basename(path), core, share))
+        figures.append((os.path.basename(path), core, share, len(spares), spare_area))
         print(f"  {os.path.basename(path):24s} {core:10.1f} {total['cells']:10.1f} {total['macros']:10.1f}"
               f" {total['tap']:9.1f} {share:7.1f} {with_taps:11.1f}", flush=True)
 
+    # Spares count as standard-cell area, used or free, since they take their room in the rows
+    for name, core, _, count, spare_area in figures:
+        print(f"utilization: {name} holds {count} spare cells of {spare_area:.1f} um2 "
+              f"({100.0 * spare_area / core:.2f}% of the core), counted as standard-cell area")
+
     # The floorplan gives the starting figure
-    stage, core, start = figures[0]
-    for name, _, share in figures[1:]:
+    stage, core, start = figures[0][:3]
+    for name, _, share, _, _ in figures[1:]:
         print(f"utilization: {name} is {share - figures[0][2]:+.1f} points from the floorplan")
 
     passed = abs(start - arguments.target) <= arguments.tolerance

@@ -104,7 +104,7 @@ def read_chains(path):
     return chains
 
 
-def check_chains(report, design, drivers, path):
+def check_chains(report, design, drivers, path, free_spares):
     """Follow each hop of the listed order in the netlist, through buffers and inverters only"""
     try:
         chains = read_chains(path)
@@ -152,8 +152,10 @@ def check_chains(report, design, drivers, path):
             if found != previous:
                 faults.append(f"chain {index}: scan_out[{index}] follows {found}, not {previous}")
 
-    # Every scan flop on exactly one chain
+    # Every scan flop on exactly one chain, but the free spares, which are tied low
     flops = [instance.name for instance in design.instances if kit.is_scan_flop(instance.cell)]
+    spares = [name for name in flops if name in free_spares]
+    flops = [name for name in flops if name not in free_spares]
     unlisted = sorted(name for name in flops if listed[name] == 0)
     repeated = sorted(name for name, count in listed.items() if count > 1)
     if unlisted:
@@ -162,7 +164,8 @@ def check_chains(report, design, drivers, path):
         faults.append(f"{len(repeated)} flops listed twice, such as {repeated[0]}")
     lengths = [len(chain["flops"]) for chain in chains] or [0]
     report.result("scan order", True, f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
-                  f"{sum(listed.values())} listed of the netlist's {len(flops)} scan flops", faults)
+                  f"{sum(listed.values())} listed of the netlist's {len(flops)} scan flops, {len(spares)} free "
+                  f"spare flops left out", faults)
 
 
 # Layout
@@ -332,7 +335,7 @@ def write_wrapper(design, path, top, instance):
 
 # Checks on the sessions' facts
 
-def check_spef(report, result):
+def check_spef(report, result, spare_outputs):
     faults, facts = result
     row = (facts.get("annotation") or [["0", "0"]])[0]
     unannotated, unused, missed = int(row[0]), int(row[1]), row[2:]
@@ -341,10 +344,11 @@ def check_spef(report, result):
         faults.append(f"{len(missed)} loaded nets without parasitics, such as the net of {missed[0]}")
     nets = (facts.get("nets") or [["?"]])[0][0]
     report.result("spef", True, f"{nets} nets in the netlist, {unannotated - unused} loaded nets without "
-                  f"parasitics, {unused} unused cell outputs without a wire", faults)
+                  f"parasitics, {unused} unused cell outputs without a wire, {spare_outputs} of them open outputs "
+                  f"of free spares", faults)
 
 
-def check_constraints(report, mode, corner, result):
+def check_constraints(report, mode, corner, result, free_flops):
     faults, facts = result
     faults = list(faults)
     worst = {row[0]: float(row[1]) for row in facts.get("worst", [])}
@@ -356,7 +360,8 @@ def check_constraints(report, mode, corner, result):
     figures = ", ".join(f"{label} {worst[side]:+.1f} ps" for side, label in (("max", "setup"), ("min", "hold"))
                         if side in worst)
     registers = (facts.get("registers") or [["0", "0"]])[0]
-    reach = f"a rising clock edge at {registers[1]} of {registers[0]} registers"
+    reach = (f"a rising clock edge at {registers[1]} of {registers[0]} registers, {free_flops} of them free spare "
+             "flops that no clock reaches")
     report.result(f"sdc {mode} {corner}", True, f"netlist and SPEF, {figures}, {reach}", faults)
 
 
@@ -480,7 +485,9 @@ def main():
     try:
         print(f"views: reading {paths['netlist']}", flush=True)
         design = netlist.Netlist(paths["netlist"], name)
-        drivers = design.drivers(layout.read_lef(layout.platform_lefs(kit.platform_dir())).direction)
+        library = layout.read_lef(layout.platform_lefs(kit.platform_dir()))
+        drivers = design.drivers(library.direction)
+        uses = design.spare_uses(library)
         masters = collections.Counter(instance.cell for instance in design.instances)
         kit_lefs = kit.lef_files(masters)
         kit_libs = {corner: kit.liberty_files(role, masters) for corner, role in CORNERS.items()}
@@ -488,12 +495,19 @@ def main():
         cannot_run(CHECK, str(error))
     ports = port_directions(design)
     macros = sorted(master for master in masters if not kit.is_standard_cell(master))
+    free = {name for name, reasons in uses.items() if not reasons}
+    free_flops = {instance.name for instance in design.instances
+                  if instance.name in free and kit.is_flop(instance.cell)}
+    spare_outputs = sum(1 for instance in design.instances if instance.name in free
+                        for pin, direction in library.macros[instance.cell].pins.items()
+                        if direction == "OUTPUT" and not instance.pins.get(pin))
     report.result("netlist", True, f"{len(design.instances)} instances of {len(masters)} cells, "
-                  f"{len(ports)} port bits, macros {', '.join(macros)}")
+                  f"{len(ports)} port bits, macros {', '.join(macros)}, {len(uses)} spare cells "
+                  f"({len(uses) - len(free)} used)")
 
     # Scan order against the netlist
     if "chains" in have:
-        check_chains(report, design, drivers, paths["chains"])
+        check_chains(report, design, drivers, paths["chains"], free_flops)
 
     # Netlist with parasitics under each mode's constraints
     folder = simulation.build_dir("views")
@@ -513,13 +527,13 @@ def main():
                 "VIEWS_GROUPS": groups}, ("netlist", "parasitics", "constraints", "timing")))
     flat = run_sessions(jobs, folder)
     if "flat_func_ss" in flat:
-        check_spef(report, flat["flat_func_ss"])
+        check_spef(report, flat["flat_func_ss"], spare_outputs)
     else:
         report.result("spef", False, "not read: the SPEF or the func SDC is missing")
     for mode, corner in FLAT_RUNS:
         job = f"flat_{mode}_{corner}"
         if job in flat:
-            check_constraints(report, mode, corner, flat[job])
+            check_constraints(report, mode, corner, flat[job], len(free_flops))
         else:
             report.result(f"sdc {mode} {corner}", False, "not read: the SPEF or the SDC is missing")
 

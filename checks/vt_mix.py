@@ -17,10 +17,11 @@ LIMIT_PCT = 35.0
 NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 
 
-def masters(path):
+def cells_of(path):
+    """Name and master of every instance"""
     if path.endswith(".def"):
-        return [component.master for component in layout.read_def(path).components]
-    return [instance.cell for instance in netlist.Netlist(path).instances]
+        return [(component.name, component.master) for component in layout.read_def(path).components]
+    return [(instance.name, instance.cell) for instance in netlist.Netlist(path).instances]
 
 
 def main():
@@ -33,14 +34,20 @@ def main():
         cannot_run(CHECK, f"no file {arguments.design}")
     print(f"vt mix: reading {arguments.design}", flush=True)
     try:
-        cells = masters(arguments.design)
+        cells = cells_of(arguments.design)
+
+        # Read the spare prefix now, so that a missing setting stops the check here
+        kit.spare_prefix()
     except (OSError, ValueError, IndexError, netlist.NetlistError) as error:
         cannot_run(CHECK, str(error))
 
     # Sort the cells into flavours, setting aside tap, fill, decap and macros
     counts = collections.Counter()
     excluded = collections.Counter()
-    for master in cells:
+    spares = collections.Counter()
+    for name, master in cells:
+        if kit.is_spare(name) and kit.is_standard_cell(master):
+            spares[NAMES.get(kit.flavour(master), kit.flavour(master))] += 1
         kind = kit.physical_kind(master)
         if kind is not None:
             excluded[kind] += 1
@@ -54,6 +61,9 @@ def main():
     print(f"vt mix: {len(cells)} instances, {total} standard cells counted", flush=True)
     for kind, count in sorted(excluded.items()):
         print(f"vt mix: excluded {count} {kind}")
+    flavours = ", ".join(f"{count} {name}" for name, count in sorted(spares.items())) or "none"
+    print(f"vt mix: {sum(spares.values())} spare cells counted with the standard cells, used or free, since they "
+          f"are placed and leak like them ({flavours})")
     if total == 0:
         cannot_run(CHECK, "no standard cell found")
 
