@@ -591,11 +591,11 @@ The islands follow one rule over the whole core. The core is divided into a
 grid of 9 columns by 6 rows, each cell of it 27.2 um square, and an island
 stands at the centre of each grid cell. A centre that falls on a macro or its
 keep-out moves to the nearest point of a standard-cell row that holds the
-island, so the islands of the macro band line the macros' edges and the
-channels between them. An island's cells stand side by side in one row,
-centred on its point. With this grid no point of a standard-cell row lies
-farther than about 20 um from an island. No island is placed for a known
-fix.
+island and lies at least one island width from every other island, so the
+islands of the macro band line the channels between the macros and never
+overlap. An island's cells stand side by side in one row, centred on
+its point. No point of a standard-cell row lies farther than 19.4 um from an
+island (the spare report of run R15). No island is placed for a known fix.
 
 Each island's tie cell drives a net that holds every input of the island
 low, the flop's clock, data, scan enable and scan input included. The
@@ -633,15 +633,20 @@ own checks recognise spares by their name:
 ==================== =======================================================
 check                free spares
 ==================== =======================================================
-clock gating         left out of the flop count, and listed
-threshold voltage    counted with the other standard cells
+clock gating         free spare flops left out of the flop count, and listed
+threshold voltage    counted with the other standard cells, by flavour
 reset                free spare flops left out, since they hold no state
 scan shift           free spare flops left out of the chain count, and listed
+floorplan            free spare flops left out of the chain trace
 power                counted, with their leakage and no switching
-utilization          counted as standard-cell area
+utilization          counted as standard-cell area, and listed
+views read-back      free spare flops left out of the scan order, and their
+                     open outputs named beside the parasitics
 ==================== =======================================================
 
-A used spare counts as the logic or register it has become.
+A used spare counts as the logic or register it has become. A spare is used
+when one of its outputs drives a load or one of its inputs sits on another
+net than its tie net.
 
 Floorplan
 ---------

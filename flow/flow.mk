@@ -32,7 +32,7 @@ $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v &
 	@$(call record,$(PLACE_STAMP),$(PLACE_INPUTS),$(PNR_VERSION))
 
 # Draw the placement with the open tool, which reads the DEF
-$(REPORTS_DIR)/3_place.png: $(RESULTS_DIR)/3_place.def flow/picture.tcl
+$(REPORTS_DIR)/3_place.png: $(RESULTS_DIR)/3_place.def flow/picture.tcl flow/settings/place.mk
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ openroad -no_splash -exit flow/picture.tcl \
 	  > $(LOG_DIR)/3_place_picture.log 2>&1 || { tail -20 $(LOG_DIR)/3_place_picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
@@ -109,7 +109,7 @@ $(FINAL_OUTPUTS) &: $(FINAL_INPUTS)
 $(RESULTS_DIR)/7_final.gds: $(RESULTS_DIR)/7_final.def flow/gds.py flow/settings/final.mk
 	$(PYTHON_EXE) flow/gds.py $< $@ $(REPORTS_DIR)/7_final_gds.rpt 2>&1 | tee $(LOG_DIR)/7_final_gds.log
 
-$(REPORTS_DIR)/7_final.png: $(RESULTS_DIR)/7_final.def flow/picture.tcl
+$(REPORTS_DIR)/7_final.png: $(RESULTS_DIR)/7_final.def flow/picture.tcl flow/settings/place.mk
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ openroad -no_splash -exit flow/picture.tcl \
 	  > $(LOG_DIR)/7_final_picture.log 2>&1 || { tail -20 $(LOG_DIR)/7_final_picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
@@ -183,3 +183,12 @@ $(REPORTS_DIR)/7_final_hold_cells.rpt: $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)
 .PHONY: views-check
 views-check: views
 	$(PYTHON_EXE) checks/views.py --views $(VIEWS_DIR)
+
+# Spare cell islands of the final layout, their use and their reach from the rows
+.PHONY: spare-report
+spare-report: $(REPORTS_DIR)/7_final_spares.rpt
+
+$(REPORTS_DIR)/7_final_spares.rpt: $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v flow/spare_report.py \
+                                   checks/kit.py checks/layout.py checks/netlist.py flow/settings/place.mk
+	python3 flow/spare_report.py $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v --grid "$(SPARE_GRID)" \
+	  --cells "$(SPARE_CELLS)" --tie $(SPARE_TIE) --tie-pin $(SPARE_TIE_PIN) --limit 20 --report $@
