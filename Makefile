@@ -189,14 +189,14 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)
 
 # Whole sign-off: every stage to the GDS and the hand-off views, the sign-off
-# command on every check, then the project's own checks on the final design
-# and the read-back of the views.
+# command on every check, then the project's own checks on the final design,
+# the read-back of the views and the spare cell report.
 # Both parts always run, and the target fails if either failed.
 signoff: final views
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(DESIGN_NAME).log || status=1; \
-	$(MAKE) --no-print-directory -k checks views-check 2>&1 | tee build/signoff/checks.log || status=1; \
+	$(MAKE) --no-print-directory -k checks views-check spare-report 2>&1 | tee build/signoff/checks.log || status=1; \
 	exit $$status
 
 # Release: a fresh clone of the committed head beside this checkout, built
