@@ -35,6 +35,9 @@ R13   05cd207   whole sign-off   +49.8    0     +10.0  0         0       7,697  
                                                                                           hold cells 3,201
 R14   eac04ca   release          +49.8    0     +10.0  0         0       7,697            SIGNOFF PASS with the
                                                                                           release bars, release 1.1
+R15   e503307   whole sign-off   +46.2    0     +10.4  0         0       7,697            SIGNOFF PASS, recorded;
+                                                                                          base of release 1.2 with
+                                                                                          810 spare cells
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
