@@ -16,15 +16,17 @@ VT_DESIGN ?= $(CHECK_RESULTS)/7_final.def
 RESET_NETLIST ?=
 SCAN_NETLIST ?= $(CHECK_RESULTS)/7_final.v
 POWER_NETLIST ?= $(CHECK_RESULTS)/7_final.v
-POWER_SPEF ?= $(CHECK_RESULTS)/6_eco.spef
+POWER_SPEF ?= $(CHECK_RESULTS)/6_metal.spef
 POWER_DEF ?= $(CHECK_RESULTS)/7_final.def
 POWER_REPORT ?= $(or $(REPORTS_DIR),build/flow/reports)/power_loads.rpt
 POWER_SDC ?= constraints/func.sdc
 UTIL_DEFS ?= $(CHECK_RESULTS)/2_floorplan.def $(CHECK_RESULTS)/3_place.def
+DUMP_NETLIST ?= $(CHECK_RESULTS)/7_final.v
 
-.PHONY: checks check-gating check-vt check-reset check-scan check-power check-util check-gate-activity
+.PHONY: checks check-gating check-vt check-reset check-scan check-power check-util check-gate-activity \
+  check-dump-beat
 
-checks: check-gating check-vt check-reset check-scan check-power check-util check-gate-activity
+checks: check-gating check-vt check-reset check-scan check-power check-util check-gate-activity check-dump-beat
 
 check-gating:
 	$(check_run) checks/clock_gating.py $(GATING_NETLIST)
@@ -51,3 +53,8 @@ check-util:
 # The RTL with a monitor bound to every clock gate
 check-gate-activity:
 	$(check_run) checks/gate_activity.py
+
+# The RTL and its mutants, then the final netlist unless DUMP_NETLIST is empty
+check-dump-beat:
+	$(check_run) checks/dump_beat.py
+	$(if $(DUMP_NETLIST),$(check_run) checks/dump_beat.py --netlist $(DUMP_NETLIST))
