@@ -154,6 +154,26 @@ $(EQUIV_DIR)/place.pass: $(RESULTS_DIR)/3_place.v rtl/files.f $(RTL_FILES) $(EQU
 	@$(call record,$(EQUIV_DIR)/place.inputs,$(EQUIV_PLACE_INPUTS),$(EQUIV_TEXT))
 	touch $@
 
+# Metal-only change description, written from the base's final netlist
+# The description in eco/ is committed; eco-check writes it again from the
+# base and fails if the two differ.
+ECO_DESCRIPTION = eco/dump_beat.eco
+ECO_GENERATED = $(RESULTS_DIR)/eco/$(notdir $(ECO_DESCRIPTION))
+CELL_LIB_COPIES = $(addprefix $(LIB_COPIES)/,$(CELL_LIBS))
+
+.PHONY: eco-description eco-check
+eco-description: $(ECO_GENERATED)
+
+$(ECO_GENERATED): $(BASE_RESULTS)/7_final.odb eco/generate.py | $(LIBS)
+	@mkdir -p $(@D)
+	python3 eco/generate.py --netlist $(BASE_RESULTS)/7_final.v --def $(BASE_RESULTS)/7_final.def \
+	  --liberty $(CELL_LIB_COPIES) --spare-prefix $(SPARE_PREFIX) --output $@
+
+eco-check: $(ECO_GENERATED)
+	@cmp -s $< $(ECO_DESCRIPTION) || { diff $(ECO_DESCRIPTION) $< | head -20; \
+	  echo "eco-check: $(ECO_DESCRIPTION) is not what eco/generate.py writes from the base"; exit 1; }
+	@echo "eco-check: $(ECO_DESCRIPTION) is what eco/generate.py writes from the base"
+
 # Constraints and taps of the placed design, before routing
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 EARLY_INPUTS = $(RESULTS_DIR)/3_place.def $(SDC_FILES) $(SIGNOFF_CONFIG) $(wildcard signoff/*.limits.toml) design.json
@@ -190,13 +210,14 @@ function:
 
 # Whole sign-off: every stage to the GDS and the hand-off views, the sign-off
 # command on every check, then the project's own checks on the final design,
-# the read-back of the views and the spare cell report.
+# the read-back of the views, the spare cell report and the check of the
+# metal-only change description.
 # Both parts always run, and the target fails if either failed.
-signoff: final views
+signoff: synth final views
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(DESIGN_NAME).log || status=1; \
-	$(MAKE) --no-print-directory -k checks views-check spare-report 2>&1 | tee build/signoff/checks.log || status=1; \
+	$(MAKE) --no-print-directory -k checks views-check spare-report eco-check 2>&1 | tee build/signoff/checks.log || status=1; \
 	exit $$status
 
 # Release: a fresh clone of the committed head beside this checkout, built
