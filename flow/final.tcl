@@ -3,7 +3,7 @@
 set start [clock seconds]
 source flow/load.tcl
 source flow/procs.tcl
-read_db $::env(RESULTS_DIR)/6_eco.odb
+read_db $::env(FINAL_SOURCE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
@@ -13,7 +13,17 @@ set results $::env(RESULTS_DIR)
 set faults {}
 
 # Fill the gaps in every row, around the taps
-filler_placement $::env(FILL_CELLS)
+# A metal-only change starts from a filled base, whose fill stays as it is.
+set filled 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    set filled 1
+    break
+  }
+}
+if {!$filled} {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 if {[catch {check_placement -verbose} message]} {
   lappend faults "placement: $message"
@@ -31,8 +41,8 @@ foreach net {VDD VSS} {
 }
 
 # Time the routed wires, one read of the parasitics for each corner
-read_spef -corner slow $results/6_eco.spef
-read_spef -corner fast $results/6_eco.spef
+read_spef -corner slow $::env(FINAL_SOURCE_SPEF)
+read_spef -corner fast $::env(FINAL_SOURCE_SPEF)
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 1 > $reports/7_final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 \

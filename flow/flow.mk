@@ -93,9 +93,65 @@ eco: $(RESULTS_DIR)/6_eco.odb
 $(ECO_OUTPUTS) &: $(ECO_INPUTS)
 	$(call run_stage,$(RESULTS_DIR)/6_eco.inputs,$(ECO_INPUTS),$(ECO_OUTPUTS),flow/eco.tcl,$(LOG_DIR)/6_eco.log)
 
+# Base of release 1.2
+# Release 1.2 is the base below with a metal-only change on top. The base is
+# release 1.1's RTL with the spare cells, and it is built from the commit that
+# froze it, read from the history into build/base/source, so that later changes
+# to the RTL or the flow cannot reach it. The build stops if that commit is
+# missing from the clone, if its RTL is not release 1.1's, or if its routed
+# database differs by one byte from the one that was signed off.
+BASE_COMMIT = e5033073bf252b82e225ea2b7bac84d1155fa698
+BASE_RTL_TREE = c528ec9a55cf72972e9df871ba39d98342a000f2
+BASE_DB_MD5 = fc14a8e6c3e3291d6df1efe182ddda14
+BASE_SOURCE = build/base/source
+BASE_RESULTS = $(BASE_SOURCE)/build/flow
+BASE_ENVIRONMENT = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" FLOW_HOME="$(FLOW_HOME)" \
+                   PYTHON_EXE="$(PYTHON_EXE)"
+
+.PHONY: base
+base: $(BASE_RESULTS)/7_final.odb
+
+$(BASE_RESULTS)/7_final.odb:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2> /dev/null || \
+	  { echo "base: commit $(BASE_COMMIT) is not in this clone's history, so the base cannot be built"; exit 1; }
+	@test "$$(git rev-parse $(BASE_COMMIT):rtl)" = "$(BASE_RTL_TREE)" || \
+	  { echo "base: the RTL of commit $(BASE_COMMIT) is not release 1.1's ($(BASE_RTL_TREE))"; exit 1; }
+	rm -rf $(BASE_SOURCE)
+	@mkdir -p $(BASE_SOURCE) $(LOG_DIR)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
+	cd $(BASE_SOURCE) && $(BASE_ENVIRONMENT) $(MAKE) --no-print-directory final NUM_CORES=$(NUM_CORES) \
+	  > $(CURDIR)/$(LOG_DIR)/base.log 2>&1 || { tail -20 $(LOG_DIR)/base.log; exit 1; }
+	@cat $(BASE_RESULTS)/reports/7_final.rpt
+	@test "$$(md5sum < $@ | cut -d' ' -f1)" = "$(BASE_DB_MD5)" || \
+	  { echo "base: $@ is not the base that was signed off (MD5 $(BASE_DB_MD5))"; rm -f $@; exit 1; }
+	@echo "base: $@ rebuilt, MD5 $(BASE_DB_MD5)"
+
+# Metal-only change on the base's routed database
+# Every change description in eco/ is applied, and only the touched nets are
+# routed again. No cell is added, removed, moved or resized.
+export METAL_BASE_DB ?= $(BASE_RESULTS)/7_final.odb
+export METAL_BASE_SPEF ?= $(BASE_RESULTS)/6_eco.spef
+export METAL_CHANGES ?= $(sort $(wildcard eco/*.eco))
+METAL_SCRIPTS = flow/load.tcl flow/procs.tcl flow/metal.tcl flow/settings/platform.mk flow/settings/cts.mk \
+                flow/settings/route.mk flow/settings/place.mk tools/tools.mk
+METAL_INPUTS = $(METAL_BASE_DB) $(METAL_BASE_SPEF) $(METAL_CHANGES) $(SDC_FILES) $(METAL_SCRIPTS)
+METAL_OUTPUTS = $(RESULTS_DIR)/6_metal.odb $(RESULTS_DIR)/6_metal.def $(RESULTS_DIR)/6_metal.spef
+
+.PHONY: metal
+metal: $(RESULTS_DIR)/6_metal.odb
+
+$(METAL_BASE_SPEF): $(METAL_BASE_DB)
+
+$(METAL_OUTPUTS) &: $(METAL_INPUTS)
+	$(call run_stage,$(RESULTS_DIR)/6_metal.inputs,$(METAL_INPUTS),$(METAL_OUTPUTS),flow/metal.tcl,$(LOG_DIR)/6_metal.log)
+
 # Fill, checks and the final database, netlist, stream and picture
 FINAL_SCRIPTS = flow/load.tcl flow/procs.tcl flow/final.tcl flow/settings/platform.mk flow/settings/final.mk tools/tools.mk
-FINAL_INPUTS = $(RESULTS_DIR)/6_eco.odb $(RESULTS_DIR)/6_eco.spef $(SDC_FILES) $(FINAL_SCRIPTS)
+# The final stage takes the metal-only change; the stages from the tree to the
+# ECO still build the current RTL from scratch, for trials and for CI.
+export FINAL_SOURCE_DB = $(RESULTS_DIR)/6_metal.odb
+export FINAL_SOURCE_SPEF = $(RESULTS_DIR)/6_metal.spef
+FINAL_INPUTS = $(FINAL_SOURCE_DB) $(FINAL_SOURCE_SPEF) $(SDC_FILES) $(FINAL_SCRIPTS)
 FINAL_OUTPUTS = $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v
 
 final: $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.gds $(REPORTS_DIR)/7_final.png
@@ -174,7 +230,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/7_final.v
 .PHONY: hold-report
 hold-report: $(REPORTS_DIR)/7_final_hold_cells.rpt
 
-$(REPORTS_DIR)/7_final_hold_cells.rpt: $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/6_eco.spef flow/hold_report.tcl
+$(REPORTS_DIR)/7_final_hold_cells.rpt: $(RESULTS_DIR)/7_final.odb $(FINAL_SOURCE_SPEF) flow/hold_report.tcl
 	set -o pipefail && $(PNR_RUN) flow/hold_report.tcl 2>&1 | tail -5 > $(LOG_DIR)/7_final_hold_cells.log
 	@test -s $@ || { echo "hold-report: no report written"; exit 1; }
 	@head -30 $@

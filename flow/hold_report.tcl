@@ -10,7 +10,7 @@ read_db $::env(RESULTS_DIR)/7_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
-read_spef -corner fast $::env(RESULTS_DIR)/6_eco.spef
+read_spef -corner fast $::env(FINAL_SOURCE_SPEF)
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/7_final_hold_cells.rpt w]
 puts $report [format "hold WNS, fast corner %.1f ps" [worst_slack -min]]
