@@ -12,7 +12,8 @@ from the first runs of the testbench and of the mutant check. Findings 11 to
 14 are cases from a second reading of the plan against the requirements,
 each worked through the design as built with a directed test. Finding 15 is
 a change after release 1.0, whose reason is a run record rather than a
-failing case. The bench runs named below are those of the sign-off
+failing case. Finding 16 came from a review of release 1.1 and was fixed in
+the metal layers of release 1.2. The bench runs named below are those of the sign-off
 command's bench check.
 
 .. list-table::
@@ -242,6 +243,30 @@ command's bench check.
        that differed in any cycle, apart from ``dump_tdata`` while
        ``dump_tvalid`` is low. Hold repair at the segment inputs fell to
        410 cells (R13).
+   * - 16
+     - Found in a review of release 1.1 against 1.0. Since finding 15 the
+       segments no longer shift during reset, and entry 0 of the skid
+       buffer loads the chain's beat whenever the port is free, whether or
+       not a beat follows. With ``dump_tvalid`` low, ``dump_tdata`` and
+       ``dump_tuser`` therefore read X in simulation from reset up to the
+       first beat, where release 1.0 read zero, and after a pass they show
+       the channel of the last beat and the stale taps of lanes whose beats
+       were dropped. The chip's gate-level simulation and X checks read
+       these 76 ports where they cross the die.
+     - medium
+     - Entry 0 loads zero when neither entry 1 nor a pushed beat follows, so
+       the beat is zero in every cycle with ``dump_tvalid`` low, from the
+       fourth rising edge after ``rst_core_n`` falls. Release 1.2 makes the
+       change in the metal layers alone, on spare cells of release 1.1's
+       base (*Marfa-CORR specification*, section Metal-only change).
+     - A bench run outside the locked bench binds a monitor that judges
+       the whole beat in every cycle with ``dump_tvalid`` low, in the
+       workload, idle and half runs and across a reset in mid-pass. It
+       failed on release 1.1's RTL and final netlist at the fifth edge
+       after reset, and it passes on the new RTL and on release 1.2's final
+       netlist in the four-state simulator. Each of the eight mutants of the
+       changed lines fails a run. The equivalence proofs of the final
+       netlist with the new RTL pass.
 
 The other budgets of the plan were recomputed and found closing. They are
 derived in *Marfa-CORR specification*, section Sizes and margins, where the

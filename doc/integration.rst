@@ -44,6 +44,13 @@ released in any order, and each can be applied alone in mid-traffic. What
 each does alone is given in *Marfa-CORR interface*, section Clocks and
 resets.
 
+From the fourth rising edge of ``clk`` with ``rst_core_n`` low, the dump
+port reads zero on ``dump_tdata``, ``dump_tuser`` and ``dump_tlast`` in every
+cycle with ``dump_tvalid`` low, so that the chip's gate-level simulation sees
+no unknown value there once the reset has acted. Only the first three cycles
+after a later fall of ``rst_core_n`` are exempt. Before the first reset the
+port is undefined.
+
 The memories keep their contents through either reset, and the host can load
 them while ``rst_core_n`` is still low. A bring-up goes as follows:
 
@@ -199,6 +206,53 @@ takes the whole word into the block's read register, and the reads of parts
 even when the sequencer writes the word back in between. A write of any
 context word, or a host reset, ends this, and the next read goes to the
 memory again.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries 810 spare cells in 54 islands over the whole standard-cell
+area, with no row point farther than 19.4 um from an island. Each island
+holds two INVx2, two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, an AOI22x1,
+an OAI22x1, an XOR2x1, a BUFx2, a BUFx4, an SDFHx1 scan flop and the TIELOx1
+that holds every input of the island low. The names, the placement rule and
+how the repairs, the scan chains and the clock tree leave the spares alone
+are given in *Marfa-CORR specification*, section Spare cells.
+``make spare-report`` writes ``build/flow/reports/7_final_spares.rpt``, which
+lists every island and its cells, used and free. The spares are in the final
+netlist and the views. Their outputs are open, and a free spare flop has its
+clock on the tie net, so it is in no scan chain.
+
+Release 1.2 is the first metal-only change (*Marfa-CORR specification*,
+section Metal-only change). It uses three spares of island ``x8_y5``. A later
+change is made in the same way:
+
+1. Change ``rtl/`` so that it has the same registers and next-state
+   functions as the change to be built. The RTL is the golden of the change.
+2. Write the change description in ``eco/``, one file a change, applied in
+   name order. A line ``gate NAME FUNCTION SPARE`` builds a new gate on a
+   free spare of that function, ``net NAME`` makes a new net,
+   ``rewire INSTANCE/PIN FROM TO`` cuts a pin from one net and joins it to
+   another, and ``join INSTANCE/PIN NET`` gives an open output a net. A
+   generated description is committed with its generator, and its header
+   says so, as ``eco/dump_beat.eco`` is with ``eco/generate.py``.
+3. ``make final`` rebuilds the base from its own commit if it is missing
+   (``make base``, which stops unless the routed database has its recorded
+   MD5), runs the metal stage and then the final stage, the stream and the
+   picture. The metal stage stops if any cell was added, removed, moved or
+   resized, or if the router leaves a violation, and its report
+   ``build/flow/reports/6_metal.rpt`` lists the spares used and the nets
+   touched.
+4. ``make signoff`` must give SIGNOFF PASS. Its frozen check compares the
+   result with the base's routed database, keeping the base layers, the
+   placement, the pins and their order, the outline, the ports and the clock
+   tree, and its goals allow no cell to be added, removed, moved or resized.
+   Its equivalence checks compare the final netlist with the synthesized new
+   RTL and with the RTL itself. The own checks, the read-back of the views,
+   the spare report and ``make eco-check`` run with it.
+
+A change that needs a new flop uses a spare flop. Its clock pin then joins
+the clock tree, which the frozen check reports as a changed sink; name that
+spare under ``except`` of ``[frozen]`` with the reason.
 
 SRAM models
 -----------

@@ -227,7 +227,11 @@ bits. ``dump_tuser[2:0]`` is the tap and ``dump_tuser[10:3]`` the channel.
 ``dump_tlast`` is high on tap 7. Within a pass the channels leave in
 descending lane order, from lane ``LANES - 1`` to lane 0. Beats follow
 AXI4-Stream rules, and a beat is held until ``dump_tready`` takes it. While
-``dump_tvalid`` is low, ``dump_tdata`` has no defined value. If the
+``dump_tvalid`` is low, ``dump_tdata``, ``dump_tuser`` and ``dump_tlast`` are
+zero. This holds from the fourth rising edge of ``clk`` with ``rst_core_n``
+low, which lies within the four cycles for which the reset must be held, and
+it holds in every later cycle apart from the first three cycles after
+``rst_core_n`` falls again. Before the first reset the port is undefined. If the
 dumps of a pass have not all left when the next pass ends, the replay
 waits. The throughput figure holds for a sink that takes ``8 * LANES``
 beats within each pass of 6,656 cycles.

@@ -244,6 +244,17 @@ only a two-entry skid buffer at the output, and the shift enable comes
 from the buffer's registered state. The 55% port budget leaves too little
 of the cycle to fan ``dump_tready`` out to the six segments.
 
+Entry 0 of the skid buffer drives the port. It loads whenever the port is
+free (``dump_tready`` high or ``dump_tvalid`` low): entry 1 if the buffer is
+full, else the beat that the chain pushes in that cycle, and zero when
+neither follows. The beat therefore reads zero in every cycle with
+``dump_tvalid`` low. The reset clears ``dump_tvalid`` and the buffer's count
+at the third rising edge after ``rst_core_n`` falls, and entry 0 loads zero at
+the fourth. Release 1.1 loaded the chain's beat in that case too, which left
+the port undefined after reset and showed the dropped beats of idle lanes
+while ``dump_tvalid`` was low. Release 1.2 makes this change in the metal
+layers alone (Metal-only change).
+
 With ``dump_tready`` high the segments drain in about ``8 * LANES`` cycles
 (48 at six lanes). If beats are still waiting at the next pass end, the
 replay waits.
@@ -647,6 +658,49 @@ views read-back      free spare flops left out of the scan order, and their
 A used spare counts as the logic or register it has become. A spare is used
 when one of its outputs drives a load or one of its inputs sits on another
 net than its tie net.
+
+Metal-only change
+-----------------
+
+Release 1.2 is the base of release 1.1's RTL with the spare cells (commit
+``e503307``, run R15), changed in the metal layers alone so that the dump
+beat reads zero while ``dump_tvalid`` is low (Dumps). The RTL of
+``rtl/`` carries the same change as the golden of the fix: entry 0 of the skid
+buffer loads zero when neither entry 1 nor a pushed beat follows, with the
+same registers as before.
+
+The change description ``eco/dump_beat.eco`` is written by
+``eco/generate.py`` from the base's final netlist and DEF. The generator
+finds the nets that carry the buffer's full flag, its inverse and the push of
+a beat, by their function over random register values. For each of the 76
+entry 0 registers it then chooses the fewest select pins that, moved from the
+full flag to ``take_chain_n`` (full or no push) or from its inverse to
+``take_chain`` (not full and a push), give the new next state. Where every
+load of a buffer or inverter of the flag's tree moves alike, its input moves
+instead. Finally it applies the description to a copy of the netlist and
+compares the next state of every register of the dump unit with the intended
+one. The committed description must equal what the generator writes from
+the base (``make eco-check``).
+
+The change takes three spares of island ``x8_y5``, 14.5 um from the centre
+of the moved pins:
+
+============================== ========== ===============================
+spare                          new gate   net
+============================== ========== ===============================
+``spare_x8_y5_nand2_0``        NAND2      ``eco_take_chain_n_drive``
+``spare_x8_y5_buf4_0``         BUFx4      ``eco_take_chain_n``, 59 loads
+``spare_x8_y5_and2_0``         AND2       ``eco_take_chain``, 2 loads
+============================== ========== ===============================
+
+It moves 61 pins and touches 9 nets. In a trial on an earlier build of the
+base, a NAND2 that drove the 57 loads of that build without the buffer gave
+them a 474 ps slew and missed setup by 96 ps, so three spares are the fewest
+that meet timing. The metal stage (``flow/metal.tcl``) reads the
+base's routed database, applies the description, takes the wires off the
+touched nets and routes them again. It stops if a cell was added, removed,
+moved or resized, or if the router leaves a violation. Fill, reports, stream
+and views come from its result.
 
 Floorplan
 ---------
