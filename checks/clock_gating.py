@@ -79,12 +79,9 @@ def main():
           f"{len(gates)} clock gates", flush=True)
 
     # Leave out the free spare flops, whose clock pin is tied low and which hold no state
-    spares = [flop.name for flop in flops if flop.name in uses]
-    free = sorted(name for name in spares if not uses[name])
-    left_out = set(free)
-    flops = [flop for flop in flops if flop.name not in left_out]
+    flops, free, used = kit.leave_out_free_spares(flops, uses)
     print(f"clock gating: {len(free)} free spare flops left out of the count, since their clock pin is tied low "
-          f"and they hold no state; {len(spares) - len(free)} used spare flops counted as registers")
+          f"and they hold no state; {used} used spare flops counted as registers")
     for line in textwrap.wrap(" ".join(free), 100):
         print(f"  {line}")
     if not flops:

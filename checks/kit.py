@@ -117,6 +117,14 @@ def spare_kind(name):
     return re.sub(r"_\d+$", "", name[len(island) + 1:])
 
 
+def leave_out_free_spares(flops, uses):
+    """The flops less the free spare flops, the free ones' names, and the count of used spare flops"""
+    spares = [flop.name for flop in flops if flop.name in uses]
+    free = sorted(name for name in spares if not uses[name])
+    left_out = set(free)
+    return [flop for flop in flops if flop.name not in left_out], free, len(spares) - len(free)
+
+
 def spare_use(name, pins, loads):
     """Reasons why a spare counts as used, none when it is free
 

@@ -137,12 +137,9 @@ def main():
     # Every flop must be a scan flop on exactly one chain, shifting under scan_en
     # A free spare flop has every input on its tie net and stays off the chains.
     flops = [instance for instance in design.instances if kit.is_flop(instance.cell)]
-    spares = [flop.name for flop in flops if flop.name in uses]
-    free = sorted(name for name in spares if not uses[name])
-    left_out = set(free)
-    flops = [flop for flop in flops if flop.name not in left_out]
+    flops, free, used = kit.leave_out_free_spares(flops, uses)
     print(f"scan shift: {len(free)} free spare flops left out of the chain count, since they are tied low and "
-          f"hold no state; {len(spares) - len(free)} used spare flops judged as registers")
+          f"hold no state; {used} used spare flops judged as registers")
     for line in textwrap.wrap(" ".join(free), 100):
         print(f"  {line}")
     plain = [flop.name for flop in flops if not kit.is_scan_flop(flop.cell)]

@@ -64,18 +64,7 @@ set removed [lmap name [dict keys $cells] {
 
 # Legalize the new and resized cells alone
 # Every other placed cell is locked meanwhile, so that no routed cell moves.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
+legalize_only $changed
 
 # Find the nets whose pins changed or moved
 set moved {}
@@ -168,18 +157,13 @@ if {[llength $late] > 0} {
     }
   }
   set_dont_use $::env(LATE_HOLD_CELL)
-  set locked {}
+  set movable {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match late_hold* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[string match late_hold* [$inst getName]]} {
+      dict set movable [$inst getName] 1
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
+  legalize_only $movable
   dict for {net_name flag} $late_nets {
     set wire [[$block findNet $net_name] getWire]
     if {$wire ne "NULL"} {
