@@ -11,8 +11,8 @@ marfa_corr,hold_slack_ns,0.010351
 marfa_corr,max_delays_ns,0.47
 marfa_corr,multicycles,3
 marfa_corr,period_ns,0.941
-marfa_corr,power_mw,69.2254
+marfa_corr,power_mw,69.2255
 marfa_corr,setup_slack_ns,0.046238
-marfa_corr,synth_cells,51105
+marfa_corr,synth_cells,51126
 marfa_corr,timed_endpoints,54518
-marfa_corr,wire_length_um,406626
+marfa_corr,wire_length_um,406710
