@@ -20,7 +20,9 @@ POWER_SPEF ?= $(CHECK_RESULTS)/6_metal.spef
 POWER_DEF ?= $(CHECK_RESULTS)/7_final.def
 POWER_REPORT ?= $(or $(REPORTS_DIR),build/flow/reports)/power_loads.rpt
 POWER_SDC ?= constraints/func.sdc
-UTIL_DEFS ?= $(CHECK_RESULTS)/2_floorplan.def $(CHECK_RESULTS)/3_place.def
+# The floorplan and placement of a metal-only change are those of its base
+UTIL_RESULTS ?= $(or $(BASE_RESULTS),$(CHECK_RESULTS))
+UTIL_DEFS ?= $(UTIL_RESULTS)/2_floorplan.def $(UTIL_RESULTS)/3_place.def
 DUMP_NETLIST ?= $(CHECK_RESULTS)/7_final.v
 
 .PHONY: checks check-gating check-vt check-reset check-scan check-power check-util check-gate-activity \
