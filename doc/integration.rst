@@ -93,8 +93,8 @@ load. This 2% is the block's share of the drop. The chip's own drop from its
 supply to the straps adds to it, and the chip's budget must allow for the
 sum.
 
-The sign-off command measured 0.59% on ``VDD`` and 0.73% on ``VSS`` inside
-the block (run R13), at 69.3 mW: its power check's figure, which counts the
+The sign-off command measured 0.47% on ``VDD`` and 0.70% on ``VSS`` inside
+the block (run R16), at 69.2 mW: its power check's figure, which counts the
 macros at their Liberty power with the specification's macro figures added.
 *Marfa-CORR specification*, sections Power grid and Power figures, gives the
 figures.
@@ -103,25 +103,25 @@ Power by load
 ~~~~~~~~~~~~~
 
 The table gives the block's power in three load cases, from the project's
-power check on the final netlist of run R13 (the release run R14 gave the
-same table), with the bench's own activity, at the typical corner (TT,
-0.7 V, 25 C) and with the parasitics extracted from the routed layout after
-the ECO (``build/flow/6_eco.spef``). The netlist simulation has no cell
-delays, so glitches are not counted. All figures are in mW.
+power check on the final netlist of run R16, with the bench's own
+activity, at the typical corner (TT, 0.7 V, 25 C) and with the parasitics
+extracted from the routed layout after the metal-only change
+(``build/flow/6_metal.spef``). The netlist simulation has no cell delays, so
+glitches are not counted. All figures are in mW.
 
 ====== ========= ======== ======= ======== ======== ========
 load   switching internal leakage standard of which macros
                                   cells    clock
 ====== ========= ======== ======= ======== ======== ========
-idle   0.57      1.07     0.11    1.76     0.94     21.17
-half   3.76      7.12     0.11    11.00    2.62     21.17
-full   8.96      16.13    0.11    25.20    5.26     26.90
+idle   0.57      1.06     0.11    1.74     0.92     21.17
+half   3.76      7.12     0.11    10.99    2.63     21.17
+full   8.93      16.12    0.11    25.16    5.25     26.90
 ====== ========= ======== ======= ======== ======== ========
 
 The standard cells are the sum of switching, internal and leakage power.
 The clock column is part of them. It holds the clock buffers and clock
 gates, while the flip-flops' clock pins count with the flip-flops. Idle is
-7.0% and half load 43.6% of full load.
+6.9% and half load 43.7% of full load.
 
 The macros' figures come from the fakeram Liberty, which charges a fixed
 energy at each clock edge of a macro and almost nothing for an access. They
@@ -195,10 +195,11 @@ The dump sink follows AXI4-Stream rules and may stall with ``dump_tready``,
 which drives only a two-entry skid buffer. The replay time holds for a sink
 that takes the ``8 * LANES`` beats of each pass (48 with six lanes) before
 the next pass ends. A slower sink makes the replay wait, and a long enough
-wait overruns the sample banks. Since release 1.1 ``dump_tdata`` has no
-defined value while ``dump_tvalid`` is low (*Marfa-CORR interface*, section
-Dumps), so the sink must sample it only with a beat. The dump ports' pins
-and timing budgets are unchanged.
+wait overruns the sample banks. Release 1.1 left ``dump_tdata`` undefined
+while ``dump_tvalid`` was low. Since release 1.2 the beat reads zero in those
+cycles, with the exceptions given under Reset sequencing (*Marfa-CORR
+interface*, section Dumps). The dump ports' pins and timing budgets are
+unchanged.
 
 The host software reads a channel's state word with part 0 first. That read
 takes the whole word into the block's read register, and the reads of parts
@@ -286,9 +287,8 @@ and stream of the routed block into ``build/views``. Each view can also be
 built alone by naming its file, for example ``make
 build/views/marfa_corr_ss.lib``. The views are generated and are not
 committed. Every view that is not a copy is written by ``flow/views.tcl`` in
-a layout session of its own. The figures in this section come from run R13.
-The release run R14 of release 1.1 (commit ``eac04ca``) built every view
-byte for byte the same as R13, and its read-back passed all checks.
+a layout session of its own. The figures in this section come from run R16
+(commit ``a3dd5e7``), the whole sign-off of release 1.2.
 
 ===================== ======================== ===============================================
 view                  file in ``build/views``  made by
@@ -348,14 +348,14 @@ Use the models as follows:
   model's clock-to-output arcs are nominal delays, while its setup and hold
   tables already hold the block's 5% derates. With the 5% of the block's own
   constraints applied at the top, the model's port slack is within 0.7 ps of
-  the flat netlist's for all but three groups (see Read-back).
+  the flat netlist's for all but two groups (see Read-back).
 * The arcs count from the ``clk`` pin and include the block's clock tree.
   The port budgets count from the mean clock arrival at the block's
   registers, and the ``func`` SDC names a register clock pin near that mean
   as ``-reference_pin``. At the top, add that pin's clock arrival to each
   input delay and subtract it from each output delay, the late arrival for
-  ``-max`` and the early one for ``-min``. In the layout of run R13 it is
-  250.7 ps early and 299.5 ps late at SS, and 155.4 ps and 183.6 ps at
+  ``-max`` and the early one for ``-min``. In the layout of run R16 it is
+  265.5 ps early and 313.8 ps late at SS, and 164.6 ps and 192.7 ps at
   FF.
 * The model holds no path exceptions. Set the two-cycle paths of the
   ``axil_*`` ports at the top as the ``func`` SDC sets them.
@@ -363,9 +363,9 @@ Use the models as follows:
   the synchronizers' first stages, with the clock tree included. The block's
   own bound on these pins (470 ps from the pin to the first stage, with the
   clock latency ignored) cannot be carried by the model. Inside the block the
-  path takes 48.9 ps at SS (run R13), so bound the chip's reset wires to the
+  path takes 48.8 ps at SS (run R16), so bound the chip's reset wires to the
   rest, and never time the model's reset pins with ``-ignore_clock_latency``,
-  which leaves the tree latency in the check and passes by about 247 ps too
+  which leaves the tree latency in the check and passes by about 253 ps too
   much.
 
 Parasitics
@@ -376,13 +376,15 @@ One SPEF serves both corners. The platform's extraction rules
 command extracts once with the same rules and times its slow and fast
 corners on that extraction. The layout tool writes the SPEF from the final
 database, and both Liberty views are timed on it. It annotates every net
-that has a load. The 261 drivers left without parasitics in run R13 are
-unused outputs of full adders, whose nets have no wire. Five of them have no
-net at all in the netlist.
+that has a load. The 1,011 drivers left without parasitics in run R16 are
+the 753 open outputs of the free spare cells and 258 unused outputs of full
+adders. None of them drives a load, so none has a wire, and the spare
+outputs and three of the full-adder outputs have no net at all in the
+netlist.
 
 The layout tool's extractor gives more capacitance than the open extractor
 that the sign-off command runs on the same rules, 64.2 pF against 58.2 pF
-over all nets in run R13 (17% at the median net) with 2% less resistance.
+over all nets in run R16 (17% at the median net) with 2% less resistance.
 Timing on this SPEF is therefore pessimistic for setup on most ports, as the
 comparison below shows.
 
@@ -398,10 +400,10 @@ not listed.
 The SDC views contain the drivers and loads of the block's constraints and
 count the port budgets from the reference pin named above. OpenSTA passes no
 rising edge through the kit's clock gate while its test enable is held high,
-so in the ``shift`` mode only 12 of the 12,875 registers receive a rising
-clock edge. To time the shift mode in full, read a copy of the kit's ``SEQ``
-Liberty in which the clock arc of the ``ICG`` cells has no ``when``
-condition.
+so in the ``shift`` mode only 12 of the 12,875 registers on the clock tree
+receive a rising clock edge. To time the shift mode in full, read a copy of
+the kit's ``SEQ`` Liberty in which the clock arc of the ``ICG`` cells has no
+``when`` condition.
 
 Read-back
 ~~~~~~~~~
@@ -416,7 +418,8 @@ scan netlist     the project's netlist   ports, cells, drivers of every net
                  reader
 scan order       the same reader         16 chains, each hop from ``scan_in[i]`` through
                                          every listed flop to ``scan_out[i]`` over buffers
-                                         and inverters only, every scan flop exactly once
+                                         and inverters only, every scan flop but the free
+                                         spares exactly once
 SPEF             OpenROAD, with the      no warning on reading, every net with a load
                  scan netlist            annotated
 SDC, ``func``    OpenROAD, with the      no warning on reading, setup and hold met at SS
@@ -436,42 +439,41 @@ Liberty, SS, FF  OpenROAD, in a wrapper  no warning on reading and linking, ever
                                          the SPEF, the model 2 ps looser to 10 ps tighter
 ================ ======================= ==================================================
 
-In run R13 the read-back first failed its three constraint checks. They
-read their views cleanly and met setup and hold, but each warned at its
-timing step, because the check looked up the net of each of the five
-full-adder outputs that have no net in the netlist (see Parasitics) and
-took the timer's NULL for a net. Since commit ``8551e81`` the check counts
-such an output as unused, and on R13's views every check passes. The
-report reads, in part::
+The check counts a driver that has no net, such as an open output of a free
+spare or one of the three full-adder outputs named under Parasitics, as an
+unused output, as it does one whose net has no load. In run R16 every check
+passes. The report reads, in part::
 
   PASS  scan order   16 chains of 804 to 805 flops, 12866 listed of the
-                     netlist's 12866 scan flops
-  PASS  spef         62251 nets in the netlist, 0 loaded nets without
-                     parasitics, 261 unused cell outputs without a wire
-  PASS  sdc func ss  netlist and SPEF, setup +44.0 ps, hold +31.3 ps, a
-                     rising clock edge at 12875 of 12875 registers
-  PASS  sdc func ff  netlist and SPEF, setup +226.3 ps, hold +10.2 ps, a
-                     rising clock edge at 12875 of 12875 registers
-  PASS  sdc shift ss netlist and SPEF, setup +421.1 ps, hold +39.5 ps, a
-                     rising clock edge at 12 of 12875 registers
+                     netlist's 12866 scan flops, 54 free spare flops left out
+  PASS  spef         61585 nets in the netlist, 0 loaded nets without
+                     parasitics, 1011 unused cell outputs without a wire, 753
+                     of them open outputs of free spares
+  PASS  sdc func ss  netlist and SPEF, setup +41.0 ps, hold +30.9 ps, a
+                     rising clock edge at 12875 of 12929 registers, 54 of them
+                     free spare flops that no clock reaches
+  PASS  sdc func ff  netlist and SPEF, setup +201.0 ps, hold +10.8 ps, a
+                     rising clock edge at 12875 of 12929 registers, 54 of them
+                     free spare flops that no clock reaches
+  PASS  sdc shift ss netlist and SPEF, setup +421.2 ps, hold +39.4 ps, a
+                     rising clock edge at 12 of 12929 registers, 54 of them
+                     free spare flops that no clock reaches
   PASS  lef          249.318 x 167.67 um, 363 signal pins, VDD 40 shapes on
                      M9, VSS 41 shapes on M9, obstructions on LVTN, LVTP,
                      M1, M2, M3, M4, M5, M6, M7, M8, M9, SLVTN, SLVTP
   PASS  gds          top marfa_corr, outline 249.318 x 167.67 um, 365 pin
-                     labels, 156 cells placed (4 fill cells beside the
+                     labels, 162 cells placed (4 fill cells beside the
                      netlist's), without layout: fakeram7_256x256,
                      fakeram_256x128, fakeram_256x64
   PASS  liberty ss   cell marfa_corr, 363 pins linked, port setup slack
-                     within 6.1 ps of the netlist's
+                     within 5.0 ps of the netlist's
   PASS  liberty ff   cell marfa_corr, 363 pins linked, port hold slack
-                     within 4.1 ps of the netlist's
+                     within 4.9 ps of the netlist's
 
-Three groups differ by more than 2 ps between model and netlist. The
-model's setup check on the falling edge of ``dump_tready`` is 6.1 ps
-tighter than any falling path from that pin in the netlist, while its
-rising edge agrees. At FF its hold checks are 4.1 ps tighter on
-``dump_tready``, 2.7 ps on the falling edge of ``smp_tvalid`` and 2.8 ps on
-``div2_phase``. All these errors are on the safe side. The reset pins are
+Two groups differ by more than 2 ps between model and netlist. The model's
+setup check on ``dump_tready`` is 5.0 ps tighter than the netlist's at SS,
+and at FF its hold checks are 4.9 ps tighter on ``dump_tready`` and 2.9 ps
+on ``div2_phase``. All these errors are on the safe side. The reset pins are
 listed but not compared, for the reason given under Timing model.
 
 Not read: the layout of the SRAM macros, which does not exist, DRC and LVS of
@@ -485,43 +487,53 @@ Model against sign-off
 
 The table compares the worst port slack of each group from the models, under
 the ``func`` budgets as above, with the sign-off command's own timing of the
-same routed block in run R13 (commit ``05cd207``), from whose build the views
+same routed block in run R16 (commit ``a3dd5e7``), from whose build the views
 were made. Sign-off's figures are the port paths in its list of the worst
-path to each endpoint. Setup is at SS and hold at FF, in picoseconds.
+path to each endpoint. Setup is at SS and hold at FF, in picoseconds. A
+positive difference means that the model is looser than sign-off.
 
-========== ===== ====== ======== ===== ===== ======== =====
-group      ports setup  setup    diff  hold  hold     diff
-                 model  sign-off       model sign-off
-========== ===== ====== ======== ===== ===== ======== =====
-``smp_*``  in    +157.8 +164.9   -7.1  +24.5 +24.7    -0.2
-``smp_*``  out   +235.5 +236.0   -0.5  +64.4 +63.8    +0.6
-``fft_*``  in    +232.9 +230.9   +2.0  +17.0 +17.1    -0.1
-``prod_*`` out   +180.5 +189.3   -8.8  +62.7 +63.7    -1.0
-``dump_*`` in    +96.0  +107.1   -11.1 +17.3 +19.3    -2.0
-``dump_*`` out   +238.6 +237.0   +1.6  +42.1 +43.3    -1.2
-``axil_*`` in    +507.0 n/a            +19.6 +19.5    +0.1
-``axil_*`` out   +693.6 +698.3   -4.7  +54.0 +53.4    +0.6
-========== ===== ====== ======== ===== ===== ======== =====
+============== ===== ====== ======== ===== ===== ======== =====
+group          ports setup  setup    diff  hold  hold     diff
+                     model  sign-off       model sign-off
+============== ===== ====== ======== ===== ===== ======== =====
+``smp_*``      in    +143.3 +145.8   -2.5  +23.3 +18.7    +4.6
+``smp_*``      out   +235.0 +235.2   -0.3  +61.2 +63.4    -2.3
+``fft_*``      in    +238.3 +241.5   -3.2  +15.2 +12.2    +3.0
+``prod_*``     out   +189.9 +187.3   +2.6  +61.6 +63.1    -1.5
+``dump_*``     in    +49.6  +63.5    -13.9 +26.6 +27.2    -0.6
+``dump_*``     out   +238.6 +233.6   +5.0  +40.8 +43.9    -3.2
+``axil_*``     in    +524.8 n/a            +16.2 +12.6    +3.6
+``axil_*``     out   +693.3 +696.0   -2.7  +51.1 +53.2    -2.1
+``div2_phase`` in    +210.0 +219.6   -9.6  +22.4 +20.3    +2.1
+``scan_*``     in    +287.8 +297.5   -9.7  +18.9 +15.1    +3.7
+``scan_*``     out   +263.2 +262.1   +1.0  +60.1 +63.3    -3.1
+============== ===== ====== ======== ===== ===== ======== =====
 
 Sign-off's list holds no setup figure for the ``axil_*`` inputs at SS,
-because a register path is worse at every endpoint that they reach. The open
-timer on the netlist and ``func`` SDC views with sign-off's own parasitics
-gives +514.2 ps for the group, 7.2 ps more than the model.
+because a register path is worse at every endpoint that they reach. In run
+R13 the open timer on the netlist and ``func`` SDC views with sign-off's own
+parasitics gave +514.2 ps for the group, 7.2 ps more than the model. That
+timing was not repeated on the views of run R16.
 
-The differences come from the parasitics and from the reference register.
-With sign-off's parasitics in place of the SPEF view, the netlist and SDC
-views give sign-off's worst slacks exactly (setup +49.8 ps at SS, hold
-+10.0 ps at FF) and every group within 1.8 ps of the table's sign-off
-column. That remainder comes from the reference register, which the
-sign-off command picks at each corner on its own parasitics, 1.7 ps (SS)
-and 0.3 ps (FF) away from the SDC view's.
+The differences come from the reference register and from the parasitics.
+The sign-off command picks its reference register at each corner on its own
+parasitics. On them, the reference pin that the SDC view names receives the
+clock 3.7 ps later than sign-off's at SS and 3.2 ps later at FF. Against
+sign-off, the views therefore let each input arrive later and give each
+output more time by about these amounts, which tightens input setup and
+output hold and loosens input hold and output setup. The rest comes from the
+SPEF view's parasitics and, on the ``dump_*`` inputs and ``div2_phase``,
+from the model's own errors described under Read-back. It was not split
+further on run R16. In run R13 the netlist and SDC views, timed with
+sign-off's parasitics in place of the SPEF view, gave sign-off's worst
+slacks exactly and every group within 1.8 ps of sign-off's, with the two
+reference registers 1.7 ps (SS) and 0.3 ps (FF) apart. That run was not
+repeated on the views of run R16.
 
-The SPEF view's parasitics make setup up to 9.9 ps worse at SS on most
-groups but 3.5 ps better on the ``fft_*`` inputs, and move hold by -1.0 to
-+2.2 ps at FF. For the ``dump_*`` inputs the model's 6.1 ps (SS) and 4.1 ps
-(FF) on ``dump_tready``, described under Read-back, add to it. The views are
-thus optimistic for setup by 2.0 ps on the ``fft_*`` inputs and 1.6 ps on
-the ``dump_*`` outputs, and for hold by up to 0.6 ps on the ``smp_*`` and
-``axil_*`` outputs. Keep 2 ps of setup margin at the top on the ``fft_*``
-inputs and ``dump_*`` outputs, and 1 ps of hold margin on the ``smp_*`` and
-``axil_*`` ports.
+The views are thus optimistic for setup by 2.6 ps on the ``prod_*``
+outputs, 5.0 ps on the ``dump_*`` outputs and 1.0 ps on the ``scan_*``
+outputs, and for hold by 2.1 to 4.6 ps on every input group but the
+``dump_*`` inputs. Keep 3 ps of setup margin at the top on the ``prod_*``
+and ``scan_*`` outputs and 6 ps on the ``dump_*`` outputs, and 5 ps of hold
+margin on the ``smp_*``, ``fft_*``, ``axil_*`` and ``scan_*`` inputs and on
+``div2_phase``.

@@ -389,18 +389,18 @@ The clock tree is built of LVT buffers with its skew bounded at 25 ps, and
 the tree builder estimates its wires with the values of M5. The macros' clock
 pins sit on the same tree as the registers, and the flow clocks five of
 them ahead of the registers that drive their inputs (Timing after routing).
-The latencies below are taken after routing (run R13).
+The latencies below are taken after routing (run R16).
 
 ============================================== ===============================
 item                                           value
 ============================================== ===============================
-buffers                                        697, ``BUFx8`` to ``BUFx24``
+buffers                                        700, ``BUFx8`` to ``BUFx24``
 levels                                         10
-register latency, slow corner                  265.9 to 291.7 ps, mean 274.8 ps
-register latency, fast corner                  161.3 to 178.2 ps
-port registers, distance from the mean         at most 16.6 ps
-macro clock pins against their drivers, slow   6.6 to 38.5 ps ahead
-slew at the clock pins, typical corner         28.9 ps
+register latency, slow corner                  275.9 to 298.5 ps, mean 285.4 ps
+register latency, fast corner                  167.4 to 182.9 ps
+port registers, distance from the mean         at most 10.8 ps
+macro clock pins against their drivers, slow   37.7 ps ahead to 2.0 ps behind
+slew at the clock pins, typical corner         29.5 ps
 ============================================== ===============================
 
 Resets
@@ -469,7 +469,7 @@ repair goes, and two flow trials*). The dump gate now clocks only the beat
 counter, the lane flags and the skid buffer.
 
 At least 92% of the flops must sit behind a gate. The design has 96 clock
-gates, and 99.96% of its 12,866 flops sit behind one (run R13). Only the four flops of
+gates, and 99.96% of its 12,866 flops sit behind one (run R16). Only the four flops of
 the reset synchronizers and the bus-phase register of the host reset run
 free.
 
@@ -492,8 +492,8 @@ different question, so compare them only as the table shows.
 figure          power check, full load  sign-off power check      macro power of
                                                                   the specification
 =============== ======================= ========================= ==================
-value (R13)     25.2 mW                 69.3 mW                   25 mW
-includes        standard cells only;    standard cells 17.4 mW,   the nine macros
+value (R16)     25.2 mW                 69.2 mW                   25 mW
+includes        standard cells only;    standard cells 17.3 mW,   the nine macros
                 the macros' Liberty     the macros' Liberty       at 4, 3 and 2 mW
                 power (26.9 mW) is      26.9 mW, and the 25 mW    (Power grid)
                 given apart             of the specification
@@ -502,16 +502,16 @@ corner          TT, 0.7 V, 25 C         TT, 0.7 V, 25 C           none
 activity        ``workload`` run on the ``workload`` run on the   stated figures
                 final netlist, project  final netlist, sign-off
                 simulator               command's simulator
-window          20,500 cycles inside    the whole run, 423,071    none
+window          20,500 cycles inside    the whole run, 423,072    none
                 the replay (below)      cycles
 parasitics      flow extraction after   the sign-off command's    none
-                the ECO                 own extraction
+                the metal-only change   own extraction
 used for        idle and half-load      the static drop check     added to each
                 ratios                                            macro's Liberty
                                                                   power by sign-off
 =============== ======================= ========================= ==================
 
-Without its macros, the sign-off figure is 17.4 mW of standard cells. It is
+Without its macros, the sign-off figure is 17.3 mW of standard cells. It is
 an average over the whole ``workload`` run, in which the lanes replay in
 about half of the cycles, while reset, the host set-up, the first block's
 fill and the gaps after each replay hold them stopped. The power check
@@ -519,7 +519,7 @@ measures inside a replay, with all lanes and the search running, and reads
 25.2 mW. Both read the same 26.9 mW from the macros' Liberty, which
 charges a fixed energy at each clock edge of a macro whether it is accessed
 or not. The sign-off command adds the specification's 25 mW to that figure,
-so it counts 51.9 mW of macros and 69.3 mW in all, and its static drop check
+so it counts 51.9 mW of macros and 69.2 mW in all, and its static drop check
 uses this total. The drop is therefore computed at about twice the macro
 power that the specification gives, which errs on the safe side, and at
 less standard-cell power than inside a replay.
@@ -682,7 +682,7 @@ compares the next state of every register of the dump unit with the intended
 one. The committed description must equal what the generator writes from
 the base (``make eco-check``).
 
-The change takes three spares of island ``x8_y5``, 14.5 um from the centre
+The change takes three spares of island ``x8_y5``, 14.3 um from the centre
 of the moved pins:
 
 ============================== ========== ===============================
@@ -730,7 +730,7 @@ Each macro input needs about one hold buffer at the fast corner, because the
 macros' 50 ps hold time with 10 ps uncertainty exceeds the clock-to-output
 time of a scan flop. The channels keep room for a buffer on each of the 1,242
 macro inputs. Release 1.0 took about one on each. With five macros clocked
-ahead of their drivers (Timing after routing), run R13 needs fewer.
+ahead of their drivers, run R16 needs 385 (Timing after routing).
 
 The band above the macro row holds the lanes, the dump chain, the sequencer,
 the host interface and the flight path of the spectral multiply. The
@@ -776,7 +776,7 @@ and the grid generator cannot place its stacks. With the drop under a third
 of the limit, the core keeps its stacks to M9 only. If the chip needs a
 larger share of the drop, you can take the M8 grid after a new sign-off of
 the layout. ASAP7 gives no current-density limit. The worst current is
-36.8 uA in a stack, which has a single cut in V5.
+47.6 uA in a stack (run R16), which has a single cut in V5.
 
 The static drop must stay at or under 2% of the supply on each rail at full
 load. The macros count as follows.
@@ -790,19 +790,22 @@ macro                count power     total
 ==================== ===== ========= ========
 
 The drop measured by the sign-off command at the power of its own power
-check (69.3 mW in run R13, see Power figures), fed at the M9 straps, and the
+check (69.2 mW in run R16, see Power figures), fed at the M9 straps, and the
 flow's own estimate at the slow corner with an activity of 0.1 are these.
 
 ======= ====================== ====================== =======
-rail    sign-off (run R13)     flow estimate (R13)    limit
+rail    sign-off (run R16)     flow estimate (R16)    limit
 ======= ====================== ====================== =======
-VDD     0.59%                  0.97%                  2%
-VSS     0.73%                  1.17%                  2%
+VDD     0.47%                  0.92%                  2%
+VSS     0.70%                  1.24%                  2%
 ======= ====================== ====================== =======
 
-The worst node of each rail lies at a clock buffer of the multiply's tree,
-on the row above the spectra macros (at x = 215 and 227 um). In release
-1.0 (run R10) the drop was 0.62% on VDD and 0.47% on VSS.
+The worst node of each rail lies at a clock buffer that drives the clock
+pin of one macro alone. On VDD it is the buffer of the odd code macro, on a
+row above that macro (x = 126 um). On VSS it is a buffer of the multiply's
+tree that clocks a spectra macro, at the top of the channel between the two
+spectra macros (x = 227 um). In release 1.1 (run R13) the drop was 0.59% on
+VDD and 0.73% on VSS.
 
 The flow's estimate gives each macro the figure in the table above. The
 sign-off command adds that figure to the macro's Liberty power. Neither is
@@ -817,32 +820,35 @@ start or end at a macro rest on its typical-only model, so their slack is an
 estimate.
 
 ======= ============ ====================
-check   corner       worst slack (R13)
+check   corner       worst slack (R16)
 ======= ============ ====================
-setup   slow (SS)    +49.8 ps
-hold    fast (FF)    +10.0 ps
+setup   slow (SS)    +46.2 ps
+hold    fast (FF)    +10.35 ps
 ======= ============ ====================
 
-Hold repair adds 3,201 delay cells, 5.5% of the 58,489 cells of the routed
-design (run R13). Each dump segment captures its lane's accumulators at a
-pass end, and the two share the lane's branch of the clock tree down to the
-buffer behind the lane gate (Clock gating and power). The worst capture
-meets hold with about 17 ps and no repair cell, and the segments' inputs
-take 410 cells, about half of them on scan hops. In release 1.0 the two hung
-under different gated branches that shared only the first 55 ps of the
-tree, and the segments' inputs took 3,265 of 6,160 cells (*R08: where hold
-repair goes, and two flow trials*). *R12: the dump chain's clock
-structure, and the trials for release 1.1* gives the options and trials.
+Hold repair adds 2,443 delay cells, 4.2% of the 57,767 cells of the routed
+design besides its 810 spare cells (run R16). All of them were placed in the
+base, and the metal-only change added none. The repair figures here come
+from the hold report of the base (run R15). Each dump segment captures its
+lane's accumulators at a pass end, and the two share the lane's branch of
+the clock tree down to the buffer behind the lane gate (Clock gating and
+power). The worst capture meets hold with about 15 ps and no repair cell,
+and the segments' inputs take 399 cells, 234 of them on scan hops. In
+release 1.0 the two hung under different gated branches that shared only
+the first 55 ps of the tree, and the segments' inputs took 3,265 of 6,160
+cells (*R08: where hold repair goes, and two flow trials*). *R12: the dump
+chain's clock structure, and the trials for release 1.1* gives the options
+and trials.
 
-The largest group left is the macro inputs, whose 50 ps hold time exceeds a
-scan flop's clock to output. After the tree is built, each macro's clock
-pin moves up the chain of buffers that drives it alone, by up to 70 ps at
-the slow corner and onto no net with other sinks. Five macros move up by 10
-to 35 ps (R13), and the others keep the tree's latency. Setup repair from
-the tree on keeps a margin of 20 ps, since the trials without it ended
-under the 40 ps that release 1.1 keeps. Before the chains took one clock
-gate's flops after another (run R06), hold repair added about 12,300
-cells, 18% of all cells, most of them on scan hops.
+The macro inputs take 385 cells, nearly as many, because their 50 ps hold
+time exceeds a scan flop's clock to output. After the tree is built, each
+macro's clock pin moves up the chain of buffers that drives it alone, by up
+to 70 ps at the slow corner and onto no net with other sinks. Five macros
+move up by 10 to 34 ps (run R16), and the others keep the tree's latency.
+Setup repair from the tree on keeps a margin of 20 ps, since the trials
+without it ended under the 40 ps that release 1.1 keeps. Before the chains
+took one clock gate's flops after another (run R06), hold repair added
+about 12,300 cells, 18% of all cells, most of them on scan hops.
 
 Sizes and margins
 -----------------
@@ -861,14 +867,17 @@ trial synthesis and the lane count*.
 6         50,783   nearest 50,000, chosen
 ========= ======== ==================================
 
-Synthesis at the current RTL, at the slow corner, gives these totals.
+Synthesis at the current RTL, at the slow corner, gives these totals (run
+R16). The routed block keeps the netlist that the base synthesized from
+release 1.1's RTL, with 51,105 cells and 7,697.1 um2 (run R15), because a
+metal-only change adds no cell.
 
 =================================== ================
 item                                value
 =================================== ================
-cells                               51,105
+cells                               51,126
 registers                           12,866
-standard-cell area                  7,697.1 um2
+standard-cell area                  7,688.7 um2
 macro area (Liberty)                12,383.5 um2
 =================================== ================
 
@@ -1134,7 +1143,7 @@ Project checks
 
 Scripts in ``checks/`` measure the targets that the sign-off command does
 not, with the limits given above. Each ends with a pass or fail line and
-fails when it cannot run. ``make checks`` runs the first seven,
+fails when it cannot run. ``make checks`` runs the first eight,
 ``make signoff`` runs them after the sign-off command, and ``make ci`` runs
 the last:
 
@@ -1154,6 +1163,11 @@ the last:
   idle lanes.
   Four gates that stay open or unclocked through every window
   are judged over the whole run after reset, with the ``host`` run added.
+* ``check-dump-beat``, the dump beat at zero while ``dump_tvalid`` is low,
+  from the fourth rising edge after each fall of ``rst_core_n``, in the
+  ``idle``, ``reset_core``, ``half`` and ``workload`` runs on the RTL and on
+  the final netlist, with eight mutants of the dump output that the RTL runs
+  must catch
 * ``floorplan-check``, macro row, keep-outs, pin sides, chains and layers
 
 Runs that decided something are recorded in ``runs/``, with the verdict

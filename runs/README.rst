@@ -38,6 +38,10 @@ R14   eac04ca   release          +49.8    0     +10.0  0         0       7,697  
 R15   e503307   whole sign-off   +46.2    0     +10.4  0         0       7,697            SIGNOFF PASS, recorded;
                                                                                           base of release 1.2 with
                                                                                           810 spare cells
+R16   a3dd5e7   whole sign-off   +46.2    0     +10.4  0         0       7,689            SIGNOFF PASS, recorded;
+                                                                                          metal-only change on the
+                                                                                          base, frozen check 0 cells
+                                                                                          changed
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
