@@ -244,7 +244,7 @@ change is made in the same way:
    ``build/flow/reports/6_metal.rpt`` lists the spares used and the nets
    touched.
 4. ``make signoff`` must give SIGNOFF PASS. Its frozen check compares the
-   result with the base's routed database, keeping the base layers, the
+   result with the base's routed layout (its DEF), keeping the base layers, the
    placement, the pins and their order, the outline, the ports and the clock
    tree, and its goals allow no cell to be added, removed, moved or resized.
    Its equivalence checks compare the final netlist with the synthesized new

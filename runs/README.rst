@@ -42,6 +42,8 @@ R16   a3dd5e7   whole sign-off   +46.2    0     +10.4  0         0       7,689  
                                                                                           metal-only change on the
                                                                                           base, frozen check 0 cells
                                                                                           changed
+R17   aced295   release          +46.2    0     +10.4  0         0       7,689            SIGNOFF PASS with the
+                                                                                          release bars, release 1.2
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
