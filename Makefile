@@ -6,16 +6,32 @@ SHELL = /bin/bash
 .DEFAULT_GOAL = synth
 
 export DESIGN_NAME = marfa_corr
-export RESULTS_DIR = build/flow
-export REPORTS_DIR = build/flow/reports
-export LOG_DIR = build/flow/logs
 export SDC_FILE = constraints/func.sdc
 export NUM_CORES = 8
+
+# Metal-only changes on the frozen design, in order: CHANGE is empty for the
+# frozen design itself, else a change's name (eco1), whose settings stand in
+# eco/NAME.mk and whose build folder is build/NAME. The last one ships.
+CHANGE ?=
+CHANGES = eco1
+SHIPPED_CHANGE = $(lastword $(CHANGES))
+BUILD_DIR = build$(if $(CHANGE),/$(CHANGE))
+export RESULTS_DIR = $(BUILD_DIR)/flow
+export REPORTS_DIR = $(RESULTS_DIR)/reports
+export LOG_DIR = $(RESULTS_DIR)/logs
 
 # Lane count from 6 to 10, or the RTL's default when empty
 export LANES ?=
 
-RTL_FILES = $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' rtl/files.f)
+# A change reads a copy of rtl/ with its patches applied, and a copy of the
+# design description that names it
+RTL_LIST = $(if $(CHANGE),$(BUILD_DIR)/rtl/files.f,rtl/files.f)
+DESIGN_FILE = $(if $(CHANGE),$(BUILD_DIR)/design.json,design.json)
+ifneq ($(CHANGE),)
+include eco/$(CHANGE).mk
+endif
+
+RTL_FILES = $(patsubst rtl/%,$(dir $(RTL_LIST))%,$(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' rtl/files.f))
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 include tools/tools.mk
@@ -47,6 +63,19 @@ refresh = $(if $(dry_run),,$(shell if [ -f $(1) ] && [ "$$(cat $(1))" = "$$($(ca
                   else touch -c -d @0 $(4) $(5); fi))
 record = $(call content_hash,$(2),$(3)) > $(1)
 
+# RTL copy of a change
+# It is made again at every make call, before any date is compared, so that
+# a patch or an RTL file that changed reaches it. Files whose content is the
+# same keep their dates.
+ifneq ($(CHANGE),)
+ifeq ($(dry_run),)
+RTL_COPY_STATUS := $(shell python3 eco/copy_rtl.py --out $(BUILD_DIR) $(CHANGE_PATCHES) >&2 || echo failed)
+ifneq ($(RTL_COPY_STATUS),)
+$(error $(CHANGE): the RTL copy could not be made)
+endif
+endif
+endif
+
 # Libraries
 # Standard cells at the slow corner, LVT and SLVT, with the RVT buffer that
 # models the drivers at the inputs, and the memories last. The tools read
@@ -76,7 +105,7 @@ $(LIB_COPIES)/%.lib: $(LIB_DIR)/%.lib
 SYNTH_NETLIST = $(RESULTS_DIR)/1_synth.v
 SYNTH_STAGES = $(RESULTS_DIR)/1_synth_stages
 SYNTH_STAMP = $(RESULTS_DIR)/1_synth.inputs
-SYNTH_INPUTS = rtl/files.f $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPTS) tools/tools.mk $(LIB_SOURCES)
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPTS) tools/tools.mk $(LIB_SOURCES)
 SYNTH_TEXT = $(SYNTH_VERSION) LANES=$(LANES)
 $(call refresh,$(SYNTH_STAMP),$(SYNTH_INPUTS),$(SYNTH_TEXT),$(SYNTH_NETLIST))
 
@@ -85,11 +114,11 @@ synth: $(SYNTH_NETLIST)
 # Replace the netlist only when its content changes, so that later stages
 # keep their dates
 $(SYNTH_NETLIST): $(SYNTH_INPUTS) | $(LIBS)
-	@mkdir -p $(LOG_DIR) $(REPORTS_DIR) build/syn
-	SYNTH_LIBS="$(LIBS)" SYNTH_FILE_LIST=rtl/files.f SYNTH_SDC=$(SDC_FILE) SYNTH_THREADS=$(NUM_CORES) \
-	SYNTH_NETLIST=build/syn/1_synth.v SYNTH_REPORTS=$(REPORTS_DIR) SYNTH_STAGES=$(SYNTH_STAGES) \
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR) $(BUILD_DIR)/syn
+	SYNTH_LIBS="$(LIBS)" SYNTH_FILE_LIST=$(RTL_LIST) SYNTH_SDC=$(SDC_FILE) SYNTH_THREADS=$(NUM_CORES) \
+	SYNTH_NETLIST=$(BUILD_DIR)/syn/1_synth.v SYNTH_REPORTS=$(REPORTS_DIR) SYNTH_STAGES=$(SYNTH_STAGES) \
 	  taskset -c 0-$$(($(NUM_CORES) - 1)) $(SYNTH) 2>&1 | tee $(LOG_DIR)/1_synth.log
-	cmp -s build/syn/1_synth.v $@ || cp build/syn/1_synth.v $@
+	cmp -s $(BUILD_DIR)/syn/1_synth.v $@ || cp $(BUILD_DIR)/syn/1_synth.v $@
 	@$(call record,$(SYNTH_STAMP),$(SYNTH_INPUTS),$(SYNTH_TEXT))
 	@cat $(REPORTS_DIR)/1_synth_units.rpt
 
@@ -121,7 +150,7 @@ endif
 
 # Equivalence with the RTL, of the synthesized and the placed netlist
 # Only a pass of the checker writes the .pass file.
-export EQUIV_FILE_LIST = rtl/files.f
+export EQUIV_FILE_LIST = $(RTL_LIST)
 export EQUIV_LIBS = $(LIBS)
 export EQUIV_REMOVE_PORTS = scan_out
 EQUIV_DIR = $(RESULTS_DIR)/equiv
@@ -129,12 +158,12 @@ EQUIV_TEXT = $(EQUIV_VERSION) $(SYNTH_VERSION)
 
 equiv: equiv-synth
 
-EQUIV_SYNTH_INPUTS = $(SYNTH_NETLIST) $(SYNTH_STAGES)/* rtl/files.f $(RTL_FILES) $(EQUIV_SCRIPTS) $(LIB_SOURCES)
+EQUIV_SYNTH_INPUTS = $(SYNTH_NETLIST) $(SYNTH_STAGES)/* $(RTL_LIST) $(RTL_FILES) $(EQUIV_SCRIPTS) $(LIB_SOURCES)
 $(call refresh,$(EQUIV_DIR)/synth.inputs,$(EQUIV_SYNTH_INPUTS),$(EQUIV_TEXT),$(EQUIV_DIR)/synth.pass)
 
 equiv-synth: $(EQUIV_DIR)/synth.pass
 
-$(EQUIV_DIR)/synth.pass: $(SYNTH_NETLIST) rtl/files.f $(RTL_FILES) $(EQUIV_SCRIPTS) | $(LIBS)
+$(EQUIV_DIR)/synth.pass: $(SYNTH_NETLIST) $(RTL_LIST) $(RTL_FILES) $(EQUIV_SCRIPTS) | $(LIBS)
 	@rm -f $@
 	$(EQUIV) $(EQUIV_DIR)/synth $(SYNTH_NETLIST) $(SYNTH_STAGES)
 	@$(call record,$(EQUIV_DIR)/synth.inputs,$(EQUIV_SYNTH_INPUTS),$(EQUIV_TEXT))
@@ -142,41 +171,44 @@ $(EQUIV_DIR)/synth.pass: $(SYNTH_NETLIST) rtl/files.f $(RTL_FILES) $(EQUIV_SCRIP
 
 # The placed netlist holds taps and the stitched chains, which the checker
 # compares with scan enable held low
-EQUIV_PLACE_INPUTS = $(RESULTS_DIR)/3_place.v $(SYNTH_STAGES)/* rtl/files.f $(RTL_FILES) $(EQUIV_SCRIPTS) $(LIB_SOURCES)
+EQUIV_PLACE_INPUTS = $(RESULTS_DIR)/3_place.v $(SYNTH_STAGES)/* $(RTL_LIST) $(RTL_FILES) $(EQUIV_SCRIPTS) $(LIB_SOURCES)
 $(call refresh,$(EQUIV_DIR)/place.inputs,$(EQUIV_PLACE_INPUTS),$(EQUIV_TEXT),$(EQUIV_DIR)/place.pass)
 
 equiv-place: $(EQUIV_DIR)/place.pass
 
 $(EQUIV_DIR)/place.pass: export EQUIV_IGNORED_CELLS = TAPCELL_ASAP7_75t_L
-$(EQUIV_DIR)/place.pass: $(RESULTS_DIR)/3_place.v rtl/files.f $(RTL_FILES) $(EQUIV_SCRIPTS) | $(LIBS)
+$(EQUIV_DIR)/place.pass: $(RESULTS_DIR)/3_place.v $(RTL_LIST) $(RTL_FILES) $(EQUIV_SCRIPTS) | $(LIBS)
 	@rm -f $@
 	$(EQUIV) $(EQUIV_DIR)/place $(RESULTS_DIR)/3_place.v $(SYNTH_STAGES)
 	@$(call record,$(EQUIV_DIR)/place.inputs,$(EQUIV_PLACE_INPUTS),$(EQUIV_TEXT))
 	touch $@
 
-# Metal-only change description, written from the base's final netlist
-# The description in eco/ is committed; eco-check writes it again from the
-# base and fails if the two differ.
-ECO_DESCRIPTION = eco/dump_beat.eco
-ECO_GENERATED = $(RESULTS_DIR)/eco/$(notdir $(ECO_DESCRIPTION))
+# Change description, written again by its generator from the base's final
+# netlist and DEF; the committed one must be the same
+CHANGE_GENERATED = $(RESULTS_DIR)/eco/$(notdir $(METAL_CHANGES))
 CELL_LIB_COPIES = $(addprefix $(LIB_COPIES)/,$(CELL_LIBS))
 
 .PHONY: eco-description eco-check
-eco-description: $(ECO_GENERATED)
+ifneq ($(CHANGE),)
+eco-description: $(CHANGE_GENERATED)
 
-$(ECO_GENERATED): $(BASE_RESULTS)/7_final.odb eco/generate.py | $(LIBS)
+$(CHANGE_GENERATED): $(CHANGE_BASE)/7_final.v $(CHANGE_BASE)/7_final.def $(CHANGE_GENERATOR) | $(LIBS)
 	@mkdir -p $(@D)
-	python3 eco/generate.py --netlist $(BASE_RESULTS)/7_final.v --def $(BASE_RESULTS)/7_final.def \
-	  --liberty $(CELL_LIB_COPIES) --spare-prefix $(SPARE_PREFIX) --output $@
+	$(call change_generate,$@)
 
-eco-check: $(ECO_GENERATED)
-	@cmp -s $< $(ECO_DESCRIPTION) || { diff $(ECO_DESCRIPTION) $< | head -20; \
-	  echo "eco-check: $(ECO_DESCRIPTION) is not what eco/generate.py writes from the base"; exit 1; }
-	@echo "eco-check: $(ECO_DESCRIPTION) is what eco/generate.py writes from the base"
+eco-check: $(CHANGE_GENERATED)
+	@cmp -s $< $(METAL_CHANGES) || { diff $(METAL_CHANGES) $< | head -20; \
+	  echo "eco-check: $(METAL_CHANGES) is not what $(CHANGE_GENERATOR) writes from the base"; exit 1; }
+	@echo "eco-check: $(METAL_CHANGES) is what $(CHANGE_GENERATOR) writes from the base"
+else
+eco-description eco-check:
+	$(MAKE) --no-print-directory $@ CHANGE=$(SHIPPED_CHANGE)
+endif
 
 # Constraints and taps of the placed design, before routing
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
-EARLY_INPUTS = $(RESULTS_DIR)/3_place.def $(SDC_FILES) $(SIGNOFF_CONFIG) $(wildcard signoff/*.limits.toml) design.json
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)$(if $(CHANGE),_$(CHANGE)).toml
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+EARLY_INPUTS = $(RESULTS_DIR)/3_place.def $(SDC_FILES) $(SIGNOFF_CONFIG) $(wildcard signoff/*.limits.toml) $(DESIGN_FILE)
 EARLY_TEXT := $(shell signoff --version 2>&1)
 $(call refresh,$(RESULTS_DIR)/early.inputs,$(EARLY_INPUTS),$(EARLY_TEXT),$(RESULTS_DIR)/early.pass)
 
@@ -193,32 +225,47 @@ BENCH_TOP = marfa_corr_tb
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 bench:
-	@mkdir -p build/bench
+	@mkdir -p $(BUILD_DIR)/bench
 	@for run in $(BENCH_RUNS); do \
 	  echo "bench run $$run"; \
-	  $(SIM) --top $(BENCH_TOP) -f rtl/files.f $(wildcard tb/models/*.v) -f tb/files.f +test=$$run +period_ns=0.941 \
-	    > build/bench/$$run.log 2>&1; \
-	  tail -1 build/bench/$$run.log; \
-	  tail -1 build/bench/$$run.log | grep -qx 'BENCH PASS' || exit 1; \
+	  $(SIM) --top $(BENCH_TOP) -f $(RTL_LIST) $(wildcard tb/models/*.v) -f tb/files.f +test=$$run +period_ns=0.941 \
+	    > $(BUILD_DIR)/bench/$$run.log 2>&1; \
+	  tail -1 $(BUILD_DIR)/bench/$$run.log; \
+	  tail -1 $(BUILD_DIR)/bench/$$run.log | grep -qx 'BENCH PASS' || exit 1; \
 	done
 
 # Function checks of the sign-off command: the bench in its own simulator,
-# coverage and mutants
-SIGNOFF_FUNCTION_OUT = build/signoff/function
+# coverage and mutants, for the frozen design and then for each change
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(SIGNOFF_NAME)
+	$(if $(CHANGE),,$(foreach change,$(CHANGES),$(MAKE) --no-print-directory function CHANGE=$(change) &&) true)
 
-# Whole sign-off: every stage to the GDS and the hand-off views, the sign-off
-# command on every check, then the project's own checks on the final design,
-# the read-back of the views, the spare cell report and the check of the
-# metal-only change description.
+# Sign-off of one level, the frozen design or a change: its build to the
+# stream (and, for a change, the hand-off views), the sign-off command on
+# every check, then the own checks that apply to it: those on the final
+# design, the spare cell report and, for a change, its own check, the
+# read-back of the views and the check of the change description.
 # Both parts always run, and the target fails if either failed.
-signoff: synth final views
+LEVEL_CHECKS = checks spare-report $(if $(CHANGE),views-check eco-check)
+.PHONY: signoff-level
+signoff-level: synth final $(if $(CHANGE),views)
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(DESIGN_NAME).log || status=1; \
-	$(MAKE) --no-print-directory -k checks views-check spare-report eco-check 2>&1 | tee build/signoff/checks.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(SIGNOFF_NAME).log || status=1; \
+	$(MAKE) --no-print-directory -k $(LEVEL_CHECKS) 2>&1 | tee build/signoff/$(SIGNOFF_NAME)_checks.log || status=1; \
 	exit $$status
+
+# Whole sign-off: the frozen design, then each change on it, one after the
+# other. Every level runs, and the target fails if any failed.
+ifeq ($(CHANGE),)
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
+	for change in $(CHANGES); do $(MAKE) --no-print-directory signoff-level CHANGE=$$change || status=1; done; \
+	exit $$status
+else
+signoff: signoff-level
+endif
 
 # Release: a fresh clone of the committed head beside this checkout, built
 # from nothing to the views, then the sign-off command with its release bars
@@ -240,8 +287,8 @@ release:
 ci: function place equiv-place early floorplan-check
 
 clean:
-	rm -rf $(RESULTS_DIR) build/syn build/bench $(VIEWS_DIR)
+	rm -rf $(RESULTS_DIR) $(BUILD_DIR)/syn $(BUILD_DIR)/bench $(VIEWS_DIR) $(if $(CHANGE),,$(addprefix build/,$(CHANGES)))
 
 # The README's layout picture, a reduced copy of the routed layout's picture
-readme-picture: $(REPORTS_DIR)/7_final.png
+readme-picture: build/$(SHIPPED_CHANGE)/flow/reports/7_final.png
 	convert $< -resize 640x -colors 64 doc/layout.png

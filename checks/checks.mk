@@ -4,6 +4,7 @@ CHECK_RESULTS ?= $(or $(RESULTS_DIR),build/flow)
 CHECK_PYTHON ?= python3
 CHECK_CORES ?= 4-7
 CHECK_THREADS ?= 4
+export CHECK_BUILD ?= $(BUILD_DIR)/checks
 
 # The simulator fragment under tools/, which the checks call for every run
 export CHECK_SIM ?= tools/checks/simulate.sh
@@ -16,19 +17,19 @@ VT_DESIGN ?= $(CHECK_RESULTS)/7_final.def
 RESET_NETLIST ?=
 SCAN_NETLIST ?= $(CHECK_RESULTS)/7_final.v
 POWER_NETLIST ?= $(CHECK_RESULTS)/7_final.v
-POWER_SPEF ?= $(CHECK_RESULTS)/6_metal.spef
+POWER_SPEF ?= $(FINAL_SOURCE_SPEF)
 POWER_DEF ?= $(CHECK_RESULTS)/7_final.def
-POWER_REPORT ?= $(or $(REPORTS_DIR),build/flow/reports)/power_loads.rpt
+POWER_REPORT ?= $(CHECK_RESULTS)/reports/power_loads.rpt
 POWER_SDC ?= constraints/func.sdc
 # The floorplan and placement of a metal-only change are those of its base
-UTIL_RESULTS ?= $(or $(BASE_RESULTS),$(CHECK_RESULTS))
+UTIL_RESULTS ?= $(or $(CHANGE_BASE),$(CHECK_RESULTS))
 UTIL_DEFS ?= $(UTIL_RESULTS)/2_floorplan.def $(UTIL_RESULTS)/3_place.def
 DUMP_NETLIST ?= $(CHECK_RESULTS)/7_final.v
 
 .PHONY: checks check-gating check-vt check-reset check-scan check-power check-util check-gate-activity \
   check-dump-beat
 
-checks: check-gating check-vt check-reset check-scan check-power check-util check-gate-activity check-dump-beat
+checks: check-gating check-vt check-reset check-scan check-power check-util check-gate-activity $(CHANGE_CHECKS)
 
 check-gating:
 	$(check_run) checks/clock_gating.py $(GATING_NETLIST)
@@ -38,7 +39,7 @@ check-vt:
 
 # The RTL always, and a netlist too when RESET_NETLIST names one
 check-reset:
-	$(check_run) checks/reset_x.py
+	$(check_run) checks/reset_x.py --files $(RTL_LIST)
 	$(if $(RESET_NETLIST),$(check_run) checks/reset_x.py --netlist $(RESET_NETLIST))
 
 check-scan:
@@ -46,7 +47,7 @@ check-scan:
 
 # Wires come from the SPEF when it exists, else from the placed DEF
 check-power:
-	$(check_run) checks/power.py $(POWER_NETLIST) --spef $(POWER_SPEF) --def $(POWER_DEF) --sdc $(POWER_SDC) \
+	$(check_run) checks/power.py $(POWER_NETLIST) --files $(RTL_LIST) --spef $(POWER_SPEF) --def $(POWER_DEF) --sdc $(POWER_SDC) \
 	  --report $(POWER_REPORT)
 
 check-util:
@@ -54,9 +55,9 @@ check-util:
 
 # The RTL with a monitor bound to every clock gate
 check-gate-activity:
-	$(check_run) checks/gate_activity.py
+	$(check_run) checks/gate_activity.py --files $(RTL_LIST)
 
 # The RTL and its mutants, then the final netlist unless DUMP_NETLIST is empty
 check-dump-beat:
-	$(check_run) checks/dump_beat.py
+	$(check_run) checks/dump_beat.py --files $(RTL_LIST)
 	$(if $(DUMP_NETLIST),$(check_run) checks/dump_beat.py --netlist $(DUMP_NETLIST))

@@ -138,6 +138,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed DEF for a wire estimate when there is no SPEF")
     parser.add_argument("--no-wires", action="store_true", help="allow pin loads alone when neither exists")
     parser.add_argument("--sdc", help="constraints of the functional mode")
+    parser.add_argument("--files", default="rtl/files.f", help="RTL file list for the power windows (default rtl/files.f)")
     parser.add_argument("--corner", default="typical", choices=sorted(kit.CORNERS))
     parser.add_argument("--period", type=float, default=0.941, help="clock period in ns")
     parser.add_argument("--bench-top", default="marfa_corr_tb")
@@ -185,7 +186,9 @@ def main():
         uses = design.spare_uses(layout.read_lef(layout.platform_lefs(kit.platform_dir())))
         masters = {instance.cell for instance in design.instances}
         gate_files = [os.path.abspath(arguments.netlist)] + simulation.netlist_models(masters)
-        rtl_files = ["rtl/files.f"] + simulation.project_models(macros_only=False)
+        if not os.path.exists(arguments.files):
+            raise FileNotFoundError(f"no RTL file list {arguments.files}")
+        rtl_files = [arguments.files] + simulation.project_models(macros_only=False)
         bench = bench_files()
         libraries = kit.liberty_files(arguments.corner, masters)
         voltage, temperature = corner_conditions(libraries[0])

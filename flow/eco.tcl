@@ -64,7 +64,18 @@ set removed [lmap name [dict keys $cells] {
 
 # Legalize the new and resized cells alone
 # Every other placed cell is locked meanwhile, so that no routed cell moves.
-legalize_only $changed
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
 
 # Find the nets whose pins changed or moved
 set moved {}
@@ -157,13 +168,18 @@ if {[llength $late] > 0} {
     }
   }
   set_dont_use $::env(LATE_HOLD_CELL)
-  set movable {}
+  set locked {}
   foreach inst [$block getInsts] {
-    if {[string match late_hold* [$inst getName]]} {
-      dict set movable [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match late_hold* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  legalize_only $movable
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
   dict for {net_name flag} $late_nets {
     set wire [[$block findNet $net_name] getWire]
     if {$wire ne "NULL"} {

@@ -33,19 +33,3 @@ proc count_open_supplies {} {
   }
   return $count
 }
-
-# Legalize the named cells alone, with every other placed cell locked meanwhile
-proc legalize_only {movable} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-}

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""RTL copy of a metal-only change"""
+
+import argparse
+import filecmp
+import json
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def fail(message):
+    print(f"copy_rtl: {message}", file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
+def replace_if_changed(source, target):
+    """Copy source over target unless both hold the same bytes, so that unchanged files keep their dates"""
+    if os.path.exists(target) and filecmp.cmp(source, target, shallow=False):
+        return False
+    os.makedirs(os.path.dirname(target), exist_ok=True)
+    shutil.copyfile(source, target)
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Copy rtl/ under a build folder and apply a change's patches to it")
+    parser.add_argument("--out", required=True, help="build folder of the change, such as build/eco1")
+    parser.add_argument("--design", default="design.json", help="design description to rewrite for the copy")
+    parser.add_argument("patches", nargs="+", help="patches for patch -p1, applied in this order")
+    arguments = parser.parse_args()
+    os.chdir(ROOT)
+    out = os.path.normpath(arguments.out)
+
+    with tempfile.TemporaryDirectory(prefix="copy_rtl.") as scratch:
+        # Copy the frozen RTL, then apply each patch to the copy
+        shutil.copytree("rtl", os.path.join(scratch, "rtl"))
+        for patch in arguments.patches:
+            if not os.path.isfile(patch):
+                fail(f"no patch {patch}")
+            print(f"copy_rtl: applying {patch}", flush=True)
+            with open(patch) as text:
+                result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "--batch",
+                                         "-d", scratch], stdin=text, capture_output=True, text=True)
+            if result.returncode != 0:
+                fail(f"{patch} does not apply to rtl/:\n{result.stdout}{result.stderr}")
+            rejects = [name for name in os.listdir(os.path.join(scratch, "rtl")) if name.endswith((".rej", ".orig"))]
+            if rejects:
+                fail(f"{patch} left {', '.join(rejects)}")
+
+        # Point the file list and the design description at the copy
+        with open(os.path.join(scratch, "rtl", "files.f")) as listing:
+            lines = listing.read().splitlines()
+        rewritten = [os.path.join(out, line) if line.startswith("rtl/") else line for line in lines]
+        with open(os.path.join(scratch, "rtl", "files.f"), "w") as listing:
+            listing.write("\n".join(rewritten) + "\n")
+        with open(arguments.design) as description:
+            design = json.load(description)
+        design["files"] = [os.path.join(out, path) if path.startswith("rtl/") else path for path in design["files"]]
+        with open(os.path.join(scratch, "design.json"), "w") as description:
+            json.dump(design, description, indent=2)
+            description.write("\n")
+
+        # Replace only the files whose content changed
+        changed = []
+        for name in sorted(os.listdir(os.path.join(scratch, "rtl"))):
+            if replace_if_changed(os.path.join(scratch, "rtl", name), os.path.join(out, "rtl", name)):
+                changed.append(f"rtl/{name}")
+        if replace_if_changed(os.path.join(scratch, "design.json"), os.path.join(out, "design.json")):
+            changed.append("design.json")
+        stale = sorted(set(os.listdir(os.path.join(out, "rtl"))) - set(os.listdir(os.path.join(scratch, "rtl"))))
+        for name in stale:
+            os.remove(os.path.join(out, "rtl", name))
+            changed.append(f"rtl/{name} (removed)")
+
+    print(f"copy_rtl: {out}: " + (", ".join(changed) + " written" if changed else "unchanged"), flush=True)
+
+
+if __name__ == "__main__":
+    main()
