@@ -38,7 +38,8 @@ def main():
 
     with tempfile.TemporaryDirectory(prefix="copy_rtl.") as scratch:
         # Copy the frozen RTL, then apply each patch to the copy
-        shutil.copytree("rtl", os.path.join(scratch, "rtl"))
+        # Leftovers of a patch of rtl/ itself (.orig, .rej) are not copied
+        shutil.copytree("rtl", os.path.join(scratch, "rtl"), ignore=shutil.ignore_patterns("*.orig", "*.rej"))
         for patch in arguments.patches:
             if not os.path.isfile(patch):
                 fail(f"no patch {patch}")
