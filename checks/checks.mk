@@ -4,7 +4,9 @@ CHECK_RESULTS ?= $(or $(RESULTS_DIR),build/flow)
 CHECK_PYTHON ?= python3
 CHECK_CORES ?= 4-7
 CHECK_THREADS ?= 4
-export CHECK_BUILD ?= $(BUILD_DIR)/checks
+# Set here, not taken from the environment, since a change's checks run in a
+# make call under the frozen design's
+export CHECK_BUILD = $(BUILD_DIR)/checks
 
 # The simulator fragment under tools/, which the checks call for every run
 export CHECK_SIM ?= tools/checks/simulate.sh
