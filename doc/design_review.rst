@@ -13,7 +13,8 @@ from the first runs of the testbench and of the mutant check. Findings 11 to
 each worked through the design as built with a directed test. Finding 15 is
 a change after release 1.0, whose reason is a run record rather than a
 failing case. Finding 16 came from a review of release 1.1 and was fixed in
-the metal layers of release 1.2. The bench runs named below are those of the sign-off
+the metal layers of release 1.2. Finding 17 is a case against the way the
+repository held release 1.2, fixed in release 1.2.1. The bench runs named below are those of the sign-off
 command's bench check.
 
 .. list-table::
@@ -263,10 +264,37 @@ command's bench check.
        the whole beat in every cycle with ``dump_tvalid`` low, in the
        workload, idle and half runs and across a reset in mid-pass. It
        failed on release 1.1's RTL and final netlist at the fifth edge
-       after reset, and it passes on the new RTL and on release 1.2's final
-       netlist in the four-state simulator. Each of the eight mutants of the
-       changed lines fails a run. The equivalence proofs of the final
-       netlist with the new RTL pass.
+       after reset, and it passes on the patched RTL of the change and on
+       release 1.2's final netlist in the four-state simulator. Each of the
+       eight mutants of the changed lines fails a run. The equivalence
+       proofs of the final netlist with the patched RTL pass.
+
+   * - 17
+     - Unpack ``git archive`` of release 1.2 (commit ``aced295``) into an
+       empty folder, with no ``.git``, and run ``make signoff``. The base is
+       read from the git history of commit ``e503307``, so ``make base``
+       stops at once ("commit ... is not in this clone's history") and
+       release 1.2 cannot be built. The requirements keep a change asked for
+       as an ECO with the frozen design's RTL and scripts as they are, its
+       RTL change as a patch in ``eco/`` applied to a copy, and its own
+       sign-off configuration. Release 1.2 instead held the changed RTL in
+       ``rtl/``, and one configuration carried both the design and the
+       change's frozen table, goals and fault.
+     - medium
+     - Release 1.2.1 keeps ``rtl/``, ``constraints/``, the synthesis script
+       and the flow's stages and settings as at ``e503307``, and builds the
+       frozen design from the checkout, stopping when its routed database
+       is not R15's. The change ``eco1`` is a patch, a description and
+       settings in ``eco/``, applied to a copy under ``build/eco1``, and has
+       its own configuration ``marfa_corr_eco1`` (*Marfa-CORR
+       specification*, section Metal-only change). Its layout is release
+       1.2's byte for byte.
+     - Run R18: ``git archive`` of commit ``c3d6134`` unpacked into an
+       empty folder, with no ``.git``, ran ``make signoff`` to SIGNOFF PASS
+       for both configurations. The frozen design's routed database had
+       R15's MD5 and the change's stream release 1.2's. The build stops
+       when the frozen design's database differs, which was seen once with
+       a changed flow setting.
 
 The other budgets of the plan were recomputed and found closing. They are
 derived in *Marfa-CORR specification*, section Sizes and margins, where the

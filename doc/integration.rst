@@ -106,7 +106,7 @@ The table gives the block's power in three load cases, from the project's
 power check on the final netlist of run R16, with the bench's own
 activity, at the typical corner (TT, 0.7 V, 25 C) and with the parasitics
 extracted from the routed layout after the metal-only change
-(``build/flow/6_metal.spef``). The netlist simulation has no cell delays, so
+(``build/eco1/flow/6_metal.spef``). The netlist simulation has no cell delays, so
 glitches are not counted. All figures are in mW.
 
 ====== ========= ======== ======= ======== ======== ========
@@ -134,8 +134,9 @@ have real views, allow for both figures when you plan the supply.
 Each load case takes its activity from one bench run on the final netlist,
 between the marks that the run prints (*Marfa-CORR specification*, section
 Power figures, says why the windows stand for their loads). ``make
-check-power`` writes the activity files into ``build/checks/power`` and
-this table into ``build/flow/reports/power_loads.rpt``.
+check-power CHANGE=eco1`` writes the activity files into
+``build/eco1/checks/power`` and this table into
+``build/eco1/flow/reports/power_loads.rpt``.
 
 ====== ============ ====================== ======= =========================
 load   bench run    window                 cycles  activity file
@@ -218,38 +219,56 @@ an OAI22x1, an XOR2x1, a BUFx2, a BUFx4, an SDFHx1 scan flop and the TIELOx1
 that holds every input of the island low. The names, the placement rule and
 how the repairs, the scan chains and the clock tree leave the spares alone
 are given in *Marfa-CORR specification*, section Spare cells.
-``make spare-report`` writes ``build/flow/reports/7_final_spares.rpt``, which
-lists every island and its cells, used and free. The spares are in the final
+``make spare-report`` writes ``build/flow/reports/7_final_spares.rpt`` for the
+frozen design and ``make spare-report CHANGE=eco1`` writes
+``build/eco1/flow/reports/7_final_spares.rpt`` for release 1.2. Each lists
+every island and its cells, used and free. The spares are in the final
 netlist and the views. Their outputs are open, and a free spare flop has its
 clock on the tie net, so it is in no scan chain.
 
-Release 1.2 is the first metal-only change (*Marfa-CORR specification*,
-section Metal-only change). It uses three spares of island ``x8_y5``. A later
-change is made in the same way:
+Release 1.2 is the first metal-only change, ``eco1`` (*Marfa-CORR
+specification*, section Metal-only change). It uses three spares of island
+``x8_y5``. The frozen design stays in ``rtl/``, ``constraints/`` and the flow,
+and the change stands in ``eco/`` with its own sign-off configuration. A later
+change, say ``eco2`` on top of ``eco1``, is made in the same way:
 
-1. Change ``rtl/`` so that it has the same registers and next-state
-   functions as the change to be built. The RTL is the golden of the change.
-2. Write the change description in ``eco/``, one file a change, applied in
-   name order. A line ``gate NAME FUNCTION SPARE`` builds a new gate on a
-   free spare of that function, ``net NAME`` makes a new net,
-   ``rewire INSTANCE/PIN FROM TO`` cuts a pin from one net and joins it to
-   another, and ``join INSTANCE/PIN NET`` gives an open output a net. A
-   generated description is committed with its generator, and its header
-   says so, as ``eco/dump_beat.eco`` is with ``eco/generate.py``.
-3. ``make final`` rebuilds the base from its own commit if it is missing
-   (``make base``, which stops unless the routed database has its recorded
-   MD5), runs the metal stage and then the final stage, the stream and the
-   picture. The metal stage stops if any cell was added, removed, moved or
-   resized, or if the router leaves a violation, and its report
-   ``build/flow/reports/6_metal.rpt`` lists the spares used and the nets
-   touched.
-4. ``make signoff`` must give SIGNOFF PASS. Its frozen check compares the
-   result with the base's routed layout (its DEF), keeping the base layers, the
-   placement, the pins and their order, the outline, the ports and the clock
-   tree, and its goals allow no cell to be added, removed, moved or resized.
-   Its equivalence checks compare the final netlist with the synthesized new
-   RTL and with the RTL itself. The own checks, the read-back of the views,
-   the spare report and ``make eco-check`` run with it.
+1. Write its RTL change as a patch against ``rtl/`` in ``eco/``, for
+   ``patch -p1``. Its copy of the RTL must have the same registers as the
+   layout and the next-state functions of the change to be built. The
+   patched copy is the golden of the change. The frozen design's files are
+   not edited.
+2. Write the change description in ``eco/``. A line ``gate NAME FUNCTION
+   SPARE`` builds a new gate on a free spare of that function, ``net NAME``
+   makes a new net, ``rewire INSTANCE/PIN FROM TO`` cuts a pin from one net and
+   joins it to another, and ``join INSTANCE/PIN NET`` gives an open output a
+   net. A generated description is committed with its generator, and its
+   header says so, as ``eco/dump_beat.eco`` is with ``eco/generate.py``.
+3. Write its settings, ``eco/eco2.mk``, after ``eco/eco1.mk``. They name the
+   base (``CHANGE_BASE = build/eco1/flow``, with the MD5 of that database
+   once it is signed off), every patch from the first change on
+   (``CHANGE_PATCHES``), the description (``METAL_CHANGES``), its generator
+   and its own checks. Add the name to ``CHANGES`` in the Makefile. The last
+   change in ``CHANGES`` ships, and the hand-off views are its own.
+4. Write its configuration, ``signoff/marfa_corr_eco2.toml``, as
+   ``signoff/marfa_corr_eco1.toml`` is written. It includes the locked limits
+   and the shared file, names the copy of the design description in
+   ``build/eco2``, and holds a ``[frozen]`` table against the base's routed
+   DEF, the goals on cells added, removed, moved and resized, the change's
+   bench runs and at least one fault that breaks the change.
+5. ``make final CHANGE=eco2`` checks the base's MD5, runs the metal stage
+   and then the final stage, the stream and the picture. The metal stage
+   stops if any cell was added, removed, moved or resized, or if the router
+   leaves a violation, and its report ``build/eco2/flow/reports/6_metal.rpt``
+   lists the spares used and the nets touched.
+6. ``make signoff`` rebuilds the frozen design and every change from a clean
+   checkout and runs the sign-off command on each configuration, then the own
+   checks that apply to each. Every one must give SIGNOFF PASS. The frozen
+   check compares the change's layout with the base's, keeping the base
+   layers, the placement, the pins and their order, the outline, the ports
+   and the clock tree. The equivalence checks compare the change's final
+   netlist with its synthesized patched copy and with that copy itself.
+   Record the new figures with ``make signoff SIGNOFF_ARGS=--record``, which
+   writes each configuration's rows of ``runs/signoff.csv``.
 
 A change that needs a new flop uses a spare flop. Its clock pin then joins
 the clock tree, which the frozen check reports as a changed sink; name that
@@ -283,7 +302,8 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the final database, netlist
-and stream of the routed block into ``build/views``. Each view can also be
+and stream of the layout that ships, release 1.2's change ``eco1``
+(``build/eco1/flow``), into ``build/views``. Each view can also be
 built alone by naming its file, for example ``make
 build/views/marfa_corr_ss.lib``. The views are generated and are not
 committed. Every view that is not a copy is written by ``flow/views.tcl`` in

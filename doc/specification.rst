@@ -253,7 +253,8 @@ at the third rising edge after ``rst_core_n`` falls, and entry 0 loads zero at
 the fourth. Release 1.1 loaded the chain's beat in that case too, which left
 the port undefined after reset and showed the dropped beats of idle lanes
 while ``dump_tvalid`` was low. Release 1.2 makes this change in the metal
-layers alone (Metal-only change).
+layers alone, so the frozen design's RTL in ``rtl/`` keeps release 1.1's
+load, and the change is a patch in ``eco/`` (Metal-only change).
 
 With ``dump_tready`` high the segments drain in about ``8 * LANES`` cycles
 (48 at six lanes). If beats are still waiting at the next pass end, the
@@ -662,12 +663,40 @@ net than its tie net.
 Metal-only change
 -----------------
 
-Release 1.2 is the base of release 1.1's RTL with the spare cells (commit
-``e503307``, run R15), changed in the metal layers alone so that the dump
-beat reads zero while ``dump_tvalid`` is low (Dumps). The RTL of
-``rtl/`` carries the same change as the golden of the fix: entry 0 of the skid
-buffer loads zero when neither entry 1 nor a pushed beat follows, with the
-same registers as before.
+Release 1.2 is the frozen design, release 1.1's RTL with the spare cells
+(commit ``e503307``, run R15), changed in the metal layers alone so that the
+dump beat reads zero while ``dump_tvalid`` is low (Dumps). Release 1.2.1
+holds the same layout, kept in the repository as the frozen design and one
+change on it:
+
+* ``rtl/``, ``constraints/``, the synthesis script and the flow's stages and
+  settings are the frozen design's, as at ``e503307``. ``make final`` builds
+  its routed database from the checkout into ``build/flow`` and stops when
+  the database is not the one that was signed off (MD5
+  ``fc14a8e6c3e3291d6df1efe182ddda14``, which holds at 8 threads).
+* The change is called ``eco1``, and ``CHANGE=eco1`` on the make command line
+  builds it. Its settings, ``eco/eco1.mk``, name the base, the RTL patch
+  ``eco/dump_beat.patch``, the change description ``eco/dump_beat.eco``, the
+  generator that writes the description and the own check of the change.
+* At every make call with ``CHANGE=eco1``, make copies ``rtl/`` to
+  ``build/eco1/rtl``, applies the patch to the copy, and writes a copy of the
+  design description that names it. The change's synthesis, equivalence,
+  bench runs and own checks read that copy. The patch is the golden of the
+  fix: entry 0 of the skid buffer loads zero when neither entry 1 nor a
+  pushed beat follows, with the same registers as before.
+* The metal stage checks the MD5 of the base's routed database in
+  ``build/flow``, applies the description to it and writes the change's
+  results to ``build/eco1/flow``. The hand-off views come from them.
+* Two sign-off configurations include the same locked limits and a shared
+  file of modes, macros and exceptions. ``marfa_corr`` signs off the frozen
+  design. ``marfa_corr_eco1`` signs off the change, with a frozen table
+  against the base's routed DEF, goals of zero cells added, removed, moved
+  and resized, the dump beat bench run and a fault that drops a pin from the
+  description. Each has its own rows in ``runs/signoff.csv``.
+
+The frozen design's final stage fills the ECO round's result, and the
+change's final stage takes the metal stage's result and keeps the base's
+fill. The rest of the flow is shared and unchanged for the frozen design.
 
 The change description ``eco/dump_beat.eco`` is written by
 ``eco/generate.py`` from the base's final netlist and DEF. The generator
@@ -867,10 +896,10 @@ trial synthesis and the lane count*.
 6         50,783   nearest 50,000, chosen
 ========= ======== ==================================
 
-Synthesis at the current RTL, at the slow corner, gives these totals (run
-R16). The routed block keeps the netlist that the base synthesized from
-release 1.1's RTL, with 51,105 cells and 7,697.1 um2 (run R15), because a
-metal-only change adds no cell.
+Synthesis of the change's patched RTL, at the slow corner, gives these
+totals (run R16). The routed block keeps the netlist that the frozen design
+synthesized from release 1.1's RTL, with 51,105 cells and 7,697.1 um2 (run
+R15), because a metal-only change adds no cell.
 
 =================================== ================
 item                                value

@@ -44,6 +44,9 @@ R16   a3dd5e7   whole sign-off   +46.2    0     +10.4  0         0       7,689  
                                                                                           changed
 R17   aced295   release          +46.2    0     +10.4  0         0       7,689            SIGNOFF PASS with the
                                                                                           release bars, release 1.2
+R18   c3d6134   whole sign-off,  +46.2    0     +10.4  0         0       7,697 / 7,689    SIGNOFF PASS for the
+                plain export                                                              frozen design and the
+                                                                                          change, both recorded
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
