@@ -47,6 +47,9 @@ R17   aced295   release          +46.2    0     +10.4  0         0       7,689  
 R18   c3d6134   whole sign-off,  +46.2    0     +10.4  0         0       7,697 / 7,689    SIGNOFF PASS for the
                 plain export                                                              frozen design and the
                                                                                           change, both recorded
+R19   8b97e71   release          +46.2    0     +10.4  0         0       7,697 / 7,689    SIGNOFF PASS with the
+                                                                                          release bars for both,
+                                                                                          release 1.2.1
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
