@@ -15,7 +15,20 @@ export NUM_CORES = 8
 CHANGE ?=
 CHANGES = eco1
 SHIPPED_CHANGE = $(lastword $(CHANGES))
-BUILD_DIR = build$(if $(CHANGE),/$(CHANGE))
+
+# Derivatives: designs of their own, laid out on all layers from the frozen
+# RTL with release 1.2's change and patches of their own. DERIVATIVE is empty
+# for the frozen design and its changes, else a derivative's name (l8), whose
+# patches and settings stand in NAME/NAME.mk and whose build folder is
+# build/NAME.
+DERIVATIVE ?=
+DERIVATIVES = l8
+ifneq ($(and $(CHANGE),$(DERIVATIVE)),)
+$(error CHANGE and DERIVATIVE exclude each other: a derivative has no metal-only change yet)
+endif
+DERIVATIVE_SETTINGS = $(if $(DERIVATIVE),$(DERIVATIVE)/$(DERIVATIVE).mk)
+LEVEL = $(CHANGE)$(DERIVATIVE)
+BUILD_DIR = build$(if $(LEVEL),/$(LEVEL))
 export RESULTS_DIR = $(BUILD_DIR)/flow
 export REPORTS_DIR = $(RESULTS_DIR)/reports
 export LOG_DIR = $(RESULTS_DIR)/logs
@@ -23,10 +36,10 @@ export LOG_DIR = $(RESULTS_DIR)/logs
 # Lane count from 6 to 10, or the RTL's default when empty
 export LANES ?=
 
-# A change reads a copy of rtl/ with its patches applied, and a copy of the
-# design description that names it
-RTL_LIST = $(if $(CHANGE),$(BUILD_DIR)/rtl/files.f,rtl/files.f)
-DESIGN_FILE = $(if $(CHANGE),$(BUILD_DIR)/design.json,design.json)
+# A change or a derivative reads a copy of rtl/ with its patches applied, and
+# a copy of the design description that names it
+RTL_LIST = $(if $(LEVEL),$(BUILD_DIR)/rtl/files.f,rtl/files.f)
+DESIGN_FILE = $(if $(LEVEL),$(BUILD_DIR)/design.json,design.json)
 ifneq ($(CHANGE),)
 include eco/$(CHANGE).mk
 endif
@@ -39,6 +52,11 @@ include tools/tools.mk
 FLOW_INCLUDE = $(wildcard flow/flow.mk)
 ifneq ($(FLOW_INCLUDE),)
 include $(FLOW_INCLUDE)
+endif
+
+# A derivative's settings, after the layout's, which they replace
+ifneq ($(DERIVATIVE),)
+include $(DERIVATIVE_SETTINGS)
 endif
 
 # Project checks beside sign-off
@@ -63,15 +81,24 @@ refresh = $(if $(dry_run),,$(shell if [ -f $(1) ] && [ "$$(cat $(1))" = "$$($(ca
                   else touch -c -d @0 $(4) $(5); fi))
 record = $(call content_hash,$(2),$(3)) > $(1)
 
-# RTL copy of a change
+# RTL copy of a change or a derivative
 # It is made again at every make call, before any date is compared, so that
 # a patch or an RTL file that changed reaches it. Files whose content is the
-# same keep their dates.
-ifneq ($(CHANGE),)
+# same keep their dates. A derivative's bench runs read cases written for its
+# lane count by the committed generator, which are written again here when
+# the generator or the model changed.
+ifneq ($(LEVEL),)
 ifeq ($(dry_run),)
-RTL_COPY_STATUS := $(shell python3 eco/copy_rtl.py --out $(BUILD_DIR) $(CHANGE_PATCHES) >&2 || echo failed)
+RTL_COPY_STATUS := $(shell python3 eco/copy_rtl.py --out $(BUILD_DIR) $(if $(DERIVATIVE_CASES),--cases $(DERIVATIVE_CASES)) \
+                     $(CHANGE_PATCHES) $(DERIVATIVE_PATCHES) >&2 || echo failed)
 ifneq ($(RTL_COPY_STATUS),)
-$(error $(CHANGE): the RTL copy could not be made)
+$(error $(LEVEL): the RTL copy could not be made)
+endif
+ifneq ($(DERIVATIVE_CASES),)
+CASES_STATUS := $(shell python3 eco/cases.py --lanes $(DERIVATIVE_LANES) --out $(DERIVATIVE_CASES) >&2 || echo failed)
+ifneq ($(CASES_STATUS),)
+$(error $(LEVEL): the bench cases could not be written)
+endif
 endif
 endif
 endif
@@ -206,7 +233,7 @@ eco-description eco-check:
 endif
 
 # Constraints and taps of the placed design, before routing
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)$(if $(CHANGE),_$(CHANGE)).toml
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)$(if $(LEVEL),_$(LEVEL)).toml
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 EARLY_INPUTS = $(RESULTS_DIR)/3_place.def $(SDC_FILES) $(SIGNOFF_CONFIG) $(wildcard signoff/*.limits.toml) $(DESIGN_FILE)
 EARLY_TEXT := $(shell signoff --version 2>&1)
@@ -222,46 +249,52 @@ $(RESULTS_DIR)/early.pass: $(EARLY_INPUTS)
 
 # Testbench, every run in the simulator, one after another
 BENCH_TOP = marfa_corr_tb
+BENCH_PLUSARGS = $(if $(DERIVATIVE_CASES),+cases=$(DERIVATIVE_CASES))
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 bench:
 	@mkdir -p $(BUILD_DIR)/bench
 	@for run in $(BENCH_RUNS); do \
 	  echo "bench run $$run"; \
-	  $(SIM) --top $(BENCH_TOP) -f $(RTL_LIST) $(wildcard tb/models/*.v) -f tb/files.f +test=$$run +period_ns=0.941 \
+	  $(SIM) --top $(BENCH_TOP) -f $(RTL_LIST) $(wildcard tb/models/*.v) -f tb/files.f +test=$$run $(BENCH_PLUSARGS) +period_ns=0.941 \
 	    > $(BUILD_DIR)/bench/$$run.log 2>&1; \
 	  tail -1 $(BUILD_DIR)/bench/$$run.log; \
 	  tail -1 $(BUILD_DIR)/bench/$$run.log | grep -qx 'BENCH PASS' || exit 1; \
 	done
 
 # Function checks of the sign-off command: the bench in its own simulator,
-# coverage and mutants, for the frozen design and then for each change
+# coverage and mutants, for the frozen design and then for each change and
+# each derivative. FUNCTION_CHECKS can narrow them.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(SIGNOFF_NAME)
-	$(if $(CHANGE),,$(foreach change,$(CHANGES),$(MAKE) --no-print-directory function CHANGE=$(change) &&) true)
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_$(SIGNOFF_NAME)
+	$(if $(LEVEL),,$(foreach change,$(CHANGES),$(MAKE) --no-print-directory function CHANGE=$(change) &&) true)
+	$(if $(LEVEL),,$(foreach derivative,$(DERIVATIVES),$(MAKE) --no-print-directory function DERIVATIVE=$(derivative) &&) true)
 
-# Sign-off of one level, the frozen design or a change: its build to the
-# stream (and, for a change, the hand-off views), the sign-off command on
-# every check, then the own checks that apply to it: those on the final
-# design, the spare cell report and, for a change, its own check, the
-# read-back of the views and the check of the change description.
+# Sign-off of one level, the frozen design, a change or a derivative: its
+# build to the stream (and, for a change or a derivative, the hand-off
+# views), the sign-off command on every check, then the own checks that apply
+# to it: those on the final design, the spare cell report, the read-back of
+# the views and, for a change, the check of the change description.
 # Both parts always run, and the target fails if either failed.
-LEVEL_CHECKS = checks spare-report $(if $(CHANGE),views-check eco-check)
+LEVEL_CHECKS = checks spare-report $(if $(LEVEL),views-check) $(if $(CHANGE),eco-check)
 .PHONY: signoff-level
-signoff-level: synth final $(if $(CHANGE),views)
+signoff-level: synth final $(if $(LEVEL),views)
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(SIGNOFF_NAME).log || status=1; \
 	$(MAKE) --no-print-directory -k $(LEVEL_CHECKS) 2>&1 | tee build/signoff/$(SIGNOFF_NAME)_checks.log || status=1; \
 	exit $$status
 
-# Whole sign-off: the frozen design, then each change on it, one after the
-# other. Every level runs, and the target fails if any failed.
-ifeq ($(CHANGE),)
+# Whole sign-off: the frozen design, then each change on it, then each
+# derivative, one after the other. Every level runs, and the target fails if
+# any failed.
+ifeq ($(LEVEL),)
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
 	for change in $(CHANGES); do $(MAKE) --no-print-directory signoff-level CHANGE=$$change || status=1; done; \
+	for derivative in $(DERIVATIVES); do $(MAKE) --no-print-directory signoff-level DERIVATIVE=$$derivative || status=1; done; \
 	exit $$status
 else
 signoff: signoff-level
@@ -287,7 +320,7 @@ release:
 ci: function place equiv-place early floorplan-check
 
 clean:
-	rm -rf $(RESULTS_DIR) $(BUILD_DIR)/syn $(BUILD_DIR)/bench $(VIEWS_DIR) $(if $(CHANGE),,$(addprefix build/,$(CHANGES)))
+	rm -rf $(RESULTS_DIR) $(BUILD_DIR)/syn $(BUILD_DIR)/bench $(VIEWS_DIR) $(if $(LEVEL),,$(addprefix build/,$(CHANGES) $(DERIVATIVES)))
 
 # The README's layout picture, a reduced copy of the routed layout's picture
 readme-picture: build/$(SHIPPED_CHANGE)/flow/reports/7_final.png

@@ -8,6 +8,9 @@ CHECK_THREADS ?= 4
 # make call under the frozen design's
 export CHECK_BUILD = $(BUILD_DIR)/checks
 
+# Bench plusargs of the level, which every bench run of the checks takes
+export CHECK_PLUSARGS = $(BENCH_PLUSARGS)
+
 # The simulator fragment under tools/, which the checks call for every run
 export CHECK_SIM ?= tools/checks/simulate.sh
 export CHECK_SIM_THREADS = $(CHECK_THREADS)

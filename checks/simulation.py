@@ -3,6 +3,7 @@
 import glob
 import os
 import re
+import shlex
 import subprocess
 
 import kit
@@ -82,6 +83,9 @@ def run(top, log, files, plusargs=(), gates=False, activity=None, seed=None):
         saif, start_ns, end_ns = activity
         command += ["--activity", saif, str(start_ns), str(end_ns)]
     command += [top, log] + list(files) + list(plusargs)
+
+    # Add the level's own bench plusargs, such as a derivative's cases
+    command += shlex.split(os.environ.get("CHECK_PLUSARGS", ""))
     result = subprocess.run(command, cwd=ROOT)
     ending, time_ps = "missing", 0
     if os.path.exists(log):

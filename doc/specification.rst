@@ -1051,6 +1051,165 @@ scan (shift)   ``scan_*`` in and out        north  40% of      4,000     5,972
 The host figures span two cycles of ``clk``, as described under Clocking. In
 the ``func`` mode the scan ports take the default of 40% of the 941 ps period.
 
+Eight-lane derivative
+---------------------
+
+``marfa_corr_l8`` is the bank with the eight lanes and 128 channels that the
+requirements plan. It has release 1.2's function, the same nine macros,
+clock, modes, ports and pin sides, and an outline, floorplan, spare cells,
+sign-off and release of its own. The six-lane block stays the main product,
+and its layout is not touched.
+
+RTL
+~~~
+
+The derivative's RTL is the frozen RTL with release 1.2's change and
+``LANES`` = 8, in a copy that make writes under ``build/l8``. Both edits are
+patches in ``l8/``, applied in order: the change of the dump beat
+(Metal-only change) and a one-line patch that sets the default of ``LANES``
+to 8. The testbench instantiates the block with no parameter override, so the
+copy's default is the lane count. No other RTL edit is needed. Every unit is
+built at full size for any lane count, and only the lane array, the dump
+segments, the context sequencing and the per-lane enables grow with
+``LANES``.
+
+The bench runs read cases that the committed generator writes for eight
+lanes into ``build/l8/cases``, and each run chooses them with the bench's
+``cases`` plusarg. The committed cases and the bench stay those of the
+six-lane block.
+
+Sizes
+~~~~~
+
+========================================== =============== ===============
+item                                       ``marfa_corr``  ``marfa_corr_l8``
+========================================== =============== ===============
+lanes                                      6               8
+channels (16 x ``LANES``)                  96              128
+context words used (1.5 a channel)         144 of 256      192 of 256
+context cycles a pass (3 x ``LANES``)      18              24
+wait before pass 0 (3 x ``LANES`` + 18)    36              42
+dump beats a pass (8 x ``LANES``)          48              64
+planned cells                              50,000          64,000
+========================================== =============== ===============
+
+The trial synthesis (*R20: trial synthesis of the eight-lane derivative*)
+gives 63,900 cells, of which 16,128 are registers, 9,626.1 um2 of cells and
+12,383.5 um2 of macros, 0.2% under the plan. The planned size therefore
+stands. Each lane takes 4,977 to 5,205 cells, the dump chain 9,050 and the
+other units what they take at six lanes.
+
+Pass budget
+~~~~~~~~~~~
+
+The pass length does not depend on the lane count, except for the wait
+before pass 0 and the window loads in the gaps, which take one cycle a lane.
+At eight lanes the context sequencer uses at most 24 of the 6,669 memory
+cycles of a pass, and the swap is one cycle, as at six lanes. The drain of
+the dump segments takes 64 cycles with ``dump_tready`` high, about 1% of the
+pass, so a sink that keeps up at six lanes also keeps up at eight.
+
+==================================================== ==========
+item                                                 cycles
+==================================================== ==========
+limit for the 16 passes                              107,520
+replay at eight lanes, ``workload`` run (RTL)        106,807
+margin                                               713
+==================================================== ==========
+
+Outline
+~~~~~~~
+
+The outline is derived from the trial synthesis by the method of Sizes and
+margins, with every flop at the size of the scan flop, and frozen in the
+derivative's settings (``l8/l8.mk``).
+
+==================================== ======================
+item                                 value
+==================================== ======================
+cells, flops at scan-flop size       10,801.8 um2
+macros                               12,608.4 um2
+utilization                          52.9%
+core                                 257.580 x 171.720 um
+rows and sites                       636 rows, 4,770 sites
+aspect                               1.50
+die, with a margin of 2.16 um        261.900 x 176.040 um
+die area                             46,104.9 um2
+==================================== ======================
+
+The core is 636 rows tall, the nearest whole row to the 53% size, and 1.5
+times that wide, which is a whole number of sites. The sign-off
+configuration holds the die area to 46,105 um2.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the six-lane block's (Floorplan), which the same
+scripts derive from the macro sizes, the pins and the core. The nine macros
+stand in one row along the south edge in the order of the data flow: the
+sample banks at the west end beside the sample pins, the code macros near
+the middle of the row, the context macro east of them, and the spectra
+macros at the east end beside the product pins. Samples and FFT bins enter
+on the west edge, dumps and products leave on the east edge, and the host
+and scan pins sit on the north edge. The wider core gives the channels
+between facing macros the width left over by the macros, shared by the
+number of macro pins that face each channel.
+
+================== ============ ====================
+channel            width (um)   macro inputs faced
+================== ============ ====================
+sample banks       20.8         296
+code funnel        39.2         532
+context            18.4         138
+spectra            20.3         276
+================== ============ ====================
+
+The band above the macro row is 85.5 um tall and holds the eight lanes, the
+dump chain, the sequencer, the host interface and the flight path of the
+spectral multiply. The placer arranges the lanes in the band between the
+spine register at the west end and the dump chain, which drains toward the
+east pins.
+
+The spare cells follow the rule of Spare cells: the same island of 15 cells
+and its tie cell, on an even grid of 10 columns by 7 rows, 70 islands and
+1,050 cells. That is about 1.4% of the routed cells, and every row point
+lies within about 18 um of an island.
+
+Scan
+~~~~
+
+The 16,128 flops and the 70 spare scan flops are stitched into the same 16
+chains by location, about 1,012 flops a chain. Chain length does not change
+the shift timing, which is one hop at 10 ns, and a load takes about 10.1 us
+at 100 MHz. The chains take one clock gate's flops after another, as at six
+lanes, to keep hold repair on the scan hops small.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is the six-lane block's, with M9 straps every 6.08 um fed over
+their whole length, on a core 10% larger. The extra lanes add about a sixth
+to the power, spread over the band, so the static drop is expected near the
+six-lane figures (0.47% on VDD and 0.70% on VSS in run R16) scaled by the
+power per unit area, well under the 2% limit.
+
+Timing
+~~~~~~
+
+The accumulators and NCOs stay the slowest paths. They lie inside a lane
+and do not grow with the lane count. The paths that do grow are the
+broadcast ones: the spine register that feeds all eight lane inputs, the
+window bus that the lanes load one lane a cycle, the dump beat multiplexer
+over eight segments, and the context buses to the eight shadows. Each is one
+register-to-register hop across at most the core's width of 258 um.
+
+Hold repair goes where it went at six lanes: the macro inputs (the same 1,242
+inputs on the same macros), the scan hops, and the captures of each dump
+segment, whose gate hangs under its lane's gate.
+
+The derivative's targets are those of the six-lane block, with setup at the
+slow corner at least +20 ps after uncertainty and OCV.
+
 Verification
 ------------
 

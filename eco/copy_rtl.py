@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""RTL copy of a metal-only change"""
+"""RTL copy of a metal-only change or of a derivative"""
 
 import argparse
 import filecmp
@@ -31,6 +31,8 @@ def main():
     parser = argparse.ArgumentParser(description="Copy rtl/ under a build folder and apply a change's patches to it")
     parser.add_argument("--out", required=True, help="build folder of the change, such as build/eco1")
     parser.add_argument("--design", default="design.json", help="design description to rewrite for the copy")
+    parser.add_argument("--cases", help="folder of bench cases for the copy, which every bench run reads "
+                        "through the bench's cases plusarg in place of tests/cases")
     parser.add_argument("patches", nargs="+", help="patches for patch -p1, applied in this order")
     arguments = parser.parse_args()
     os.chdir(ROOT)
@@ -62,6 +64,11 @@ def main():
         with open(arguments.design) as description:
             design = json.load(description)
         design["files"] = [os.path.join(out, path) if path.startswith("rtl/") else path for path in design["files"]]
+        if arguments.cases:
+            cases = os.path.normpath(arguments.cases)
+            bench = design["bench"]
+            bench["data"] = [cases if path == "tests/cases" else path for path in bench["data"]]
+            bench["plusargs"] = [f"{plusargs} +cases={cases}" for plusargs in bench["plusargs"]]
         with open(os.path.join(scratch, "design.json"), "w") as description:
             json.dump(design, description, indent=2)
             description.write("\n")

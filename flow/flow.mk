@@ -46,8 +46,9 @@ floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb $(REPORTS_DIR)/3_place.png
 
 FLOORPLAN_SCRIPTS = flow/load.tcl flow/floorplan.tcl flow/floorplan.py flow/grid.tcl flow/scan_swap.tcl \
-                    flow/settings/platform.mk flow/settings/floorplan.mk
-PLACE_SCRIPTS = flow/load.tcl flow/procs.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/settings/place.mk
+                    flow/settings/platform.mk flow/settings/floorplan.mk $(DERIVATIVE_SETTINGS)
+PLACE_SCRIPTS = flow/load.tcl flow/procs.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/settings/place.mk \
+                $(DERIVATIVE_SETTINGS)
 
 $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.def &: $(RESULTS_DIR)/1_synth.v $(SDC_FILE) $(FLOORPLAN_SCRIPTS)
 	$(check_pnr_run)
@@ -62,7 +63,7 @@ $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v &
 	@$(call record,$(PLACE_STAMP),$(PLACE_INPUTS),$(PNR_VERSION))
 
 # Draw the placement with the open tool, which reads the DEF
-$(REPORTS_DIR)/3_place.png: $(RESULTS_DIR)/3_place.def flow/picture.tcl flow/settings/place.mk
+$(REPORTS_DIR)/3_place.png: $(RESULTS_DIR)/3_place.def flow/picture.tcl flow/settings/place.mk $(DERIVATIVE_SETTINGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ openroad -no_splash -exit flow/picture.tcl \
 	  > $(LOG_DIR)/3_place_picture.log 2>&1 || { tail -20 $(LOG_DIR)/3_place_picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
@@ -73,7 +74,7 @@ floorplan-check: $(RESULTS_DIR)/3_place.def
 
 # Clock tree
 CTS_SCRIPTS = flow/load.tcl flow/cts.tcl flow/clock_report.tcl flow/settings/platform.mk flow/settings/cts.mk tools/tools.mk \
-              tools/tools.mk
+              tools/tools.mk $(DERIVATIVE_SETTINGS)
 CTS_INPUTS = $(RESULTS_DIR)/3_place.odb $(SDC_FILES) $(CTS_SCRIPTS)
 CTS_OUTPUTS = $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.def
 
@@ -85,7 +86,7 @@ $(CTS_OUTPUTS) &: $(CTS_INPUTS)
 
 # Routing
 ROUTE_SCRIPTS = flow/load.tcl flow/procs.tcl flow/route.tcl flow/clock_report.tcl flow/settings/platform.mk \
-                flow/settings/cts.mk flow/settings/route.mk tools/tools.mk
+                flow/settings/cts.mk flow/settings/route.mk tools/tools.mk $(DERIVATIVE_SETTINGS)
 ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS)
 ROUTE_OUTPUTS = $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def $(RESULTS_DIR)/5_route.spef
 
@@ -98,7 +99,7 @@ $(ROUTE_OUTPUTS) &: $(ROUTE_INPUTS)
 
 # ECO round on the routed design
 ECO_SCRIPTS = flow/load.tcl flow/procs.tcl flow/eco.tcl flow/settings/platform.mk flow/settings/cts.mk flow/settings/route.mk \
-              tools/tools.mk
+              tools/tools.mk $(DERIVATIVE_SETTINGS)
 ECO_INPUTS = $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.spef $(SDC_FILES) $(ECO_SCRIPTS)
 ECO_OUTPUTS = $(RESULTS_DIR)/6_eco.odb $(RESULTS_DIR)/6_eco.def $(RESULTS_DIR)/6_eco.spef
 
@@ -140,7 +141,8 @@ endif
 # Fill, checks and the final database, netlist, stream and picture
 # The frozen design's final stage fills the ECO round's result; a change's
 # takes its metal stage's result, which keeps the base's fill.
-FINAL_SCRIPTS = flow/load.tcl flow/procs.tcl flow/final.tcl flow/settings/platform.mk flow/settings/final.mk tools/tools.mk
+FINAL_SCRIPTS = flow/load.tcl flow/procs.tcl flow/final.tcl flow/settings/platform.mk flow/settings/final.mk tools/tools.mk \
+                $(DERIVATIVE_SETTINGS)
 export FINAL_SOURCE_DB = $(RESULTS_DIR)/$(if $(CHANGE),6_metal,6_eco).odb
 export FINAL_SOURCE_SPEF = $(RESULTS_DIR)/$(if $(CHANGE),6_metal,6_eco).spef
 FINAL_INPUTS = $(FINAL_SOURCE_DB) $(FINAL_SOURCE_SPEF) $(SDC_FILES) $(FINAL_SCRIPTS)
@@ -150,17 +152,17 @@ FINAL_OUTPUTS = $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.def $(RESULTS_
 final: $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.gds $(REPORTS_DIR)/7_final.png
 	@test -s $(REPORTS_DIR)/7_final.rpt || { echo "final: no summary in $(REPORTS_DIR)/7_final.rpt"; exit 1; }
 	@! grep -H "^fault" $(REPORTS_DIR)/7_final.rpt
-	$(if $(CHANGE),,@$(call frozen_check,$(RESULTS_DIR)/7_final.odb,$(FROZEN_DB_MD5)))
-	$(if $(CHANGE),,@echo "final: $(RESULTS_DIR)/7_final.odb is the signed-off frozen design (MD5 $(FROZEN_DB_MD5))")
+	$(if $(LEVEL),,@$(call frozen_check,$(RESULTS_DIR)/7_final.odb,$(FROZEN_DB_MD5)))
+	$(if $(LEVEL),,@echo "final: $(RESULTS_DIR)/7_final.odb is the signed-off frozen design (MD5 $(FROZEN_DB_MD5))")
 
 $(FINAL_OUTPUTS) &: $(FINAL_INPUTS)
 	$(call run_stage,$(RESULTS_DIR)/7_final.inputs,$(FINAL_INPUTS),$(FINAL_OUTPUTS),flow/final.tcl,$(LOG_DIR)/7_final.log)
 
 # Merge the cell layouts into the stream, with the open layout viewer
-$(RESULTS_DIR)/7_final.gds: $(RESULTS_DIR)/7_final.def flow/gds.py flow/settings/final.mk
+$(RESULTS_DIR)/7_final.gds: $(RESULTS_DIR)/7_final.def flow/gds.py flow/settings/final.mk $(DERIVATIVE_SETTINGS)
 	$(PYTHON_EXE) flow/gds.py $< $@ $(REPORTS_DIR)/7_final_gds.rpt 2>&1 | tee $(LOG_DIR)/7_final_gds.log
 
-$(REPORTS_DIR)/7_final.png: $(RESULTS_DIR)/7_final.def flow/picture.tcl flow/settings/place.mk
+$(REPORTS_DIR)/7_final.png: $(RESULTS_DIR)/7_final.def flow/picture.tcl flow/settings/place.mk $(DERIVATIVE_SETTINGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ openroad -no_splash -exit flow/picture.tcl \
 	  > $(LOG_DIR)/7_final_picture.log 2>&1 || { tail -20 $(LOG_DIR)/7_final_picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
@@ -169,14 +171,15 @@ $(REPORTS_DIR)/7_final.png: $(RESULTS_DIR)/7_final.def flow/picture.tcl flow/set
 # chain order, constraints by mode
 # The Liberty views are written from copies of the constraints without the
 # port drivers, which would else be counted into every arc. The views are
-# those of the layout that ships, the last change on the frozen design.
-VIEWS_DIR = build/views
+# those of the layout that ships, the last change on the frozen design, and
+# each derivative's own.
+VIEWS_DIR = $(if $(DERIVATIVE),$(BUILD_DIR)/views,build/views)
 VIEW_SDC_DIR = $(RESULTS_DIR)/objects/views
 .PHONY: views views-check
 
-ifneq ($(CHANGE),)
+ifneq ($(LEVEL),)
 
-VIEW_INPUTS = $(RESULTS_DIR)/7_final.odb flow/views.tcl flow/settings/platform.mk tools/tools.mk
+VIEW_INPUTS = $(RESULTS_DIR)/7_final.odb flow/views.tcl flow/settings/platform.mk tools/tools.mk $(DERIVATIVE_SETTINGS)
 export VIEWS_DIR
 
 # Run the views script: KIND CORNER NAME SDC
@@ -251,6 +254,6 @@ $(REPORTS_DIR)/7_final_hold_cells.rpt: $(RESULTS_DIR)/7_final.odb $(FINAL_SOURCE
 spare-report: $(REPORTS_DIR)/7_final_spares.rpt
 
 $(REPORTS_DIR)/7_final_spares.rpt: $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v flow/spare_report.py \
-                                   checks/kit.py checks/layout.py checks/netlist.py flow/settings/place.mk
+                                   checks/kit.py checks/layout.py checks/netlist.py flow/settings/place.mk $(DERIVATIVE_SETTINGS)
 	python3 flow/spare_report.py $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v --grid "$(SPARE_GRID)" \
 	  --cells "$(SPARE_CELLS)" --tie $(SPARE_TIE) --tie-pin $(SPARE_TIE_PIN) --limit 20 --report $@
