@@ -84,21 +84,14 @@ record = $(call content_hash,$(2),$(3)) > $(1)
 # RTL copy of a change or a derivative
 # It is made again at every make call, before any date is compared, so that
 # a patch or an RTL file that changed reaches it. Files whose content is the
-# same keep their dates. A derivative's bench runs read cases written for its
-# lane count by the committed generator, which are written again here when
-# the generator or the model changed.
+# same keep their dates. A derivative's bench runs read its own committed
+# cases, which the copy of the design description names.
 ifneq ($(LEVEL),)
 ifeq ($(dry_run),)
 RTL_COPY_STATUS := $(shell python3 eco/copy_rtl.py --out $(BUILD_DIR) $(if $(DERIVATIVE_CASES),--cases $(DERIVATIVE_CASES)) \
                      $(CHANGE_PATCHES) $(DERIVATIVE_PATCHES) >&2 || echo failed)
 ifneq ($(RTL_COPY_STATUS),)
 $(error $(LEVEL): the RTL copy could not be made)
-endif
-ifneq ($(DERIVATIVE_CASES),)
-CASES_STATUS := $(shell python3 eco/cases.py --lanes $(DERIVATIVE_LANES) --out $(DERIVATIVE_CASES) >&2 || echo failed)
-ifneq ($(CASES_STATUS),)
-$(error $(LEVEL): the bench cases could not be written)
-endif
 endif
 endif
 endif
@@ -275,9 +268,10 @@ function:
 # build to the stream (and, for a change or a derivative, the hand-off
 # views), the sign-off command on every check, then the own checks that apply
 # to it: those on the final design, the spare cell report, the read-back of
-# the views and, for a change, the check of the change description.
+# the views and, for a change, the check of the change description, or for a
+# derivative, the check of its bench cases.
 # Both parts always run, and the target fails if either failed.
-LEVEL_CHECKS = checks spare-report $(if $(LEVEL),views-check) $(if $(CHANGE),eco-check)
+LEVEL_CHECKS = checks spare-report $(if $(LEVEL),views-check) $(if $(CHANGE),eco-check) $(if $(DERIVATIVE),check-cases)
 .PHONY: signoff-level
 signoff-level: synth final $(if $(LEVEL),views)
 	@mkdir -p build/signoff
@@ -315,9 +309,13 @@ release:
 	@echo "release: commit $$(git -C $(RELEASE_DIR) rev-parse --short HEAD)" | tee build/release.log
 	$(MAKE) -C $(RELEASE_DIR) signoff SIGNOFF_ARGS=--release 2>&1 | tee -a build/release.log
 
-# What CI runs: the function checks, the flow through placement, the
-# placed netlist's equivalence, the early sign-off and the floorplan check
+# What CI runs: the function checks of every level, then the flow through
+# placement, the placed netlist's equivalence, the early sign-off and the
+# floorplan check of the frozen design, and the placement, early sign-off
+# and floorplan check of each derivative
 ci: function place equiv-place early floorplan-check
+	$(if $(LEVEL),,$(foreach derivative,$(DERIVATIVES),\
+	  $(MAKE) --no-print-directory check-cases place early floorplan-check DERIVATIVE=$(derivative) &&) true)
 
 clean:
 	rm -rf $(RESULTS_DIR) $(BUILD_DIR)/syn $(BUILD_DIR)/bench $(VIEWS_DIR) $(if $(LEVEL),,$(addprefix build/,$(CHANGES) $(DERIVATIVES)))

@@ -32,7 +32,7 @@ UTIL_DEFS ?= $(UTIL_RESULTS)/2_floorplan.def $(UTIL_RESULTS)/3_place.def
 DUMP_NETLIST ?= $(CHECK_RESULTS)/7_final.v
 
 .PHONY: checks check-gating check-vt check-reset check-scan check-power check-util check-gate-activity \
-  check-dump-beat
+  check-dump-beat check-cases
 
 checks: check-gating check-vt check-reset check-scan check-power check-util check-gate-activity $(CHANGE_CHECKS)
 
@@ -61,6 +61,11 @@ check-util:
 # The RTL with a monitor bound to every clock gate
 check-gate-activity:
 	$(check_run) checks/gate_activity.py --files $(RTL_LIST)
+
+# A derivative's committed bench cases against a fresh write by the generator
+check-cases:
+	$(if $(DERIVATIVE_CASES),,@echo "check-cases: the level has no cases of its own"; exit 1)
+	$(check_run) checks/cases.py --lanes $(DERIVATIVE_LANES) --cases $(DERIVATIVE_CASES)
 
 # The RTL and its mutants, then the final netlist unless DUMP_NETLIST is empty
 check-dump-beat:

@@ -14,8 +14,11 @@ each worked through the design as built with a directed test. Finding 15 is
 a change after release 1.0, whose reason is a run record rather than a
 failing case. Finding 16 came from a review of release 1.1 and was fixed in
 the metal layers of release 1.2. Finding 17 is a case against the way the
-repository held release 1.2, fixed in release 1.2.1. The bench runs named below are those of the sign-off
-command's bench check.
+repository held release 1.2, fixed in release 1.2.1. Findings 18 to 23 come
+from the review of the eight-lane derivative's plan (*Marfa-CORR
+specification*, section Eight-lane derivative) by a reader with no part in
+it. The bench runs named below are those of the sign-off command's bench
+check.
 
 .. list-table::
    :header-rows: 1
@@ -295,6 +298,75 @@ command's bench check.
        R15's MD5 and the change's stream release 1.2's. The build stops
        when the frozen design's database differs, which was seen once with
        a changed flow setting.
+   * - 18
+     - The derivative's plan stitched the 70 spare scan flops into the 16
+       chains. Their clock, data, scan enable and scan input are tied low,
+       so a stitched spare passes no bit, and with about four spares in
+       each chain's strip every chain would break.
+     - high
+     - The plan now keeps the spares out of the chains, as the flow already
+       does at six lanes: 16 chains of 1,008 flops.
+     - ``floorplan-check`` on the derivative's placement (16 of 16 chains,
+       1,008 flops each, 70 free spare flops left out), and
+       ``check-scan`` on its final netlist (run R22).
+   * - 19
+     - The plan said that a dump sink that keeps up at six lanes keeps up
+       at eight. The replay ends with pass 15's last beat, so a sink of one
+       beat in 15 cycles gives 106,751 + 47 x 14 = 107,409 cycles at six
+       lanes, within the limit, and 106,807 + 63 x 14 = 107,689 at eight,
+       169 over it.
+     - medium
+     - The derivative's pass budget now states the sink rate that the limit
+       needs at eight lanes: pass 15's 64 beats at one in 12 cycles or
+       faster. *Marfa-CORR integration* gives it to the tracking processor.
+     - The ``workload`` run at eight lanes, whose sink takes every beat
+       when it is offered (106,807 cycles). No run drives a slow sink
+       through pass 15, so the stated rate rests on the arithmetic.
+   * - 20
+     - The derivative has 63,900 cells, 1.28 times the block of about
+       50,000 cells that the requirements ask for, on a die 10% larger.
+       "0.2% under the plan" is measured against the derivative's own
+       64,000.
+     - medium
+     - None in the design. The derivative's locked limits plan 64,000
+       cells, which the requirements' eight planned lanes give, and the
+       six-lane block stays the product of about 50,000 cells. The plan
+       now says so.
+     - The size check of run R22 (64,000 planned, 96,000 allowed).
+   * - 21
+     - The plan's pass budget did not add up. With a gap of 13 cycles plus
+       one a lane, the eight-lane figure of 106,807 leaves too little for
+       the 64-beat drain of pass 15. The six-lane table's parts leave 24
+       cycles for a drain of about 55.
+     - low
+     - The swap interval was measured at eight lanes with a monitor: 6,669
+       cycles, as at six, so the gaps do not grow with the lane count. The
+       derivative's budget now gives 16 x 6,669 measured and the 103 cycles
+       of the wait and the drain as one remainder. The six-lane table's
+       split of its remainder is left as it stands, an estimate whose total
+       is measured.
+     - The monitor in ``l8/tests`` on the ``workload`` run (R21), and the
+       replay figure of run R22.
+   * - 22
+     - The plan bounded the broadcast hops by the core's width of 258 um.
+       The context register to a lane shadow in the north-west corner is
+       about 295 um, and the west-most dump segment to the skid buffer
+       about 315 um, both Manhattan.
+     - low
+     - The plan now says up to about 320 um. At placement the spine to the
+       lane inputs had +543 ps and the segments to the skid buffer +395 ps
+       of setup slack (R21).
+     - Setup at the slow corner in run R22.
+   * - 23
+     - The eight-lane cases were written at build time into ``build/``,
+       while the requirements keep the test inputs that the project writes
+       in ``tests/cases/``.
+     - low
+     - They are committed in ``tests/cases/l8``, written by the generator
+       with ``--lanes 8``. ``make check-cases DERIVATIVE=l8`` writes them
+       again and fails on any difference, which was seen once with one
+       changed digit.
+     - ``check-cases`` in CI and in run R22.
 
 The other budgets of the plan were recomputed and found closing. They are
 derived in *Marfa-CORR specification*, section Sizes and margins, where the

@@ -1073,10 +1073,11 @@ built at full size for any lane count, and only the lane array, the dump
 segments, the context sequencing and the per-lane enables grow with
 ``LANES``.
 
-The bench runs read cases that the committed generator writes for eight
-lanes into ``build/l8/cases``, and each run chooses them with the bench's
-``cases`` plusarg. The committed cases and the bench stay those of the
-six-lane block.
+The bench runs read the eight-lane cases in ``tests/cases/l8``, which the
+committed generator writes with ``--lanes 8``, and each run chooses them with
+the bench's ``cases`` plusarg. The six-lane cases and the bench are
+unchanged. ``make check-cases DERIVATIVE=l8`` writes the eight-lane cases
+again and compares them with the committed ones.
 
 Sizes
 ~~~~~
@@ -1096,26 +1097,43 @@ planned cells                              50,000          64,000
 The trial synthesis (*R20: trial synthesis of the eight-lane derivative*)
 gives 63,900 cells, of which 16,128 are registers, 9,626.1 um2 of cells and
 12,383.5 um2 of macros, 0.2% under the plan. The planned size therefore
-stands. Each lane takes 4,977 to 5,205 cells, the dump chain 9,050 and the
+stands. Note that the derivative is 28% larger than the block of about
+50,000 cells that the requirements ask for. Its own limits plan 64,000
+cells, the size that the plan's eight lanes give, and the six-lane block
+stays the product of about 50,000 cells. Each lane takes 4,977 to 5,205 cells, the dump chain 9,050 and the
 other units what they take at six lanes.
 
 Pass budget
 ~~~~~~~~~~~
 
-The pass length does not depend on the lane count, except for the wait
-before pass 0 and the window loads in the gaps, which take one cycle a lane.
-At eight lanes the context sequencer uses at most 24 of the 6,669 memory
-cycles of a pass, and the swap is one cycle, as at six lanes. The drain of
-the dump segments takes 64 cycles with ``dump_tready`` high, about 1% of the
-pass, so a sink that keeps up at six lanes also keeps up at eight.
+The pass length does not depend on the lane count. A monitor on the
+sequencer's swap in the ``workload`` run at eight lanes found a swap every
+6,669 cycles, as at six lanes (*R21: first layout of the eight-lane
+derivative*). The context sequencer uses at most 24 of those cycles, and the
+swap is one cycle. What grows with the lane count is the wait before pass 0
+and the drain of the dump segments after pass 15, which is 64 beats with
+``dump_tready`` high.
 
 ==================================================== ==========
 item                                                 cycles
 ==================================================== ==========
 limit for the 16 passes                              107,520
+first swap to the capture at the end of pass 15      106,704
+(16 x 6,669, measured)
+wait before pass 0 and drain of pass 15 (the rest)   103
 replay at eight lanes, ``workload`` run (RTL)        106,807
 margin                                               713
 ==================================================== ==========
+
+The replay figure ends with the last dump beat of pass 15, so it holds for a
+dump sink that takes every beat when it is offered. A sink that takes one
+beat in ``k`` cycles at the end of pass 15 adds 63 x (``k`` - 1) cycles at
+eight lanes, against 47 x (``k`` - 1) at six. With the margin of 713 cycles
+the sink must therefore take the last pass's 64 beats at one in 12 cycles or
+faster, where one in 17 serves at six lanes. A sink of one beat in 15 cycles
+meets the limit at six lanes (107,409 cycles) and misses it at eight
+(107,689 cycles). In every other pass the sink has 6,669 cycles for the 64
+beats of the pass before.
 
 Outline
 ~~~~~~~
@@ -1178,10 +1196,11 @@ lies within about 18 um of an island.
 Scan
 ~~~~
 
-The 16,128 flops and the 70 spare scan flops are stitched into the same 16
-chains by location, about 1,012 flops a chain. Chain length does not change
-the shift timing, which is one hop at 10 ns, and a load takes about 10.1 us
-at 100 MHz. The chains take one clock gate's flops after another, as at six
+The 16,128 flops are stitched into the same 16 chains by location, 1,008
+flops a chain. The 70 spare scan flops stay out of the chains, with their
+inputs tied low, as at six lanes. Chain length does not change the shift
+timing, which is one hop at 10 ns, and a load takes about 10.1 us at
+100 MHz. The chains take one clock gate's flops after another, as at six
 lanes, to keep hold repair on the scan hops small.
 
 Power grid and drop
@@ -1201,7 +1220,8 @@ and do not grow with the lane count. The paths that do grow are the
 broadcast ones: the spine register that feeds all eight lane inputs, the
 window bus that the lanes load one lane a cycle, the dump beat multiplexer
 over eight segments, and the context buses to the eight shadows. Each is one
-register-to-register hop across at most the core's width of 258 um.
+register-to-register hop of up to about 320 um, corner to corner of the band
+(Manhattan).
 
 Hold repair goes where it went at six lanes: the macro inputs (the same 1,242
 inputs on the same macros), the scan hops, and the captures of each dump

@@ -8,7 +8,7 @@ DERIVATIVE_PATCHES = eco/dump_beat.patch l8/lanes.patch
 
 # Bench cases for eight lanes, written by the committed generator
 DERIVATIVE_LANES = 8
-DERIVATIVE_CASES = $(BUILD_DIR)/cases
+DERIVATIVE_CASES = tests/cases/l8
 
 # Outline, frozen with the derivative's RTL: derived from its synthesis by
 # the method of the specification (section Sizes and margins), 1.5 to 1 at
