@@ -19,14 +19,14 @@ SHIPPED_CHANGE = $(lastword $(CHANGES))
 # Derivatives: designs of their own, laid out on all layers from the frozen
 # RTL with release 1.2's change and patches of their own. DERIVATIVE is empty
 # for the frozen design and its changes, else a derivative's name (l8), whose
-# patches and settings stand in NAME/NAME.mk and whose build folder is
-# build/NAME.
+# patches and cases stand in NAME/NAME.mk, whose layout settings stand in
+# NAME/layout.mk, and whose build folder is build/NAME.
 DERIVATIVE ?=
 DERIVATIVES = l8
 ifneq ($(and $(CHANGE),$(DERIVATIVE)),)
 $(error CHANGE and DERIVATIVE exclude each other: a derivative has no metal-only change yet)
 endif
-DERIVATIVE_SETTINGS = $(if $(DERIVATIVE),$(DERIVATIVE)/$(DERIVATIVE).mk)
+DERIVATIVE_SETTINGS = $(if $(DERIVATIVE),$(DERIVATIVE)/layout.mk)
 LEVEL = $(CHANGE)$(DERIVATIVE)
 BUILD_DIR = build$(if $(LEVEL),/$(LEVEL))
 export RESULTS_DIR = $(BUILD_DIR)/flow
@@ -54,8 +54,10 @@ ifneq ($(FLOW_INCLUDE),)
 include $(FLOW_INCLUDE)
 endif
 
-# A derivative's settings, after the layout's, which they replace
+# A derivative's patches and cases, and its layout settings after the
+# frozen design's, which they replace
 ifneq ($(DERIVATIVE),)
+include $(DERIVATIVE)/$(DERIVATIVE).mk
 include $(DERIVATIVE_SETTINGS)
 endif
 

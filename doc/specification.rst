@@ -1140,7 +1140,7 @@ Outline
 
 The outline is derived from the trial synthesis by the method of Sizes and
 margins, with every flop at the size of the scan flop, and frozen in the
-derivative's settings (``l8/l8.mk``).
+derivative's layout settings (``l8/layout.mk``).
 
 ==================================== ======================
 item                                 value
