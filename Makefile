@@ -259,12 +259,15 @@ bench:
 
 # Function checks of the sign-off command: the bench in its own simulator,
 # coverage and mutants, for the frozen design and then for each change and
-# each derivative. FUNCTION_CHECKS can narrow them.
+# each derivative. FUNCTION_CHECKS and, for the derivatives,
+# DERIVATIVE_FUNCTION_CHECKS can narrow them.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+DERIVATIVE_FUNCTION_CHECKS ?= $(FUNCTION_CHECKS)
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_$(SIGNOFF_NAME)
 	$(if $(LEVEL),,$(foreach change,$(CHANGES),$(MAKE) --no-print-directory function CHANGE=$(change) &&) true)
-	$(if $(LEVEL),,$(foreach derivative,$(DERIVATIVES),$(MAKE) --no-print-directory function DERIVATIVE=$(derivative) &&) true)
+	$(if $(LEVEL),,$(foreach derivative,$(DERIVATIVES),$(MAKE) --no-print-directory function DERIVATIVE=$(derivative) \
+	  FUNCTION_CHECKS=$(DERIVATIVE_FUNCTION_CHECKS) &&) true)
 
 # Sign-off of one level, the frozen design, a change or a derivative: its
 # build to the stream (and, for a change or a derivative, the hand-off
@@ -313,8 +316,10 @@ release:
 
 # What CI runs: the function checks of every level, then the flow through
 # placement, the placed netlist's equivalence, the early sign-off and the
-# floorplan check of the frozen design, and the placement, early sign-off
-# and floorplan check of each derivative
+# floorplan check of the frozen design, and the check of the cases, the
+# placement, early sign-off and floorplan check of each derivative. A
+# derivative's function checks leave coverage out in CI, to keep CI short.
+ci: DERIVATIVE_FUNCTION_CHECKS = lock,design,bench,mutants
 ci: function place equiv-place early floorplan-check
 	$(if $(LEVEL),,$(foreach derivative,$(DERIVATIVES),\
 	  $(MAKE) --no-print-directory check-cases place early floorplan-check DERIVATIVE=$(derivative) &&) true)

@@ -13,3 +13,5 @@ block (``marfa_corr``) on ASAP7 at 1.0625 GHz with nine SRAM macros.
   integrator.
 * `Marfa-CORR design review <design_review.rst>`_ keeps the faults found in
   the plan, their fixes and the tests that cover them.
+* `Marfa-CORR release notes <release_notes.rst>`_ gives each release's
+  commit, runs, history and figures.
