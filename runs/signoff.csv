@@ -33,3 +33,20 @@ marfa_corr_eco1,setup_slack_ns,0.046238
 marfa_corr_eco1,synth_cells,51126
 marfa_corr_eco1,timed_endpoints,54518
 marfa_corr_eco1,wire_length_um,406710
+marfa_corr_l8,bench_power_end_ns,206468
+marfa_corr_l8,bench_power_start_ns,187179
+marfa_corr_l8,bench_replay_cycles,106807
+marfa_corr_l8,cell_area_um2,11811.4
+marfa_corr_l8,core_area_um2,44231.6
+marfa_corr_l8,die_area_um2,46104.9
+marfa_corr_l8,excepted_endpoints,240
+marfa_corr_l8,exceptions,8
+marfa_corr_l8,hold_slack_ns,0.010527
+marfa_corr_l8,max_delays_ns,0.47
+marfa_corr_l8,multicycles,3
+marfa_corr_l8,period_ns,0.941
+marfa_corr_l8,power_mw,73.0316
+marfa_corr_l8,setup_slack_ns,0.076459
+marfa_corr_l8,synth_cells,63900
+marfa_corr_l8,timed_endpoints,67598
+marfa_corr_l8,wire_length_um,488494
