@@ -557,3 +557,98 @@ outputs, and for hold by 2.1 to 4.6 ps on every input group but the
 and ``scan_*`` outputs and 6 ps on the ``dump_*`` outputs, and 5 ps of hold
 margin on the ``smp_*``, ``fft_*``, ``axil_*`` and ``scan_*`` inputs and on
 ``div2_phase``.
+
+Eight-lane derivative
+---------------------
+
+``marfa_corr_l8`` is the bank with eight lanes and 128 channels. Its ports,
+registers, clocking, resets, scan scheme, port budgets and memory map are
+those of the six-lane block, and everything above applies to it except the
+figures in this section. The host reads ``LANES`` = 8 from the ID register,
+and channels 0 to 127 are valid. The figures come from run R22 (sign-off
+command, own checks and views) on the layout of run R21.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 261.900 by 176.040 um (46,104.9 um2), with the core 2.16 um
+inside it. The macro row lies along the south edge as in the six-lane
+block, and the pins sit on the same sides and layers.
+
+===== ================================================ ====== ===== ======================
+side  ports                                            pins   layer position (um)
+===== ================================================ ====== ===== ======================
+west  ``smp_*``, ``fft_*``                             68     M4    y = 90.1 to 171.5
+east  ``dump_*``, ``prod_*``                           144    M4    y = 89.8 to 171.7
+north host pins, ``clk``, ``rst_core_n``,              151    M5    host from x = 66.0 to
+      ``rst_axil_n``, ``div2_phase``, ``scan_*``                    195.9, scan outside
+south none
+===== ================================================ ====== ===== ======================
+
+The LEF (``build/l8/views/marfa_corr.lef``) gives each pin's position.
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets are the six-lane block's (*Marfa-CORR specification*,
+section Port budgets) and are met in ``func`` and ``shift``. The registers
+on port paths lie within 12.7 ps of the mean clock arrival (295.3 ps at SS,
+182.5 ps at FF), against 47.05 ps allowed. The Liberty views gave port setup
+slack within 0.7 ps of the netlist's at SS and port hold slack within 2.9 ps
+at FF. Keep the margins given above for the six-lane block's views until
+the derivative's are compared with sign-off port by port, which was not
+done.
+
+The dump sink must take the 64 beats of pass 15 at one in 12 cycles or
+faster, or the replay of a block exceeds the specification's limit of
+107,520 cycles. A sink of one beat in 15 cycles, which serves the six-lane
+block, misses it at eight lanes (*Marfa-CORR specification*, section
+Eight-lane derivative).
+
+Power
+~~~~~
+
+Connect ``VDD`` and ``VSS`` to the M9 straps, as for the six-lane block. The
+sign-off command measured 0.48% on ``VDD`` and 0.62% on ``VSS`` inside the
+block, at 73.0 mW with the macros.
+
+The power check on the final netlist, with the bench's own activity at eight
+lanes, the typical corner and the parasitics extracted from the routed
+layout (``build/l8/flow/6_eco.spef``), gives these figures in mW. Half load
+is four of the eight lanes, with the search off.
+
+====== ========= ======== ======= ======== ======== ======== ============
+load   switching internal leakage standard of which macros   share of
+                                  cells    clock             full load
+====== ========= ======== ======= ======== ======== ======== ============
+idle   0.639     1.220    0.141   2.000    1.096    21.173   6.4%
+half   5.017     9.409    0.139   14.564   3.505    21.173   46.2%
+full   11.208    20.153   0.135   31.496   6.426    26.896   100%
+====== ========= ======== ======= ======== ======== ======== ============
+
+The windows are those that the bench's runs print at eight lanes: 51,011 to
+70,301 ns for ``idle`` and ``half``, 187,179 to 206,468 ns for ``workload``.
+``make check-power DERIVATIVE=l8`` writes the activity files into
+``build/l8/checks/power`` and this table into
+``build/l8/flow/reports/power_loads.rpt``. The macro figures are the same
+placeholders as for the six-lane block.
+
+Scan
+~~~~
+
+The derivative has 16 chains of 1,008 flops. The 70 spare scan flops are not
+in the chains.
+
+Views
+~~~~~
+
+``make views DERIVATIVE=l8`` builds the nine view files of the six-lane
+block, with the same names, from the derivative's final database in
+``build/l8/flow`` into ``build/l8/views``. ``make views-check
+DERIVATIVE=l8`` reads them back (11 checks, all passed in R22). The
+derivative's layout is built first when it is missing:
+``make final DERIVATIVE=l8`` builds it from the checkout in about four
+minutes at eight threads, and gives the signed-off database byte for byte
+(MD5 ``c6b4599936dffb8ffb0c8e36202b9284``). ``make signoff-level
+DERIVATIVE=l8`` builds it, writes the views and runs the sign-off command
+and the own checks.
