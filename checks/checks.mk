@@ -34,7 +34,7 @@ DUMP_NETLIST ?= $(CHECK_RESULTS)/7_final.v
 .PHONY: checks check-gating check-vt check-reset check-scan check-power check-util check-gate-activity \
   check-dump-beat check-cases
 
-checks: check-gating check-vt check-reset check-scan check-power check-util check-gate-activity $(CHANGE_CHECKS)
+checks: check-gating check-vt check-reset check-scan check-power check-util check-gate-activity $(CHANGE_CHECKS) $(DERIVATIVE_CHECKS)
 
 check-gating:
 	$(check_run) checks/clock_gating.py $(GATING_NETLIST)

@@ -10,3 +10,6 @@ DERIVATIVE_PATCHES = eco/dump_beat.patch l8/lanes.patch
 # Bench cases for eight lanes, written by the committed generator
 DERIVATIVE_LANES = 8
 DERIVATIVE_CASES = tests/cases/l8
+
+# Own check of release 1.2's change, which the derivative carries
+DERIVATIVE_CHECKS = check-dump-beat

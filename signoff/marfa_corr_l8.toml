@@ -12,6 +12,15 @@ gds = "build/l8/flow/7_final.gds"
 figure = "die_area_um2"
 max = 46105
 
+# Release 1.2's dump beat, zero while dump_tvalid is low, at eight lanes
+[[extra_bench]]
+top = "marfa_corr_tb"
+files = ["tb/marfa_tb_pkg.sv", "tb/axil_master.sv", "tb/sample_source.sv", "tb/dump_sink.sv", "tb/fft_source.sv",
+         "tb/product_checker.sv", "tb/marfa_corr_tb.sv", "eco/tests/dump_beat_monitor.sv"]
+plusargs = ["+test=workload +cases=tests/cases/l8", "+test=idle +cases=tests/cases/l8",
+            "+test=half +cases=tests/cases/l8", "+test=reset_core +cases=tests/cases/l8"]
+timescale = "1ns/1ps"
+
 [[fault]]
 name = "lane_pipe_gate_open"
 patch = "tests/faults/lane_pipe_gate_open.patch"
