@@ -330,3 +330,10 @@ clean:
 # The README's layout picture, a reduced copy of the routed layout's picture
 readme-picture: build/$(SHIPPED_CHANGE)/flow/reports/7_final.png
 	convert $< -resize 640x -colors 64 doc/layout.png
+
+# Each derivative's layout picture, a reduced copy of its routed layout's
+# picture, with the spare islands framed
+.PHONY: derivative-pictures
+derivative-pictures: $(foreach derivative,$(DERIVATIVES),build/$(derivative)/flow/reports/7_final.png)
+	$(foreach derivative,$(DERIVATIVES),convert build/$(derivative)/flow/reports/7_final.png -resize 640x -colors 64 \
+	  doc/layout_$(derivative).png &&) true

@@ -1190,8 +1190,13 @@ east pins.
 
 The spare cells follow the rule of Spare cells: the same island of 15 cells
 and its tie cell, on an even grid of 10 columns by 7 rows, 70 islands and
-1,050 cells. That is about 1.4% of the routed cells, and every row point
-lies within about 18 um of an island.
+1,050 cells. That is 1.41% of the placed standard cells, and every row point
+lies within 17.89 um of an island (run R22). The picture shows the routed
+derivative (run R21) with the islands framed.
+
+.. image:: layout_l8.png
+   :width: 480
+   :alt: routed layout of the eight-lane derivative, run R21, spare islands framed
 
 Scan
 ~~~~
@@ -1208,9 +1213,11 @@ Power grid and drop
 
 The grid is the six-lane block's, with M9 straps every 6.08 um fed over
 their whole length, on a core 10% larger. The extra lanes add about a sixth
-to the power, spread over the band, so the static drop is expected near the
+to the power, spread over the band, so the static drop was expected near the
 six-lane figures (0.47% on VDD and 0.70% on VSS in run R16) scaled by the
-power per unit area, well under the 2% limit.
+power per unit area, well under the 2% limit. The sign-off command measured
+0.48% on VDD and 0.62% on VSS at 73.0 mW (run R22), with the worst node of
+each rail at a clock buffer, as at six lanes.
 
 Timing
 ~~~~~~
@@ -1228,7 +1235,24 @@ inputs on the same macros), the scan hops, and the captures of each dump
 segment, whose gate hangs under its lane's gate.
 
 The derivative's targets are those of the six-lane block, with setup at the
-slow corner at least +20 ps after uncertainty and OCV.
+slow corner at least +20 ps after uncertainty and OCV. At placement the
+setup slack was +46.2 ps on the accumulators, and the broadcast paths kept
++142 to +689 ps (run R21). After routing the sign-off command measured these
+(run R22).
+
+======= ============ ====================
+check   corner       worst slack (R22)
+======= ============ ====================
+setup   slow (SS)    +76.5 ps
+hold    fast (FF)    +10.53 ps
+======= ============ ====================
+
+The worst setup path lies in the multiply's adder. Hold repair adds 4,575
+cells. The macro inputs take 1,339 of them and the dump segments' inputs
+455, against 385 and 399 at six lanes. At eight lanes the clock tree gave no
+macro a chain of buffers of its own, so no macro's clock pin moved ahead of
+its drivers (Timing after routing), and each macro input takes about one
+cell.
 
 Verification
 ------------

@@ -6,6 +6,8 @@ the cause and the fix, is the ``.rst`` file of the same number. Slacks are in
 ps at the slow corner for setup and at the fast corner for hold, after the
 stage named. Area is standard-cell area from synthesis, with 12,383.5 um2 of
 macros (Liberty) on top, and the core of 245.0 by 163.35 um from R02 on.
+Rows marked l8 are the eight-lane derivative ``marfa_corr_l8``, whose core
+is 257.58 by 171.72 um. R20's slack is synthesis's estimate.
 
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 run   commit    stage reached    WNS      TNS   hold   overflow  DRC     area um2         outcome
@@ -50,6 +52,14 @@ R18   c3d6134   whole sign-off,  +46.2    0     +10.4  0         0       7,697 /
 R19   8b97e71   release          +46.2    0     +10.4  0         0       7,697 / 7,689    SIGNOFF PASS with the
                                                                                           release bars for both,
                                                                                           release 1.2.1
+R20   5715169   synthesis, l8    +5.9     0     n/a    n/a       n/a     9,626 (8 lanes)  63,900 cells, plan of
+                                                                                          64,000 stands, outline
+                                                                                          frozen
+R21   5715169   routed, GDS, l8  +72.5    0     +10.8  0         0       9,626            placed +46.2 ps, no path
+                                                                                          work before routing
+R22   5715169   whole sign-off,  +76.5    0     +10.5  0         0       9,626            SIGNOFF PASS for
+                l8                                                                        ``marfa_corr_l8``,
+                                                                                          recorded
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
