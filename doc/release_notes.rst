@@ -10,6 +10,33 @@ signed it off, newest first. The record of each run is in ``runs/`` under the
 title cited here, and the figures of the last recorded whole sign-off are in
 ``runs/signoff.csv``.
 
+``marfa_corr_l8`` 1.0
+---------------------
+
+``marfa_corr_l8`` 1.0 is the first release of the eight-lane, 128-channel
+derivative (*Marfa-CORR specification*, section Eight-lane derivative). It
+is a design of its own, laid out on all layers, beside release 1.2.1 of the
+six-lane block, which it leaves as it was.
+
+* Its RTL is the frozen ``rtl/`` with release 1.2's change and
+  ``l8/lanes.patch`` (``LANES`` = 8), applied by make to a copy in
+  ``build/l8``. Its layout settings (``l8/layout.mk``) hold the frozen
+  outline of 257.580 by 171.720 um and a spare grid of 10 by 7 islands over
+  the six-lane block's settings. Its bench runs read the eight-lane cases in
+  ``tests/cases/l8``.
+* ``signoff/marfa_corr_l8.toml`` signs it off against its locked limits,
+  with a goal on the die area (46,105 um2), the dump beat bench and the three
+  clock gate faults.
+* The plan was reviewed before the layout, and the six findings are 18 to 23
+  of *Marfa-CORR design review*.
+
+Runs: *R20: trial synthesis of the eight-lane derivative* (63,900 cells
+against the planned 64,000), *R21: first layout of the eight-lane
+derivative* (placed at +46.2 ps, routed with no violation), and *R22: whole
+sign-off of the eight-lane derivative, recorded* (SIGNOFF PASS, setup
++76.5 ps, hold +10.53 ps, drop 0.48% and 0.62%, idle 6.4% and half load
+46.2% of 31.5 mW). The README gives the derivative's targets against R22.
+
 Release 1.2.1
 -------------
 
