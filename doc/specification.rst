@@ -1249,10 +1249,10 @@ hold    fast (FF)    +10.53 ps
 
 The worst setup path lies in the multiply's adder. Hold repair adds 4,575
 cells. The macro inputs take 1,339 of them and the dump segments' inputs
-455, against 385 and 399 at six lanes. At eight lanes the clock tree gave no
-macro a chain of buffers of its own, so no macro's clock pin moved ahead of
-its drivers (Timing after routing), and each macro input takes about one
-cell.
+455, against 385 and 399 at six lanes. At eight lanes the clock tree gave
+each macro a leaf buffer of its own on a net that also feeds other sinks, so
+no macro's clock pin moved ahead of its drivers (Timing after routing), and
+each macro input takes about one cell.
 
 Verification
 ------------

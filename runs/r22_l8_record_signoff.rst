@@ -94,9 +94,12 @@ Hold repair
 at six lanes (R15). The macro inputs take 1,339 of them, against 385. At six
 lanes the clock pins of five macros moved up their own buffer chains after
 the tree was built, which the flow does where a macro's clock net has no
-other sink. At eight lanes the tree gave no macro such a chain, so no pin
-moved ("macro clock: 0 tree buffers removed"), and the macro inputs take
-about one cell each, as in release 1.0. The dump segments' inputs take 455
+other sink. At eight lanes the tree gave each macro a leaf buffer of its
+own, but every such buffer hangs on a net that also feeds two to four other
+buffers or a clock gate, read on ``build/l8/flow/4_cts.odb``. The flow never
+moves a macro's pin onto such a net, whose other sinks it would slow, so no
+pin moved ("macro clock: 0 tree buffers removed"), and the macro inputs
+take about one cell each, as in release 1.0. The dump segments' inputs take 455
 (263 on scan hops), against 399. No target bounds the count, and hold is
 met. This is listed as an open item of the derivative.
 
