@@ -13,10 +13,10 @@ title cited here, and the figures of the last recorded whole sign-off are in
 ``marfa_corr_l8`` 1.0
 ---------------------
 
-``marfa_corr_l8`` 1.0 is the first release of the eight-lane, 128-channel
-derivative (*Marfa-CORR specification*, section Eight-lane derivative). It
-is a design of its own, laid out on all layers, beside release 1.2.1 of the
-six-lane block, which it leaves as it was.
+``marfa_corr_l8`` 1.0 is commit ``33dfad5``, the first release of the
+eight-lane, 128-channel derivative (*Marfa-CORR specification*, section
+Eight-lane derivative). It is a design of its own, laid out on all layers,
+beside release 1.2.1 of the six-lane block, which it leaves as it was.
 
 * Its RTL is the frozen ``rtl/`` with release 1.2's change and
   ``l8/lanes.patch`` (``LANES`` = 8), applied by make to a copy in
@@ -36,6 +36,15 @@ derivative* (placed at +46.2 ps, routed with no violation), and *R22: whole
 sign-off of the eight-lane derivative, recorded* (SIGNOFF PASS, setup
 +76.5 ps, hold +10.53 ps, drop 0.48% and 0.62%, idle 6.4% and half load
 46.2% of 31.5 mW). The README gives the derivative's targets against R22.
+
+*R23: release of marfa_corr_l8 1.0, with release 1.2.1* exported commit
+``33dfad5`` with ``git archive`` into an empty folder and ran ``make signoff
+SIGNOFF_ARGS=--release`` there. It gave SIGNOFF PASS with the release bars
+for the frozen design, the change and the derivative, with nothing open,
+each record check 19 of 19, and every own check of every level passed. The
+frozen design's database and the change's stream had the MD5s of release
+1.2.1, and the derivative's database that of R22. Its open items are listed
+in the README.
 
 Release 1.2.1
 -------------

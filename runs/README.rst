@@ -60,6 +60,10 @@ R21   5715169   routed, GDS, l8  +72.5    0     +10.8  0         0       9,626  
 R22   5715169   whole sign-off,  +76.5    0     +10.5  0         0       9,626            SIGNOFF PASS for
                 l8                                                                        ``marfa_corr_l8``,
                                                                                           recorded
+R23   33dfad5   release, plain   +76.5    0     +10.5  0         0       9,626 / 7,697 /  SIGNOFF PASS with the
+                export, every                                            7,689            release bars for all
+                level                                                                     three levels,
+                                                                                          ``marfa_corr_l8`` 1.0
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
