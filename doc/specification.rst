@@ -889,12 +889,19 @@ Lane count
 came nearest the planned 50,000 cells. The other values are given in *R01:
 trial synthesis and the lane count*.
 
-========= ======== ==================================
-``LANES`` cells    note
-========= ======== ==================================
-8         63,671   the plan's value
-6         50,783   nearest 50,000, chosen
-========= ======== ==================================
+The derivative's column gives the trial synthesis of ``marfa_corr_l8``,
+the frozen RTL with release 1.2's change at eight lanes (*R20: trial
+synthesis of the eight-lane derivative*).
+
+========= ======== ==================== ==========================================
+``LANES`` cells    cells,               note
+          (R01)    ``marfa_corr_l8``
+                   (R20)
+========= ======== ==================== ==========================================
+8         63,671   63,900               the plan's value, and the derivative's
+                                        (planned 64,000, Eight-lane derivative)
+6         50,783   n/a                  nearest 50,000, chosen for ``marfa_corr``
+========= ======== ==================== ==========================================
 
 Synthesis of the change's patched RTL, at the slow corner, gives these
 totals (run R16). The routed block keeps the netlist that the frozen design
