@@ -9,7 +9,9 @@ so the bank tracks 96 channels, each with eight delay taps. Beside the
 tracking path it multiplies forward-FFT bins by stored replica spectra for
 acquisition and streams the products to the inverse FFT. The block is flat,
 runs on one clock at 941 ps (1.0625 GHz) on ASAP7, and contains nine SRAM
-macros and about 51,000 cells.
+macros and about 51,000 cells. The eight-lane derivative ``marfa_corr_l8``,
+with 128 channels in an outline of its own, is described under Eight-lane
+derivative.
 
 What you see at the ports and registers, the memory words and the outcome of
 requests that meet on one resource are specified in *Marfa-CORR interface*,
