@@ -1165,8 +1165,8 @@ die area                             46,104.9 um2
 ==================================== ======================
 
 The core is 636 rows tall, the nearest whole row to the 53% size, and 1.5
-times that wide, which is a whole number of sites. The sign-off
-configuration holds the die area to 46,105 um2.
+times that wide, which is a whole number of sites. The derivative's
+locked limits hold the die area to 46,105 um2.
 
 Floorplan
 ~~~~~~~~~

@@ -95,3 +95,9 @@ macro_mw.fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_replay_cycles"
 max = 107520
+
+# outline frozen with the derivative's RTL: core 257.580 x 171.720 um
+# (1.5 to 1, 53%) inside a 2.16 um margin, so the die is 261.900 x 176.040 um
+[[goal]]
+figure = "die_area_um2"
+max = 46105

@@ -6,11 +6,11 @@ synth = "build/l8/flow/1_synth.v"
 def = "build/l8/flow/7_final.def"
 gds = "build/l8/flow/7_final.gds"
 
-# Outline frozen with the derivative's RTL: core 257.580 x 171.720 um
-# (1.5 to 1, 53%) inside a 2.16 um margin, so the die is 261.900 x 176.040 um
-[[goal]]
-figure = "die_area_um2"
-max = 46105
+# The die-area goal of the derivative (at most 46,105 um2) stands in its
+# locked limits. It was derived from the outline frozen with the
+# derivative's RTL: core 257.580 x 171.720 um (1.5 to 1, 53%) inside a
+# 2.16 um margin, so the die is 261.900 x 176.040 um (specification,
+# section Eight-lane derivative).
 
 # Release 1.2's dump beat, zero while dump_tvalid is low, at eight lanes
 [[extra_bench]]
