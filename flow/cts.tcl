@@ -40,8 +40,11 @@ puts "clock tree built at [expr {[clock seconds] - $start}] s"
 # arrival at the buffer's input lies at most MACRO_CLOCK_ADVANCE (ps, slow
 # corner) ahead of the macro's, and the buffers that it passes are removed.
 # The pin never joins a net that drives other sinks, whose latency it would
-# change.
-if {$::env(MACRO_CLOCK_ADVANCE) > 0} {
+# change. With MACRO_CLOCK_BRANCH set, each macro takes a branch of its own
+# instead (flow/macro_branch.tcl).
+if {$::env(MACRO_CLOCK_BRANCH) ne ""} {
+  source flow/macro_branch.tcl
+} elseif {$::env(MACRO_CLOCK_ADVANCE) > 0} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   estimate_parasitics -placement

@@ -28,3 +28,8 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 # slow corner, and the name of their clock pin
 export MACRO_CLOCK_ADVANCE = 70
 export MACRO_CLOCK_PIN = clk
+
+# Master of a clock branch of its own for each macro, or empty to keep the
+# tree's buffers, and its delay estimate in ps at the slow corner
+export MACRO_CLOCK_BRANCH =
+export MACRO_CLOCK_BRANCH_DELAY = 20
