@@ -37,6 +37,13 @@ frozen_check = test "$(NUM_CORES)" = "$(FROZEN_THREADS)" || \
   md5="$$(md5sum < $(1) | cut -d' ' -f1)"; test "$$md5" = "$(2)" || \
     { echo "frozen: $(1) has MD5 $$md5, not the signed-off $(2): the frozen design has changed"; exit 1; }
 
+# A released derivative (DERIVATIVE_DB_MD5 in its settings) is guarded in the
+# same way, at the same thread count
+released_check = test "$(NUM_CORES)" = "$(FROZEN_THREADS)" || \
+    { echo "$(LEVEL): $(1) repeats only at $(FROZEN_THREADS) threads, not at $(NUM_CORES)"; exit 1; }; \
+  md5="$$(md5sum < $(1) | cut -d' ' -f1)"; test "$$md5" = "$(2)" || \
+    { echo "$(LEVEL): $(1) has MD5 $$md5, not the released $(2): the released design has changed"; exit 1; }
+
 # Stages of the frozen design
 ifeq ($(CHANGE),)
 
@@ -73,7 +80,8 @@ floorplan-check: $(RESULTS_DIR)/3_place.def
 	python3 checks/floorplan.py --floorplan $(RESULTS_DIR)/2_floorplan.def --placed $(RESULTS_DIR)/3_place.def
 
 # Clock tree
-CTS_SCRIPTS = flow/load.tcl flow/cts.tcl flow/clock_report.tcl flow/settings/platform.mk flow/settings/cts.mk tools/tools.mk \
+CTS_SCRIPTS = flow/load.tcl flow/cts.tcl flow/macro_branch.tcl flow/clock_report.tcl flow/settings/platform.mk \
+              flow/settings/cts.mk tools/tools.mk \
               tools/tools.mk $(DERIVATIVE_SETTINGS)
 CTS_INPUTS = $(RESULTS_DIR)/3_place.odb $(SDC_FILES) $(CTS_SCRIPTS)
 CTS_OUTPUTS = $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.def
@@ -154,6 +162,8 @@ final: $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.gds $(REPORTS_DIR)/7_fi
 	@! grep -H "^fault" $(REPORTS_DIR)/7_final.rpt
 	$(if $(LEVEL),,@$(call frozen_check,$(RESULTS_DIR)/7_final.odb,$(FROZEN_DB_MD5)))
 	$(if $(LEVEL),,@echo "final: $(RESULTS_DIR)/7_final.odb is the signed-off frozen design (MD5 $(FROZEN_DB_MD5))")
+	$(if $(DERIVATIVE_DB_MD5),@$(call released_check,$(RESULTS_DIR)/7_final.odb,$(DERIVATIVE_DB_MD5)))
+	$(if $(DERIVATIVE_DB_MD5),@echo "final: $(RESULTS_DIR)/7_final.odb is the released $(LEVEL) (MD5 $(DERIVATIVE_DB_MD5))")
 
 $(FINAL_OUTPUTS) &: $(FINAL_INPUTS)
 	$(call run_stage,$(RESULTS_DIR)/7_final.inputs,$(FINAL_INPUTS),$(FINAL_OUTPUTS),flow/final.tcl,$(LOG_DIR)/7_final.log)
@@ -195,7 +205,7 @@ $(VIEW_SDC_DIR)/common.sdc: constraints/common.sdc
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEW_SDC_DIR)/func.sdc: constraints/func.sdc $(VIEW_SDC_DIR)/common.sdc
+$(VIEW_SDC_DIR)/func.sdc: $(FUNC_SDC) $(VIEW_SDC_DIR)/common.sdc
 	sed 's|constraints/common.sdc|$(VIEW_SDC_DIR)/common.sdc|' $< > $@
 
 # One extraction serves both corners, since the platform's rules hold one
@@ -209,9 +219,13 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib: $(VIEW_INPUTS) $(VIEW_SDC_DIR)/func.sdc $(VI
 $(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib: $(VIEW_INPUTS) $(VIEW_SDC_DIR)/func.sdc $(VIEWS_DIR)/$(DESIGN_NAME).spef
 	$(call view_run,timing,fast,ff,$(VIEW_SDC_DIR)/func.sdc)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc constraints/common.sdc $(VIEW_INPUTS)
+$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc: $(FUNC_SDC) constraints/common.sdc $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
-	$(call view_run,constraints,slow,$*,$<)
+	$(call view_run,constraints,slow,func,$<)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc: constraints/shift.sdc constraints/common.sdc $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	$(call view_run,constraints,slow,shift,$<)
 
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)

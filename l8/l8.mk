@@ -11,5 +11,10 @@ DERIVATIVE_PATCHES = eco/dump_beat.patch l8/lanes.patch
 DERIVATIVE_LANES = 8
 DERIVATIVE_CASES = tests/cases/l8
 
-# Own check of release 1.2's change, which the derivative carries
-DERIVATIVE_CHECKS = check-dump-beat
+# Own checks: release 1.2's change, which the derivative carries, and the
+# replay limit with a dump sink at one beat in 12 cycles
+DERIVATIVE_CHECKS = check-dump-beat check-sink-rate
+
+# Routed database of release 1.0 (R21 to R23), which make final must give
+# again at 8 threads
+DERIVATIVE_DB_MD5 = c6b4599936dffb8ffb0c8e36202b9284
