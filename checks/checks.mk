@@ -25,14 +25,14 @@ POWER_NETLIST ?= $(CHECK_RESULTS)/7_final.v
 POWER_SPEF ?= $(FINAL_SOURCE_SPEF)
 POWER_DEF ?= $(CHECK_RESULTS)/7_final.def
 POWER_REPORT ?= $(CHECK_RESULTS)/reports/power_loads.rpt
-POWER_SDC ?= constraints/func.sdc
+POWER_SDC ?= $(SDC_FILE)
 # The floorplan and placement of a metal-only change are those of its base
 UTIL_RESULTS ?= $(or $(CHANGE_BASE),$(CHECK_RESULTS))
 UTIL_DEFS ?= $(UTIL_RESULTS)/2_floorplan.def $(UTIL_RESULTS)/3_place.def
 DUMP_NETLIST ?= $(CHECK_RESULTS)/7_final.v
 
 .PHONY: checks check-gating check-vt check-reset check-scan check-power check-util check-gate-activity \
-  check-dump-beat check-cases
+  check-dump-beat check-cases check-pins check-pins-lef check-sink-rate
 
 checks: check-gating check-vt check-reset check-scan check-power check-util check-gate-activity $(CHANGE_CHECKS) $(DERIVATIVE_CHECKS)
 
@@ -53,19 +53,41 @@ check-scan:
 # Wires come from the SPEF when it exists, else from the placed DEF
 check-power:
 	$(check_run) checks/power.py $(POWER_NETLIST) --files $(RTL_LIST) --spef $(POWER_SPEF) --def $(POWER_DEF) --sdc $(POWER_SDC) \
-	  --report $(POWER_REPORT)
+	  --period $(CLOCK_PERIOD_NS) $(if $(POWER_FULL_LOAD_MAX),--full-load-max $(POWER_FULL_LOAD_MAX)) --report $(POWER_REPORT)
 
 check-util:
 	$(check_run) checks/utilization.py $(UTIL_DEFS)
 
 # The RTL with a monitor bound to every clock gate
 check-gate-activity:
-	$(check_run) checks/gate_activity.py --files $(RTL_LIST)
+	$(check_run) checks/gate_activity.py --files $(RTL_LIST) --period $(CLOCK_PERIOD_NS)
 
 # A derivative's committed bench cases against a fresh write by the generator
 check-cases:
 	$(if $(DERIVATIVE_CASES),,@echo "check-cases: the level has no cases of its own"; exit 1)
 	$(check_run) checks/cases.py --lanes $(DERIVATIVE_LANES) --cases $(DERIVATIVE_CASES)
+
+# The workload run with the dump sink taking one beat in SINK_PERIOD cycles,
+# at every phase of the sink's pattern
+SINK_PERIOD ?= 12
+check-sink-rate:
+	$(check_run) checks/sink_rate.py --files $(RTL_LIST) --sink-period $(SINK_PERIOD) --every-phase \
+	  $(if $(DERIVATIVE_LANES),--lanes $(DERIVATIVE_LANES))
+
+# Outline and pin map against release 1.2.1: the placed DEF against the
+# frozen design's, and for sign-off the hand-off abstract against the
+# release's. A metal-only change has no placement of its own, so its final
+# DEF is read.
+PINS_DEF ?= $(CHECK_RESULTS)/$(if $(CHANGE),7_final.def,3_place.def)
+PINS_DEF_REFERENCE ?= build/flow/3_place.def
+PINS_LEF ?= $(VIEWS_DIR)/marfa_corr.lef
+PINS_LEF_REFERENCE ?= build/views/marfa_corr.lef
+
+check-pins:
+	$(check_run) checks/pins.py $(PINS_DEF) --reference $(PINS_DEF_REFERENCE)
+
+check-pins-lef:
+	$(check_run) checks/pins.py $(PINS_LEF) --reference $(PINS_LEF_REFERENCE)
 
 # The RTL and its mutants, then the final netlist unless DUMP_NETLIST is empty
 check-dump-beat:

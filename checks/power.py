@@ -141,6 +141,8 @@ def main():
     parser.add_argument("--files", default="rtl/files.f", help="RTL file list for the power windows (default rtl/files.f)")
     parser.add_argument("--corner", default="typical", choices=sorted(kit.CORNERS))
     parser.add_argument("--period", type=float, default=0.941, help="clock period in ns")
+    parser.add_argument("--full-load-max", type=float, help="most standard-cell power at full load in mW, "
+                        "where a level has such a budget")
     parser.add_argument("--bench-top", default="marfa_corr_tb")
     parser.add_argument("--instance", default="dut", help="the design's instance in the bench")
     parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs for every run")
@@ -295,7 +297,11 @@ def main():
         if limit is not None:
             passed = passed and share <= limit
             figures.append(f"{run} {share:.1f}% (limit {limit:g}%)")
-    figure = (f"{', '.join(figures)} of full load {full:.3f} mW, standard cells only, "
+    full_text = f"full load {full:.3f} mW"
+    if arguments.full_load_max is not None:
+        passed = passed and full <= arguments.full_load_max
+        full_text += f" (limit {arguments.full_load_max:g} mW)"
+    figure = (f"{', '.join(figures)} of {full_text}, standard cells only, "
               f"{arguments.corner} corner, loads from {wire_text}; activity of the bench runs "
               + ", ".join(f"test={tests[run]} {results[run][0]} to {results[run][1]} ns" for run, _ in LOADS))
 
@@ -318,7 +324,7 @@ def main():
                f"Each activity file was made from the simulator's net file beside it, over the window, with "
                f"+period_ns={arguments.period}."]
     verdict = (f"{CHECK} {'PASS' if passed else 'FAIL'}: "
-               + ", ".join(figures) + f" of full load {full:.3f} mW")
+               + ", ".join(figures) + f" of {full_text}")
     try:
         write_report(arguments.report, rows, heading, verdict)
     except OSError as error:
