@@ -6,7 +6,6 @@ SHELL = /bin/bash
 .DEFAULT_GOAL = synth
 
 export DESIGN_NAME = marfa_corr
-export SDC_FILE = constraints/func.sdc
 export NUM_CORES = 8
 
 # Metal-only changes on the frozen design, in order: CHANGE is empty for the
@@ -18,13 +17,17 @@ SHIPPED_CHANGE = $(lastword $(CHANGES))
 
 # Derivatives: designs of their own, laid out on all layers from the frozen
 # RTL with release 1.2's change and patches of their own. DERIVATIVE is empty
-# for the frozen design and its changes, else a derivative's name (l8), whose
-# patches and cases stand in NAME/NAME.mk, whose layout settings stand in
-# NAME/layout.mk, and whose build folder is build/NAME.
+# for the frozen design and its changes, else a derivative's name (l8, the
+# eight-lane bank, or 1g25, the 1.25 GHz grade), whose patches, cases and
+# clock stand in NAME/NAME.mk, whose layout settings stand in NAME/layout.mk,
+# and whose build folder is build/NAME.
 DERIVATIVE ?=
-DERIVATIVES = l8
+DERIVATIVES = l8 1g25
 ifneq ($(and $(CHANGE),$(DERIVATIVE)),)
 $(error CHANGE and DERIVATIVE exclude each other: a derivative has no metal-only change yet)
+endif
+ifneq ($(DERIVATIVE),)
+include $(DERIVATIVE)/$(DERIVATIVE).mk
 endif
 DERIVATIVE_SETTINGS = $(if $(DERIVATIVE),$(DERIVATIVE)/layout.mk)
 LEVEL = $(CHANGE)$(DERIVATIVE)
@@ -45,7 +48,16 @@ include eco/$(CHANGE).mk
 endif
 
 RTL_FILES = $(patsubst rtl/%,$(dir $(RTL_LIST))%,$(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' rtl/files.f))
-SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+
+# Core clock period in functional mode. A derivative with a clock of its own
+# (DERIVATIVE_PERIOD_PS) reads a copy of the functional mode's constraints
+# with that period, made with the RTL copy; the budgets, as shares of the
+# period, follow it. Scan shift and the shared settings are the frozen ones.
+CLOCK_PERIOD_PS = $(or $(DERIVATIVE_PERIOD_PS),941)
+CLOCK_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CLOCK_PERIOD_PS) / 1000 }')
+FUNC_SDC = $(if $(DERIVATIVE_PERIOD_PS),$(BUILD_DIR)/constraints/func.sdc,constraints/func.sdc)
+export SDC_FILE = $(FUNC_SDC)
+SDC_FILES = $(FUNC_SDC) constraints/shift.sdc constraints/common.sdc
 
 include tools/tools.mk
 
@@ -54,10 +66,9 @@ ifneq ($(FLOW_INCLUDE),)
 include $(FLOW_INCLUDE)
 endif
 
-# A derivative's patches and cases, and its layout settings after the
-# frozen design's, which they replace
+# A derivative's layout settings after the frozen design's, which they
+# replace
 ifneq ($(DERIVATIVE),)
-include $(DERIVATIVE)/$(DERIVATIVE).mk
 include $(DERIVATIVE_SETTINGS)
 endif
 
@@ -91,6 +102,7 @@ record = $(call content_hash,$(2),$(3)) > $(1)
 ifneq ($(LEVEL),)
 ifeq ($(dry_run),)
 RTL_COPY_STATUS := $(shell python3 eco/copy_rtl.py --out $(BUILD_DIR) $(if $(DERIVATIVE_CASES),--cases $(DERIVATIVE_CASES)) \
+                     $(if $(DERIVATIVE_PERIOD_PS),--period-ps $(DERIVATIVE_PERIOD_PS)) \
                      $(CHANGE_PATCHES) $(DERIVATIVE_PATCHES) >&2 || echo failed)
 ifneq ($(RTL_COPY_STATUS),)
 $(error $(LEVEL): the RTL copy could not be made)
@@ -244,14 +256,14 @@ $(RESULTS_DIR)/early.pass: $(EARLY_INPUTS)
 
 # Testbench, every run in the simulator, one after another
 BENCH_TOP = marfa_corr_tb
-BENCH_PLUSARGS = $(if $(DERIVATIVE_CASES),+cases=$(DERIVATIVE_CASES))
+BENCH_PLUSARGS = $(if $(DERIVATIVE_CASES),+cases=$(DERIVATIVE_CASES)) $(if $(DERIVATIVE_PERIOD_PS),+period_ns=$(CLOCK_PERIOD_NS))
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 bench:
 	@mkdir -p $(BUILD_DIR)/bench
 	@for run in $(BENCH_RUNS); do \
 	  echo "bench run $$run"; \
-	  $(SIM) --top $(BENCH_TOP) -f $(RTL_LIST) $(wildcard tb/models/*.v) -f tb/files.f +test=$$run $(BENCH_PLUSARGS) +period_ns=0.941 \
+	  $(SIM) --top $(BENCH_TOP) -f $(RTL_LIST) $(wildcard tb/models/*.v) -f tb/files.f +test=$$run $(BENCH_PLUSARGS) +period_ns=$(CLOCK_PERIOD_NS) \
 	    > $(BUILD_DIR)/bench/$$run.log 2>&1; \
 	  tail -1 $(BUILD_DIR)/bench/$$run.log; \
 	  tail -1 $(BUILD_DIR)/bench/$$run.log | grep -qx 'BENCH PASS' || exit 1; \

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""RTL copy of a metal-only change or of a derivative"""
+"""RTL copy of a metal-only change or of a derivative, with the constraints of a derivative's own clock"""
 
 import argparse
 import filecmp
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -27,12 +28,31 @@ def replace_if_changed(source, target):
     return True
 
 
+def constraints_at(period_ps, out):
+    """The functional mode's constraints with the core clock at period_ps, and the lines that name it"""
+    with open(os.path.join("constraints", "func.sdc")) as sdc:
+        text = sdc.read()
+    rules = [(r"^set period 941$", f"set period {period_ps}"),
+             (r"^# Core clock, 1\.0625 GHz$", f"# Core clock, {1000.0 / period_ps:g} GHz"),
+             (r"^# AXI4-Lite, half of its own 1,882 ps period$",
+              f"# AXI4-Lite, half of its own {2 * period_ps:,} ps period")]
+    for pattern, line in rules:
+        text, count = re.subn(pattern, line, text, flags=re.MULTILINE)
+        if count != 1:
+            fail(f"constraints/func.sdc has {count} lines like '{pattern}', not one")
+    header = (f"# Written by eco/copy_rtl.py from constraints/func.sdc for {out}, with the\n"
+              f"# core clock at {period_ps} ps; the budgets are shares of the period.\n")
+    return header + text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copy rtl/ under a build folder and apply a change's patches to it")
     parser.add_argument("--out", required=True, help="build folder of the change, such as build/eco1")
     parser.add_argument("--design", default="design.json", help="design description to rewrite for the copy")
     parser.add_argument("--cases", help="folder of bench cases for the copy, which every bench run reads "
                         "through the bench's cases plusarg in place of tests/cases")
+    parser.add_argument("--period-ps", type=int, help="core clock period of the copy in ps, for which "
+                        "OUT/constraints/func.sdc is written and which the design description and its bench runs take")
     parser.add_argument("patches", nargs="+", help="patches for patch -p1, applied in this order")
     arguments = parser.parse_args()
     os.chdir(ROOT)
@@ -69,6 +89,19 @@ def main():
             bench = design["bench"]
             bench["data"] = [cases if path == "tests/cases" else path for path in bench["data"]]
             bench["plusargs"] = [f"{plusargs} +cases={cases}" for plusargs in bench["plusargs"]]
+        if arguments.period_ps:
+            period_ns = round(arguments.period_ps / 1000.0, 3)
+            func_sdc = os.path.join(out, "constraints", "func.sdc")
+            for clock in design["clocks"]:
+                clock["period_ns"] = period_ns
+                clock["target_ns"] = period_ns
+            design["bench"]["plusargs"] = [f"{plusargs} +period_ns={period_ns:.3f}"
+                                           for plusargs in design["bench"]["plusargs"]]
+            design["flow"]["sdc"] = [func_sdc if path == "constraints/func.sdc" else path
+                                     for path in design["flow"]["sdc"]]
+            os.makedirs(os.path.join(scratch, "constraints"))
+            with open(os.path.join(scratch, "constraints", "func.sdc"), "w") as sdc:
+                sdc.write(constraints_at(arguments.period_ps, out))
         with open(os.path.join(scratch, "design.json"), "w") as description:
             json.dump(design, description, indent=2)
             description.write("\n")
@@ -80,6 +113,9 @@ def main():
                 changed.append(f"rtl/{name}")
         if replace_if_changed(os.path.join(scratch, "design.json"), os.path.join(out, "design.json")):
             changed.append("design.json")
+        if arguments.period_ps and replace_if_changed(os.path.join(scratch, "constraints", "func.sdc"),
+                                                      os.path.join(out, "constraints", "func.sdc")):
+            changed.append("constraints/func.sdc")
         stale = sorted(set(os.listdir(os.path.join(out, "rtl"))) - set(os.listdir(os.path.join(scratch, "rtl"))))
         for name in stale:
             os.remove(os.path.join(out, "rtl", name))

@@ -1,14 +1,6 @@
-# Marfa-CORR: modes, macros and exceptions of the frozen design and of every change on it
+# Marfa-CORR: macros and exceptions of every level
 
 patience = 3
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,4 +1,5 @@
-include = ["signoff/marfa_corr.limits.toml", "signoff/marfa_corr.common.toml"]
+include = ["signoff/marfa_corr.limits.toml", "signoff/marfa_corr.common.toml",
+           "signoff/marfa_corr.modes.toml"]
 design = "build/eco1/design.json"
 
 [files]

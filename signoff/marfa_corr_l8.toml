@@ -1,4 +1,5 @@
-include = ["signoff/marfa_corr_l8.limits.toml", "signoff/marfa_corr.common.toml"]
+include = ["signoff/marfa_corr_l8.limits.toml", "signoff/marfa_corr.common.toml",
+           "signoff/marfa_corr.modes.toml"]
 design = "build/l8/design.json"
 
 [files]
