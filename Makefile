@@ -288,7 +288,7 @@ function:
 # the views and, for a change, the check of the change description, or for a
 # derivative, the check of its bench cases.
 # Both parts always run, and the target fails if either failed.
-LEVEL_CHECKS = checks spare-report $(if $(LEVEL),views-check) $(if $(CHANGE),eco-check) $(if $(DERIVATIVE),check-cases)
+LEVEL_CHECKS = checks spare-report $(if $(LEVEL),views-check) $(if $(CHANGE),eco-check) $(if $(DERIVATIVE_CASES),check-cases)
 .PHONY: signoff-level
 signoff-level: synth final $(if $(LEVEL),views)
 	@mkdir -p build/signoff
