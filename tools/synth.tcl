@@ -51,7 +51,9 @@ set_thread_count $::env(SYNTH_THREADS)
 set_layout_estimate -figures {derate 0.05}
 
 # Constrain by the functional mode
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# A copy of the constraints outside constraints/ (a derivative's own clock)
+# still sources the shared file from there, which takes a read folder.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $::env(SYNTH_SDC)
 
 # Build, keeping the inner stages for the equivalence check
 file delete -force $stages
