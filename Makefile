@@ -275,10 +275,13 @@ bench:
 # DERIVATIVE_FUNCTION_CHECKS can narrow them.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 DERIVATIVE_FUNCTION_CHECKS ?= $(FUNCTION_CHECKS)
-function:
+.PHONY: function-level
+function-level:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_$(SIGNOFF_NAME)
-	$(if $(LEVEL),,$(foreach change,$(CHANGES),$(MAKE) --no-print-directory function CHANGE=$(change) &&) true)
-	$(if $(LEVEL),,$(foreach derivative,$(DERIVATIVES),$(MAKE) --no-print-directory function DERIVATIVE=$(derivative) \
+
+function: function-level
+	$(if $(LEVEL),,$(foreach change,$(CHANGES),$(MAKE) --no-print-directory function-level CHANGE=$(change) &&) true)
+	$(if $(LEVEL),,$(foreach derivative,$(DERIVATIVES),$(MAKE) --no-print-directory function-level DERIVATIVE=$(derivative) \
 	  FUNCTION_CHECKS=$(DERIVATIVE_FUNCTION_CHECKS) &&) true)
 
 # Sign-off of one level, the frozen design, a change or a derivative: its
@@ -286,26 +289,55 @@ function:
 # views), the sign-off command on every check, then the own checks that apply
 # to it: those on the final design, the spare cell report, the read-back of
 # the views and, for a change, the check of the change description, or for a
-# derivative, the check of its bench cases.
+# derivative, the check of its bench cases and those its settings add.
 # Both parts always run, and the target fails if either failed.
 LEVEL_CHECKS = checks spare-report $(if $(LEVEL),views-check) $(if $(CHANGE),eco-check) $(if $(DERIVATIVE_CASES),check-cases)
-.PHONY: signoff-level
-signoff-level: synth final $(if $(LEVEL),views)
+.PHONY: signoff-level level-build level-signoff level-checks
+level-build: synth final $(if $(LEVEL),views)
+
+level-signoff:
 	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(SIGNOFF_NAME).log
+
+level-checks:
+	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory -k $(LEVEL_CHECKS) 2>&1 | tee build/signoff/$(SIGNOFF_NAME)_checks.log
+
+signoff-level: level-build
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(SIGNOFF_NAME).log || status=1; \
-	$(MAKE) --no-print-directory -k $(LEVEL_CHECKS) 2>&1 | tee build/signoff/$(SIGNOFF_NAME)_checks.log || status=1; \
+	$(MAKE) --no-print-directory level-signoff || status=1; \
+	$(MAKE) --no-print-directory level-checks || status=1; \
 	exit $$status
 
-# Whole sign-off: the frozen design, then each change on it, then each
-# derivative, one after the other. Every level runs, and the target fails if
-# any failed.
+# Whole sign-off of every level: the frozen design, each change on it, and
+# each derivative.
+# First the builds, in two streams side by side at their pinned thread
+# count: the frozen design and then each change, and each derivative in
+# turn. Then the sign-off command on one level at a time, in the same order,
+# with each level's own checks beside the next level's sign-off. Every level
+# runs, and the target fails if any part failed. Each part writes its log
+# under build/signoff.
+LEVEL_ARGUMENTS = "" $(addprefix CHANGE=,$(CHANGES)) $(addprefix DERIVATIVE=,$(DERIVATIVES))
+LEVEL_NAMES = $(DESIGN_NAME) $(addprefix $(DESIGN_NAME)_,$(CHANGES) $(DERIVATIVES))
 ifeq ($(LEVEL),)
 signoff:
+	@mkdir -p build/signoff
 	status=0; \
-	$(MAKE) --no-print-directory signoff-level || status=1; \
-	for change in $(CHANGES); do $(MAKE) --no-print-directory signoff-level CHANGE=$$change || status=1; done; \
-	for derivative in $(DERIVATIVES); do $(MAKE) --no-print-directory signoff-level DERIVATIVE=$$derivative || status=1; done; \
+	{ $(MAKE) --no-print-directory level-build && \
+	  for change in $(CHANGES); do $(MAKE) --no-print-directory level-build CHANGE=$$change || exit 1; done; \
+	} > build/signoff/build_frozen.log 2>&1 & frozen=$$!; \
+	{ for derivative in $(DERIVATIVES); do $(MAKE) --no-print-directory level-build DERIVATIVE=$$derivative || exit 1; done; \
+	} > build/signoff/build_derivatives.log 2>&1 & derivatives=$$!; \
+	wait $$frozen || status=1; tail -5 build/signoff/build_frozen.log; \
+	wait $$derivatives || status=1; tail -5 build/signoff/build_derivatives.log; \
+	test $$status = 0 || { echo "signoff: a build failed, see build/signoff/build_*.log"; exit 1; }; \
+	checks=""; \
+	for level in $(LEVEL_ARGUMENTS); do \
+	  $(MAKE) --no-print-directory level-signoff $$level || status=1; \
+	  $(MAKE) --no-print-directory level-checks $$level > /dev/null 2>&1 & checks="$$checks $$!"; \
+	done; \
+	for job in $$checks; do wait $$job || status=1; done; \
+	for log in $(foreach name,$(LEVEL_NAMES),build/signoff/$(name)_checks.log); do echo "== $$log"; cat $$log; done; \
 	exit $$status
 else
 signoff: signoff-level
@@ -326,15 +358,38 @@ release:
 	@echo "release: commit $$(git -C $(RELEASE_DIR) rev-parse --short HEAD)" | tee build/release.log
 	$(MAKE) -C $(RELEASE_DIR) signoff SIGNOFF_ARGS=--release 2>&1 | tee -a build/release.log
 
-# What CI runs: the function checks of every level, then the flow through
+# What CI runs, in two streams side by side: the function checks of the
+# frozen design and its changes, then the frozen design's flow through
 # placement, the placed netlist's equivalence, the early sign-off and the
-# floorplan check of the frozen design, and the check of the cases, the
-# placement, early sign-off and floorplan check of each derivative. A
-# derivative's function checks leave coverage out in CI, to keep CI short.
-ci: DERIVATIVE_FUNCTION_CHECKS = lock,design,bench,mutants
-ci: function place equiv-place early floorplan-check
-	$(if $(LEVEL),,$(foreach derivative,$(DERIVATIVES),\
-	  $(MAKE) --no-print-directory check-cases place early floorplan-check DERIVATIVE=$(derivative) &&) true)
+# floorplan check; and for each derivative in turn its function checks
+# without coverage, its own CI checks (DERIVATIVE_CI_CHECKS), placement,
+# early sign-off and floorplan check. Then each derivative's checks against
+# the frozen placement (DERIVATIVE_CI_AFTER). Each stream writes its log
+# under build/, printed when the stream ends.
+.PHONY: ci-frozen ci-derivatives ci-derivative ci-after
+# The libraries are unpacked first, since both streams read them.
+ci: | $(LIBS)
+	@mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory ci-frozen > build/ci_frozen.log 2>&1 & frozen=$$!; \
+	$(MAKE) --no-print-directory ci-derivatives > build/ci_derivatives.log 2>&1 & derivatives=$$!; \
+	wait $$frozen || status=1; cat build/ci_frozen.log; \
+	wait $$derivatives || status=1; cat build/ci_derivatives.log; \
+	exit $$status
+	$(foreach derivative,$(DERIVATIVES),$(MAKE) --no-print-directory ci-after DERIVATIVE=$(derivative) &&) true
+
+ci-frozen:
+	$(MAKE) --no-print-directory function-level
+	$(foreach change,$(CHANGES),$(MAKE) --no-print-directory function-level CHANGE=$(change) &&) true
+	$(MAKE) --no-print-directory place equiv-place early floorplan-check
+
+ci-derivatives:
+	$(foreach derivative,$(DERIVATIVES),$(MAKE) --no-print-directory function-level DERIVATIVE=$(derivative) \
+	  FUNCTION_CHECKS=lock,design,bench,mutants && $(MAKE) --no-print-directory ci-derivative DERIVATIVE=$(derivative) &&) true
+
+ci-derivative: $(DERIVATIVE_CI_CHECKS) place early floorplan-check
+
+ci-after: $(DERIVATIVE_CI_AFTER)
 
 clean:
 	rm -rf $(RESULTS_DIR) $(BUILD_DIR)/syn $(BUILD_DIR)/bench $(VIEWS_DIR) $(if $(LEVEL),,$(addprefix build/,$(CHANGES) $(DERIVATIVES)))

@@ -19,3 +19,6 @@ DERIVATIVE_CHECKS = check-dump-beat check-pins-lef
 # Standard-cell power at full load, typical corner: release 1.2.1's
 # 25.16 mW scaled by the clock ratio (941 to 800 ps), plus 10%
 POWER_FULL_LOAD_MAX = 32.5
+
+# CI: the placed pins and outline against the frozen placement
+DERIVATIVE_CI_AFTER = check-pins

@@ -48,6 +48,7 @@ proc first_sink {inst} {
 
 # Count the repair cells by the register group and pin that they serve
 set groups [dict create]
+set kinds [dict create]
 set total 0
 foreach inst [$block getInsts] {
   if {![string match "hold*" [$inst getName]]} {
@@ -70,8 +71,11 @@ foreach inst [$block getInsts] {
     set kind logic
   }
   dict incr groups "$kind $group"
+  dict incr kinds $kind
 }
 puts $report "repair cells: $total"
+puts $report "by the pin served: [join [lmap kind {macro data scan logic port} {format "%s %d" $kind \
+  [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]}] {, }]"
 set rows {}
 dict for {group count} $groups {
   lappend rows [list $count $group]

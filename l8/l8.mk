@@ -18,3 +18,6 @@ DERIVATIVE_CHECKS = check-dump-beat check-sink-rate
 # Routed database of release 1.0 (R21 to R23), which make final must give
 # again at 8 threads
 DERIVATIVE_DB_MD5 = c6b4599936dffb8ffb0c8e36202b9284
+
+# CI: the committed cases against a fresh write
+DERIVATIVE_CI_CHECKS = check-cases
