@@ -78,7 +78,7 @@ def is_buffer(master):
 
 def is_inverter(master):
     base = split(master)[0] or ""
-    return base.startswith("INV")
+    return base.startswith(("INV", "CKINV"))
 
 
 @functools.lru_cache(maxsize=None)

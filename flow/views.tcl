@@ -78,8 +78,8 @@ switch $::env(VIEW_KIND) {
           lappend flops [$inst getName]
           incr inversions
           set input [$inst findITerm SI]
-        } elseif {[regexp {^(BUF|HB|INV)} $master kind]} {
-          incr inversions [expr {$kind eq "INV"}]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master kind]} {
+          incr inversions [expr {$kind in {INV CKINV}}]
           set input [$inst findITerm A]
         } else {
           error "chains: chain $k meets $master [$inst getName] at pin $pin"
