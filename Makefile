@@ -288,10 +288,12 @@ function: function-level
 # build to the stream (and, for a change or a derivative, the hand-off
 # views), the sign-off command on every check, then the own checks that apply
 # to it: those on the final design, the spare cell report, the read-back of
-# the views and, for a change, the check of the change description, or for a
-# derivative, the check of its bench cases and those its settings add.
+# the views and their comparison with the sign-off command's timing and, for
+# a change, the check of the change description, or for a derivative, the
+# check of its bench cases and those its settings add.
 # Both parts always run, and the target fails if either failed.
-LEVEL_CHECKS = checks spare-report $(if $(LEVEL),views-check) $(if $(CHANGE),eco-check) $(if $(DERIVATIVE_CASES),check-cases)
+LEVEL_CHECKS = checks spare-report $(if $(LEVEL),views-check views-signoff) $(if $(CHANGE),eco-check) \
+  $(if $(DERIVATIVE_CASES),check-cases)
 .PHONY: signoff-level level-build level-signoff level-checks
 level-build: synth final $(if $(LEVEL),views)
 
@@ -399,8 +401,9 @@ readme-picture: build/$(SHIPPED_CHANGE)/flow/reports/7_final.png
 	convert $< -resize 640x -colors 64 doc/layout.png
 
 # Each derivative's layout picture, a reduced copy of its routed layout's
-# picture, with the spare islands framed
+# picture, with the spare islands framed; PICTURE_DERIVATIVES can name some
 .PHONY: derivative-pictures
-derivative-pictures: $(foreach derivative,$(DERIVATIVES),build/$(derivative)/flow/reports/7_final.png)
-	$(foreach derivative,$(DERIVATIVES),convert build/$(derivative)/flow/reports/7_final.png -resize 640x -colors 64 \
+PICTURE_DERIVATIVES ?= $(DERIVATIVES)
+derivative-pictures: $(foreach derivative,$(PICTURE_DERIVATIVES),build/$(derivative)/flow/reports/7_final.png)
+	$(foreach derivative,$(PICTURE_DERIVATIVES),convert build/$(derivative)/flow/reports/7_final.png -resize 640x -colors 64 \
 	  doc/layout_$(derivative).png &&) true

@@ -185,7 +185,7 @@ $(REPORTS_DIR)/7_final.png: $(RESULTS_DIR)/7_final.def flow/picture.tcl flow/set
 # each derivative's own.
 VIEWS_DIR = $(if $(DERIVATIVE),$(BUILD_DIR)/views,build/views)
 VIEW_SDC_DIR = $(RESULTS_DIR)/objects/views
-.PHONY: views views-check
+.PHONY: views views-check views-signoff
 
 ifneq ($(LEVEL),)
 
@@ -247,9 +247,14 @@ $(VIEWS_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/7_final.v
 views-check: views
 	$(PYTHON_EXE) checks/views.py --views $(VIEWS_DIR)
 
+# Compare the models' port slack with the sign-off command's timing of the
+# same layout, port by port, into $(VIEWS_DIR)/signoff_ports.rpt
+views-signoff: views
+	$(check_run) checks/views_signoff.py --views $(VIEWS_DIR) --timing build/signoff/$(SIGNOFF_NAME)/timing
+
 else
 
-views views-check:
+views views-check views-signoff:
 	$(MAKE) --no-print-directory $@ CHANGE=$(SHIPPED_CHANGE)
 
 endif

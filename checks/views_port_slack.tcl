@@ -1,0 +1,86 @@
+# Port slack of the timing model
+
+# VIEWS_SESSION is "reference" for the flat netlist with its SPEF, which
+# gives the clock arrival at the SDC's reference pin, or "model" for the
+# wrapper top around the model, which gives each port's worst slack.
+set facts [open $::env(VIEWS_FACTS) w]
+proc fact {args} {
+  puts $::facts [join $args \t]
+}
+
+# Read the technology and the cells, whose output-pin timing groups are harmless
+puts "views: step kit"
+suppress_message STA 1212
+foreach lef $::env(VIEWS_KIT_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(VIEWS_KIT_LIBS) {
+  read_liberty $lib
+}
+
+if {$::env(VIEWS_SESSION) eq "reference"} {
+  # Link the netlist with its parasitics
+  puts "views: step netlist"
+  read_verilog $::env(VIEWS_NETLIST)
+  link_design $::env(VIEWS_DESIGN)
+  puts "views: step parasitics"
+  read_spef $::env(VIEWS_SPEF)
+  puts "views: step constraints"
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEWS_SDC)
+
+  # Report the early and late clock arrival at the reference pin
+  puts "views: step timing"
+  with_output_to_variable text {report_arrival -digits 6 [get_pins $::env(VIEWS_REFERENCE)]}
+  if {![regexp {\(clk \^\) r\s+(-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    error "views: no clock arrival at $::env(VIEWS_REFERENCE)"
+  }
+  fact reference $::env(VIEWS_REFERENCE) $early $late
+} else {
+  # Link a top around the abstract and the model
+  puts "views: step abstract"
+  read_lef $::env(VIEWS_LEF)
+  puts "views: step model"
+  read_liberty $::env(VIEWS_LIB)
+  puts "views: step wrapper"
+  read_verilog $::env(VIEWS_WRAPPER)
+  link_design $::env(VIEWS_WRAPPER_TOP)
+  puts "views: step constraints"
+  read_sdc $::env(VIEWS_SDC)
+
+  # Mark the clock sources, whose paths are no port paths
+  puts "views: step timing"
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+      fact clock_port [get_full_name $source]
+    }
+  }
+
+  # Write the worst setup and hold path of every other port, over all path groups
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $sources} {
+      continue
+    }
+    set direction [get_property $port direction]
+    set option [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach side {max min} {
+      set worst ""
+      foreach end [find_timing_paths $option $port -path_delay $side -group_path_count 1] {
+        if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+          set worst $end
+        }
+      }
+      if {$worst eq ""} {
+        fact port $name $direction $side none
+      } else {
+        fact port $name $direction $side [get_property $worst slack] \
+          [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]
+      }
+    }
+  }
+}
+close $facts
+puts "views: step done"
