@@ -318,11 +318,12 @@ signoff-level: level-build
 # turn. Then the sign-off command on one level at a time, in the same order,
 # with each level's own checks beside the next level's sign-off. Every level
 # runs, and the target fails if any part failed. Each part writes its log
-# under build/signoff.
+# under build/signoff. The libraries are unpacked first, since both build
+# streams read them.
 LEVEL_ARGUMENTS = "" $(addprefix CHANGE=,$(CHANGES)) $(addprefix DERIVATIVE=,$(DERIVATIVES))
 LEVEL_NAMES = $(DESIGN_NAME) $(addprefix $(DESIGN_NAME)_,$(CHANGES) $(DERIVATIVES))
 ifeq ($(LEVEL),)
-signoff:
+signoff: | $(LIBS)
 	@mkdir -p build/signoff
 	status=0; \
 	{ $(MAKE) --no-print-directory level-build && \
