@@ -17,8 +17,11 @@ the metal layers of release 1.2. Finding 17 is a case against the way the
 repository held release 1.2, fixed in release 1.2.1. Findings 18 to 23 come
 from the review of the eight-lane derivative's plan (*Marfa-CORR
 specification*, section Eight-lane derivative) by a reader with no part in
-it. The bench runs named below are those of the sign-off command's bench
-check.
+it. Findings 24 to 30 come from the review of the 1.25 GHz grade's plan
+(*Marfa-CORR specification*, section 1.25 GHz speed grade) by another
+reader with no part in it, who worked the cases on the plan, the RTL and the
+reports of the grade's first layout. The bench runs named below are those
+of the sign-off command's bench check.
 
 .. list-table::
    :header-rows: 1
@@ -319,9 +322,12 @@ check.
      - The derivative's pass budget now states the sink rate that the limit
        needs at eight lanes: pass 15's 64 beats at one in 12 cycles or
        faster. *Marfa-CORR integration* gives it to the tracking processor.
-     - The ``workload`` run at eight lanes, whose sink takes every beat
-       when it is offered (106,807 cycles). No run drives a slow sink
-       through pass 15, so the stated rate rests on the arithmetic.
+     - ``check-sink-rate`` at eight lanes: the ``workload`` run with the
+       sink at one beat in 12 cycles for the whole run, at each of the 12
+       phases of its pattern, gives 107,500 to 107,511 cycles, within the
+       limit by 9 to 20 cycles. One in 13 gives 107,563 to 107,575 and one
+       in 15 gives 107,689 to 107,703, over it, and the check was seen to
+       fail at 15.
    * - 20
      - The derivative has 63,900 cells, 1.28 times the block of about
        50,000 cells that the requirements ask for, on a die 10% larger.
@@ -367,6 +373,94 @@ check.
        again and fails on any difference, which was seen once with one
        changed digit.
      - ``check-cases`` in CI and in run R22.
+   * - 24
+     - The plan gave the macros' setup and hold as 50 ps x 1.10 = 55 ps.
+       The constraints derate the macros with ``-cell_delay``, which acts
+       on their clock to output but not on their checks, so timing uses
+       50 ps: the hold report at a sample bank's ``wd_in`` reads "50.0
+       library hold time". The plan also gave 60 ps of hold in one place
+       and 65 ps in another.
+     - medium
+     - The plan now states that the derate acts on the macros' clock to
+       output and that their checks enter timing at 50 ps as the view
+       gives them, as in every release. The grade's constraints must be the
+       frozen ones with the period changed, so no derate was added. Figures
+       at the macro pins are marked as estimates.
+     - Hold at the fast corner in run R26: +13.2 ps at the worst macro
+       input, with the macro inputs' hold cells in the hold report.
+   * - 25
+     - The plan's macro clock advance had no size and no bound. In the
+       first layout the tree left the first spectra macro 5.1 ps behind its
+       drivers at the slow corner and two sample macros 0.1 and 0.2 ps
+       behind, and the flow moved six macros by 10 to 11 ps. A short macro
+       input, the odd code macro's ``addr_in[2]`` with 45.4 ps of data, is
+       then 15.9 ps short of hold at the fast corner before repair.
+     - medium
+     - Each macro takes a clock branch of its own from the highest tree
+       net that clocks it at most 70 ps ahead of its tree latency at the
+       slow corner, measured with the branch in. The grade's section gives
+       each macro's advance at both corners, the setup slack at its inputs
+       and the hold cells at macro inputs.
+     - The clock report of run R26: all nine macros ahead of their
+       drivers, by 19.0 to 64.9 ps at the slow corner and 11.0 to 40.2 ps
+       at the fast one, with at least +179.7 ps of setup at their inputs.
+       The macro inputs take 366 hold cells, against 888 on the same
+       netlist without branches (R25) and 385 in release 1.2.1. The two
+       code macros, which the tree clocks late, keep 343 of them.
+   * - 26
+     - The plan set full-load power at 32.5 mW for the standard cells at
+       the typical corner but named no check that measures it. The grade's
+       limits have no power key, and the power check gave only the idle
+       and half-load shares. The flow's 35.4 mW is vectorless, at the slow
+       corner and at an activity of 0.1.
+     - medium
+     - ``check-power`` takes a bound on full-load power, which the grade
+       sets at 32.5 mW, and runs at the level's period (0.800 ns) on the
+       final netlist with the extracted parasitics at the typical corner.
+     - ``check-power`` in run R26: 29.94 mW at full load, idle 7.0% and
+       half load 44.2%.
+   * - 27
+     - The plan named the dump outputs as the port with the least room.
+       ``div2_phase`` ends at the enable of the host interface's clock
+       gate, whose clock arrives about 195 ps before the registers' mean,
+       which leaves about 240 ps of its 452 ps, and ``dump_tready`` fans out
+       to 79 flops within 332 ps less their setup.
+     - low
+     - The plan names all three, and the grade's section gives the worst
+       slack of every port group after routing.
+     - Setup at the slow corner in run R26: ``dump_tready`` +32.8 ps, the
+       worst path of the block, ``div2_phase`` +139.8 ps and the dump
+       outputs +170.4 ps.
+   * - 28
+     - The plan called the second spectral hop a wire. The path from
+       ``flight_sof`` to a ``low_real_imag`` register takes 642 ps and had
+       +36.6 ps in the first layout, the second worst of the block, and
+       the plan let the macros move, which could lengthen it. With exactly
+       7 cycles no stage can be added.
+     - low
+     - The spectra macros stay at the east end, as in release 1.2.1, and
+       the run records give this path's slack.
+     - Setup at the slow corner in run R26: +51.5 ps on the flight hop.
+   * - 29
+     - The plan did not state the sample rate at 1.25 GHz. A front end at
+       53.125 MS/s sends a sample every 23.5 cycles, so a block takes about
+       156,600 cycles, while the bench and the limits keep one sample in 20
+       cycles.
+     - low
+     - The plan states both rates. The bench keeps one in 20 (62.5 MS/s),
+       the harder case for the sample banks, and the replay limit does not
+       depend on the arrival rate.
+     - The ``workload`` run at 0.800 ns in run R26: 106,751 cycles.
+   * - 30
+     - Figures in the plan were wrong: a macro read leaves 800 - 28 - 24 -
+       240 = 508 ps (484 ps after the derate), not 430 ps. The trial's
+       adders are 8 or 9 full adders with carry lookahead above them, not a
+       lookahead in place of a ripple. The phase term is the floor of
+       3 f[26:0] / 2^27, not 3 f / 2. The plan called the macro row release
+       1.2.1's and later let it change.
+     - low
+     - Corrected in the plan.
+     - None needed.
 
 The other budgets of the plan were recomputed and found closing. They are
 derived in *Marfa-CORR specification*, section Sizes and margins, where the

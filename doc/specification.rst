@@ -11,7 +11,8 @@ acquisition and streams the products to the inverse FFT. The block is flat,
 runs on one clock at 941 ps (1.0625 GHz) on ASAP7, and contains nine SRAM
 macros and about 51,000 cells. The eight-lane derivative ``marfa_corr_l8``,
 with 128 channels in an outline of its own, is described under Eight-lane
-derivative.
+derivative, and the 1.25 GHz grade ``marfa_corr_1g25``, in the same outline
+and pins, under 1.25 GHz speed grade.
 
 What you see at the ports and registers, the memory words and the outcome of
 requests that meet on one resource are specified in *Marfa-CORR interface*,
@@ -1262,6 +1263,283 @@ cells. The macro inputs take 1,339 of them and the dump segments' inputs
 each macro a leaf buffer of its own on a net that also feeds other sinks, so
 no macro's clock pin moved ahead of its drivers (Timing after routing), and
 each macro input takes about one cell.
+
+1.25 GHz speed grade
+--------------------
+
+``marfa_corr_1g25`` is the six-lane bank of release 1.2.1 clocked at
+1.25 GHz (800 ps). It has release 1.2's function, six lanes and 96
+channels, the same nine macros, modes, ports and bus ratio, and release
+1.2.1's outline and pin map, so that it drops into the same place on the
+chip. Releases 1.2.1 and ``marfa_corr_l8`` 1.0 are not changed by it.
+
+Clocks
+~~~~~~
+
+====== ========= ========= ================================================
+mode   clock     period    use
+====== ========= ========= ================================================
+func   ``clk``   800 ps    normal operation at 1.25 GHz, ``scan_en`` low
+shift  ``clk``   10 ns     scan shift at 100 MHz, ``scan_en`` high
+====== ========= ========= ================================================
+
+The host bus runs at 625 MHz from the same divider as ``clk``, and
+``div2_phase`` marks the cycles that end on a bus edge, as described under
+Clocking. The two-cycle paths from and to the ``axil_*`` pins keep the
+assertions that prove them. The uncertainty (28 ps for setup, 10 ps for
+hold), the 5% derates and the macros' 10% derate are unchanged. Setup is
+judged at the slow corner and hold at the slow and fast corners.
+
+At 1.25 GHz a front end at 53.125 MS/s sends one sample in 23.5 cycles, so
+a block arrives in about 156,600 cycles. The testbench keeps one sample in
+20 cycles (62.5 MS/s), which is the harder case for the sample banks. The
+replay limit of 107,520 cycles for 16 passes does not depend on the
+arrival rate.
+
+RTL and constraints
+~~~~~~~~~~~~~~~~~~~
+
+The grade's RTL is the frozen RTL with release 1.2's change
+(``eco/dump_beat.patch``), in a copy that make writes under
+``build/1g25``. No other patch was needed: synthesis at 800 ps met the
+period with the frozen RTL (R24). A later RTL change for the grade must be
+a patch in ``1g25/`` that names the path, from a synthesis or placement
+report, that settings could not close. It must keep each loop a
+single-cycle loop, each dump at its exact value and cycle, and the
+bin-to-product latency at 7 cycles.
+
+The functional mode's constraints are a copy of the frozen ones with the
+period set to 800 ps, which make writes with the RTL copy
+(``build/1g25/constraints/func.sdc``). Every port budget is a share of the
+period and follows it. The reset bound of 470 ps and the scan shift
+constraints are unchanged. The copy of the design description names the
+copied constraints and gives each bench run ``+period_ns=0.800``.
+
+Timing budget by path class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path between registers has 800 ps less 28 ps of uncertainty, about 28 ps
+of setup at the scan flop and the 5% late derate, which leaves about 705 ps
+for clock to output and logic at the slow corner with ideal clocks, and
+about 19 ps less once the tree's own derate is counted. The 941 ps period
+left about 840 ps.
+
+The synthesis reads the functional mode's constraints, so at 800 ps it
+builds faster adders than at 941 ps. Both periods give the 24-bit
+accumulators and the 32-bit NCOs a few full adders at the bottom of each
+chain and carry lookahead over the rest. At 800 ps the lookahead starts
+lower, with 2,065 full adders in all against 2,338 at 941 ps (*R24: trial
+synthesis of the 1.25 GHz grade*). Each loop stays one add a cycle.
+
+=============================== ============================================ ==========
+path class                      plan at 800 ps                               slack (R26)
+=============================== ============================================ ==========
+spectral multiply               two multiply stages, the add and the         +45.5 ps
+                                rounding, 7 cycles from bin to product
+carrier NCO, 32-bit loop        one add a cycle, carry lookahead             +47.1 ps
+spectral flight hop             the flight register splits the west-to-east  +51.5 ps
+                                run into two hops of about 107 um
+code NCO, 32-bit loop           one add a cycle, carry lookahead             +56.2 ps
+accumulators, 24-bit loop       one add a cycle, carry lookahead             +70.2 ps
+macro inputs                    register to pin, 50 ps setup, less the       +179.7 ps
+                                macro's clock advance
+macro reads                     218 ps x 1.10 = 240 ps from the macro        +377.1 ps
+                                clock, which leaves about 484 ps for the     (flow)
+                                logic to the next register
+=============================== ============================================ ==========
+
+The slacks are the sign-off command's at the slow corner with the built
+tree (run R26), except the macro reads, which are the flow's own after
+routing (*R25: first layouts of the 1.25 GHz grade and the macro clock
+branches*), because sign-off lists the worst path to each endpoint only.
+The code words to every lane and the context swap are macro reads. The
+worst path of the block is a port path, given below.
+
+The macros' 10% derate is a cell-delay derate, so it acts on their clock to
+output and not on their 50 ps setup and hold checks, which enter timing as
+the view gives them. Figures at the macro pins are estimates because the
+macro views are typical only.
+
+Port budgets
+~~~~~~~~~~~~
+
+============== ============================ ====== =========== ========= ==========
+interface      ports                        side   share       external  inside,
+                                                               (ps)      less 28 ps
+============== ============================ ====== =========== ========= ==========
+samples        ``smp_*`` in and out         west   40%         320       452
+FFT bins       ``fft_*`` in                 west   45%         360       412
+products       ``prod_*`` out               east   45%         360       412
+dumps          ``dump_*`` in and out        east   55%         440       332
+host           ``axil_*`` in and out        north  50% of      800       772
+                                                   1,600 ps
+phase          ``div2_phase``               north  40%         320       452
+scan (shift)   ``scan_*`` in and out        north  40% of      4,000     5,972
+                                                   10 ns
+============== ============================ ====== =========== ========= ==========
+
+The resets keep their bound of 470 ps on wire and buffer delay. Three paths
+have the least room. The dump outputs have 332 ps for the clock to output of
+a port register, its buffer and the wire to the east pins. ``dump_tready``
+fans out to the skid buffer's 78 registers within the same 332 ps, less
+their setup. ``div2_phase`` ends at the enable of the host interface's
+clock gate, whose clock arrives near the root of the tree, about 195 ps
+before the registers' mean, so its 452 ps shrink to about 240 ps. The
+sign-off command gives these worst slacks of each port group (run R26).
+
+============== ===== ================== ================
+group          side  setup, SS (ps)     hold, FF (ps)
+============== ===== ================== ================
+``smp_*``      in    +86.1              +18.5
+``smp_*``      out   +209.5             +61.5
+``fft_*``      in    +123.0             +17.0
+``prod_*``     out   +183.3             +48.0
+``dump_*``     in    +32.8              +25.2
+``dump_*``     out   +170.4             +40.3
+``axil_*``     in    +366.4             +20.6
+``axil_*``     out   +553.5             +55.9
+``div2_phase`` in    +139.8             +24.1
+``scan_*``     in    +176.4             +19.3
+``scan_*``     out   +205.1             +75.8
+============== ===== ================== ================
+
+The worst setup path of the block is ``dump_tready`` to the skid buffer's
+count, at +32.8 ps. The registers on port paths lie within 12.7 ps of the
+mean clock arrival at the slow corner (sign-off's port skew, 40 ps
+allowed), and within 12.4 ps by the flow's clock report.
+
+Floorplan
+~~~~~~~~~
+
+The core (244.998 x 163.350 um), the die (41,803 um2), the macro row and
+every pin are release 1.2.1's, from the frozen layout settings. The macros
+stand where they stand in release 1.2.1, with the spectra macros at the
+east end, because no path called for a change: the spectral flight hop
+kept +51.5 ps and the paths into the macros at least +179.7 ps (R26). The
+sign-off configuration keeps the pins, their order and the outline against
+release 1.2.1's routed layout, and ``make check-pins-lef DERIVATIVE=1g25``
+compares the grade's abstract with release 1.2.1's pin by pin. CI runs
+``check-pins`` on the placed layout.
+
+The spare cells are those of release 1.2: 54 islands of 15 cells on the
+same 9 by 6 grid, 810 cells, 1.36% of the 59,593 placed standard cells
+besides fill and taps, and every row point lies within 19.36 um of an
+island (run R26). The
+picture shows the routed grade (run R26) with the islands framed.
+
+.. image:: layout_1g25.png
+   :width: 480
+   :alt: routed layout of the 1.25 GHz grade, run R26, spare islands framed
+
+Macro clocks and hold
+~~~~~~~~~~~~~~~~~~~~~
+
+Each macro input needs about 60 ps of hold at the fast corner (50 ps at
+the macro and 10 ps of uncertainty), more than a scan flop's clock to
+output, so the macros are clocked ahead of the registers that drive them.
+In release 1.2.1 the flow moved a macro's clock pin up the chain of buffers
+that drives it alone. That moved five macros by 10 to 34 ps, and at eight
+lanes, where each macro's leaf buffer shared its net with other sinks, it
+moved none.
+
+The grade gives each macro a clock branch of its own once the tree is
+built (``flow/macro_branch.tcl``). A new ``BUFx8`` stands where the macro's
+leaf buffer stood and is driven from the highest tree net that clocks the
+macro at most 70 ps ahead of its tree latency at the slow corner, measured
+with the branch in. The old leaf chain is removed where it drove the macro
+alone. All nine macros take a branch. The table gives each macro against
+the mean clock arrival at the registers that drive its inputs, after
+routing, with the worst slack at its inputs and the hold cells there
+(run R26).
+
+============================= ========= ========= =========== ========== =======
+macro                         ahead,    ahead,    setup at    hold at    hold
+                              SS (ps)   FF (ps)   inputs, SS  inputs, FF cells
+============================= ========= ========= =========== ========== =======
+even code                     19.0      11.0      +242.5      +13.2      272
+odd code                      20.7      12.9      +254.9      +14.9      71
+context                       51.5      28.9      +179.7      +19.7      23
+sample banks (4)              59.3 to   33.3 to   +324.2 to   +16.2 to   0
+                              64.9      38.7      +369.2      +22.3
+spectra bank 0                61.5      40.2      +191.3      +22.0      0
+spectra bank 1                58.8      37.1      +215.9      +31.6      0
+============================= ========= ========= =========== ========== =======
+
+The tree clocks the code macros about 28 ps after their drivers, so with
+the same bound they end only 19 to 21 ps ahead, and they take 343 of the
+366 hold cells at macro inputs. In all, hold repair adds 3,077 cells,
+against 2,443 in release 1.2.1, of which 385 at macro inputs. On the same
+netlist without branches the flow moved three macros up their chains, and
+the macro inputs took 888 of 3,675 cells. A bound measured against the
+drivers' mean moved the code macros further ahead but cost more cells
+elsewhere (*R25: first layouts of the 1.25 GHz grade and the macro clock
+branches*). The paths from the macros keep their hold easily, since the
+macros' read data comes 196 ps after their clock at the fast corner with the
+early derate.
+
+Sizes
+~~~~~
+
+No register was added. The routed layout has 64,190 cells besides fill,
+1,016 more than release 1.2.1. ``flow/cell_classes.py`` counts them by
+class (run R26).
+
+=================== ============== ========= ========
+class               release 1.2.1  grade     growth
+=================== ============== ========= ========
+registers           12,866         12,866    0
+clock gates         96             96        0
+clock tree          700            707       +7
+full adders         2,450          2,065     -385
+other logic         35,514         36,508    +994
+port buffers        244            244       0
+scan enable tree    1,092          1,092     0
+repair buffers      2,248          1,992     -256
+hold cells          2,566          3,222     +656
+spare cells         810            810       0
+taps                4,588          4,588     0
+total               63,174         64,190    +1,016
+=================== ============== ========= ========
+
+The adders and the other logic grow together by 609 cells, where synthesis
+built faster adders, and no pipeline register was needed. The hold cells
+are the 3,077 of hold repair, the 15 late ones of the ECO round and 130 delay
+cells that the repairs put on port and setup paths. They grow at data pins,
+with 1,594 against 790 in release 1.2.1, and that growth was not traced
+further. The synthesized netlist has 51,704 cells, 578
+more than release 1.2's patched RTL at 941 ps (51,126), and 7,755.8 um2 of
+cells. The size check allows 75,000. The starting utilization is 53.2%
+in the frozen outline and 54.2% after placement (``check-util``).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. The full load must stay at or under
+32.5 mW for the standard cells at the typical corner, which is release
+1.2.1's 25.16 mW scaled by the clock ratio (941 to 800) with 10% added.
+``check-power`` bounds it at that figure for the grade. Idle and half load
+must stay at or under 15% and 60% of full load. The power check on the
+final netlist gives these figures in mW, with the bench's activity at
+0.800 ns, the typical corner and the extracted parasitics (run R26).
+
+====== ========= ========= ========= ======== ======= ======== =========
+load   standard  switching internal  leakage  clock   macros   share of
+       cells                                                   full load
+====== ========= ========= ========= ======== ======= ======== =========
+idle   2.103     0.685     1.298     0.121    1.130   24.700   7.0%
+half   13.222    4.509     8.595     0.118    3.232   24.700   44.2%
+full   29.937    10.665    19.159    0.113    6.219   31.432   100%
+====== ========= ========= ========= ======== ======= ======== =========
+
+Full load is 29.94 mW against the budget of 32.5 mW, 1.19 times release
+1.2.1's 25.16 mW for a clock ratio of 1.18.
+
+The macros' supply power for the static drop is scaled by the same ratio
+(4.71, 3.53 and 2.36 mW), and the grid is the frozen one. The sign-off
+command measured 0.57% on ``VDD`` and 0.73% on ``VSS`` at 81.4 mW with the
+macros (run R26), against 0.47% and 0.70% for release 1.2.1 at 69.2 mW. The
+worst node of ``VDD`` lies at a macro's clock branch buffer, and that of
+``VSS`` at a register of the spectral multiply.
 
 Verification
 ------------
