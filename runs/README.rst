@@ -7,7 +7,9 @@ ps at the slow corner for setup and at the fast corner for hold, after the
 stage named. Area is standard-cell area from synthesis, with 12,383.5 um2 of
 macros (Liberty) on top, and the core of 245.0 by 163.35 um from R02 on.
 Rows marked l8 are the eight-lane derivative ``marfa_corr_l8``, whose core
-is 257.58 by 171.72 um. R20's slack is synthesis's estimate.
+is 257.58 by 171.72 um, and rows marked 1g25 the 1.25 GHz grade
+``marfa_corr_1g25`` at 800 ps in the six-lane core. R20's slack is
+synthesis's estimate, and R24's the placement's with ideal clocks.
 
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 run   commit    stage reached    WNS      TNS   hold   overflow  DRC     area um2         outcome
@@ -64,6 +66,16 @@ R23   33dfad5   release, plain   +76.5    0     +10.5  0         0       9,626 /
                 export, every                                            7,689            release bars for all
                 level                                                                     three levels,
                                                                                           ``marfa_corr_l8`` 1.0
+R24   a29d362   placement, 1g25  +44.5    0     -11.8  n/a       n/a     7,756            51,704 cells at 800 ps,
+                                                                                          no RTL patch; a first
+                                                                                          attempt lacked the shared
+                                                                                          constraints
+R25   a149ab2   routed, GDS,     +39.4    0     +10.8  0         0       7,756            macro clock branches: 366
+                1g25                                                                      hold cells at macro inputs
+                                                                                          against 888 without
+R26   ac24930   whole sign-off,  +32.8    0     +10.3  0         0       7,756            SIGNOFF PASS for
+                1g25                                                                      ``marfa_corr_1g25``,
+                                                                                          recorded
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in

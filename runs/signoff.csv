@@ -16,6 +16,23 @@ marfa_corr,setup_slack_ns,0.046238
 marfa_corr,synth_cells,51105
 marfa_corr,timed_endpoints,54518
 marfa_corr,wire_length_um,406626
+marfa_corr_1g25,bench_power_end_ns,174363
+marfa_corr_1g25,bench_power_start_ns,157964
+marfa_corr_1g25,bench_replay_cycles,106751
+marfa_corr_1g25,cell_area_um2,9486.11
+marfa_corr_1g25,core_area_um2,40020.4
+marfa_corr_1g25,die_area_um2,41803.1
+marfa_corr_1g25,excepted_endpoints,240
+marfa_corr_1g25,exceptions,8
+marfa_corr_1g25,hold_slack_ns,0.010277
+marfa_corr_1g25,max_delays_ns,0.47
+marfa_corr_1g25,multicycles,3
+marfa_corr_1g25,period_ns,0.8
+marfa_corr_1g25,power_mw,81.3998
+marfa_corr_1g25,setup_slack_ns,0.032754
+marfa_corr_1g25,synth_cells,51704
+marfa_corr_1g25,timed_endpoints,54518
+marfa_corr_1g25,wire_length_um,397459
 marfa_corr_eco1,bench_power_end_ns,205094
 marfa_corr_eco1,bench_power_start_ns,185805
 marfa_corr_eco1,bench_replay_cycles,106751
