@@ -558,6 +558,17 @@ and ``scan_*`` outputs and 6 ps on the ``dump_*`` outputs, and 5 ps of hold
 margin on the ``smp_*``, ``fft_*``, ``axil_*`` and ``scan_*`` inputs and on
 ``div2_phase``.
 
+Port by port, against the sign-off command's timing of run R23 on the same
+layout (``make views-signoff``, report ``build/views/signoff_ports.rpt``),
+the models of release 1.2.1 are looser at single ports than the group
+figures above show: for setup by up to 10.6 ps on the ``prod_*`` outputs,
+7.2 ps on the ``scan_*`` outputs, 6.4 ps on the ``dump_*`` outputs, 6.2 ps
+on the ``axil_*`` outputs and 1.3 ps on the ``fft_*`` inputs, and for hold
+by up to 7.3 ps on the ``fft_*`` inputs, 5.8 ps on the ``scan_*`` inputs,
+4.9 ps on the ``smp_*`` and ``axil_*`` inputs and 4.7 ps on the ``prod_*``
+outputs. Take these per-port figures as the margins at the top in place of
+those above.
+
 Eight-lane derivative
 ---------------------
 
@@ -595,9 +606,14 @@ section Port budgets) and are met in ``func`` and ``shift``. The registers
 on port paths lie within 12.7 ps of the mean clock arrival (295.3 ps at SS,
 182.5 ps at FF), against 47.05 ps allowed. The Liberty views gave port setup
 slack within 0.7 ps of the netlist's at SS and port hold slack within 2.9 ps
-at FF. Keep the margins given above for the six-lane block's views until
-the derivative's are compared with sign-off port by port, which was not
-done.
+at FF. Compared with the sign-off command's timing of run R22 port by port
+(``make views-signoff DERIVATIVE=l8``), the models are looser by at most
+10.1 ps of setup on the ``fft_*`` inputs, 3.5 ps on the ``scan_*`` inputs
+and 1.6 ps elsewhere, and by at most 9.2 ps of hold on the ``prod_*``
+outputs, 7.2 ps on the ``scan_*`` outputs, 6.7 ps on the ``axil_*`` outputs
+and 4.6 ps elsewhere. Keep these as margins at the top. Sign-off lists no
+figure for 73 input checks, most of them of the ``axil_*`` inputs at SS,
+which were not compared.
 
 The dump sink must take the 64 beats of pass 15 at one in 12 cycles or
 faster, or the replay of a block exceeds the specification's limit of
@@ -652,3 +668,122 @@ minutes at eight threads, and gives the signed-off database byte for byte
 (MD5 ``c6b4599936dffb8ffb0c8e36202b9284``). ``make signoff-level
 DERIVATIVE=l8`` builds it, writes the views and runs the sign-off command
 and the own checks.
+
+1.25 GHz grade
+--------------
+
+``marfa_corr_1g25`` is the six-lane block clocked at 1.25 GHz (800 ps). Its
+ports, registers, resets, scan scheme, memory map and function are release
+1.2.1's, and so are its outline and every pin, so it takes release 1.2.1's
+place on the chip unchanged. Everything above applies to it except the
+clock figures and the figures in this section, which come from run R26 on
+the layout of run R25.
+
+Clocks and bus ratio
+~~~~~~~~~~~~~~~~~~~~
+
+Run ``clk`` at 1.25 GHz and the host bus at 625 MHz from the same divider,
+with ``div2_phase`` high in each ``clk`` cycle that ends on a rising bus
+edge, as above. Scan shift stays at 100 MHz. The block's tree reaches its
+registers 290.3 to 319.9 ps after the ``clk`` pin at SS (mean 303.6 ps) and
+176.6 to 195.7 ps at FF (mean 187.2 ps), after routing.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 249.318 by 167.67 um (41,803 um2), and each of the 365 pins lies
+at the place, on the layer and with the shape of release 1.2.1's. The
+sign-off command's frozen check compared the routed grade with release
+1.2.1's layout (0 changes to pins, pin order and outline), and
+``make check-pins-lef DERIVATIVE=1g25`` compared the two abstracts pin by
+pin. The nine macros stand where they stand in release 1.2.1.
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets are the same shares of the period as the six-lane block's
+(*Marfa-CORR specification*, section 1.25 GHz speed grade, which gives them
+in ps at 800 ps) and are met in ``func`` and ``shift``. The registers on
+port paths lie within 12.7 ps of the mean clock arrival at SS, against
+40 ps allowed. The tightest port is ``dump_tready``, with +32.8 ps of setup
+at SS.
+
+The Liberty views were compared with the sign-off command's timing of the
+same layout, port by port (``make views-signoff DERIVATIVE=1g25``, report
+``build/1g25/views/signoff_ports.rpt``). A positive figure means that the
+model is looser than sign-off.
+
+============== ===== ================ ================
+group          side  setup optimism,  hold optimism,
+                     SS (ps)          FF (ps)
+============== ===== ================ ================
+``smp_*``      in    3.7              1.1
+``smp_*``      out   none             3.4
+``fft_*``      in    12.4             2.9
+``prod_*``     out   none             5.6
+``dump_*``     in    5.2              none
+``dump_*``     out   none             3.6
+``axil_*``     in    none (1 of 69)   1.8
+``axil_*``     out   none             5.9
+``div2_phase`` in    1.5              none
+``scan_*``     in    12.2             3.1
+``scan_*``     out   none             4.8
+============== ===== ================ ================
+
+Keep the optimism of each group as margin at the top: 13 ps of setup on the
+``fft_*`` and ``scan_*`` inputs, 6 ps on the ``dump_*`` inputs and 4 ps on
+the ``smp_*`` inputs and ``div2_phase``, and 6 ps of hold on the
+``prod_*``, ``axil_*`` and ``scan_*`` outputs and 4 ps on the other groups.
+Sign-off lists the worst path to each endpoint only, so 72 input checks,
+most of them of the ``axil_*`` inputs at SS, have no sign-off figure and
+were not compared. The resets are not compared, for the reason given under
+Read-back. The same comparison gave at most 10.6 ps of optimism for release
+1.2.1's views and 10.1 ps for ``marfa_corr_l8``'s.
+
+Power
+~~~~~
+
+Connect ``VDD`` and ``VSS`` to the M9 straps, as for the six-lane block.
+The sign-off command measured 0.57% on ``VDD`` and 0.73% on ``VSS`` inside
+the block at 81.4 mW with the macros, whose supply figures it scales by the
+clock ratio (4.71, 3.53 and 2.36 mW).
+
+The power check on the final netlist, with the bench's own activity at
+0.800 ns, the typical corner and the parasitics extracted from the routed
+layout (``build/1g25/flow/6_eco.spef``), gives these figures in mW.
+
+====== ========= ======== ======= ======== ======== ======== ============
+load   switching internal leakage standard of which macros   share of
+                                  cells    clock             full load
+====== ========= ======== ======= ======== ======== ======== ============
+idle   0.685     1.298    0.121   2.103    1.130    24.700   7.0%
+half   4.509     8.595    0.118   13.222   3.232    24.700   44.2%
+full   10.665    19.159   0.113   29.937   6.219    31.432   100%
+====== ========= ======== ======= ======== ======== ======== ============
+
+Full load is 29.94 mW against the grade's budget of 32.5 mW. The windows
+are 42,200 to 58,599 ns for ``idle`` and ``half`` and 157,964 to
+174,363 ns for ``workload``, 20,499 cycles each. ``make check-power
+DERIVATIVE=1g25`` writes the activity files into ``build/1g25/checks/power``
+and this table into ``build/1g25/flow/reports/power_loads.rpt``. The macro
+figures are the same placeholders as for the six-lane block.
+
+Scan
+~~~~
+
+The grade has the six-lane block's 16 chains of 804 or 805 flops. One hop
+of chain 5 passes a clock inverter (``CKINVDCx20``) that the setup repair
+placed, which the scan order view counts as an inversion.
+
+Views and rebuild
+~~~~~~~~~~~~~~~~~
+
+``make views DERIVATIVE=1g25`` builds the nine view files of the six-lane
+block, with the same names, into ``build/1g25/views``, and ``make
+views-check DERIVATIVE=1g25`` reads them back (11 checks, all passed in
+R26). The models are written from the grade's own constraints at 800 ps.
+``make final DERIVATIVE=1g25`` builds the layout from the checkout in about
+five minutes at eight threads, and ``make signoff-level DERIVATIVE=1g25``
+builds it, writes the views and runs the sign-off command and the own
+checks. The grade's pin check reads release 1.2.1's abstract in
+``build/views``, so build that first (``make views``).

@@ -3,12 +3,53 @@ Marfa-CORR release notes
 
 Marfa-CORR (``marfa_corr``) is the Galileo E1 CBOC correlator bank of a
 high-accuracy GNSS receiver, hardened on ASAP7 at 941 ps (1.0625 GHz, SS,
-0.63 V, 100 C) with about 51,000 cells and nine SRAM macros. The block is
+0.63 V, 100 C) with about 51,000 cells and nine SRAM macros, with a speed
+grade at 800 ps (1.25 GHz). The block is
 flat, so there is no hierarchy to time across and no flat timing script of
 its own. Each release below names its commit and the runs that built and
 signed it off, newest first. The record of each run is in ``runs/`` under the
 title cited here, and the figures of the last recorded whole sign-off are in
 ``runs/signoff.csv``.
+
+``marfa_corr_1g25`` 1.0
+-----------------------
+
+``marfa_corr_1g25`` 1.0 is the six-lane block of release 1.2.1 at 1.25 GHz
+(800 ps), in release 1.2.1's outline and pin map (*Marfa-CORR
+specification*, section 1.25 GHz speed grade). Releases 1.2.1 and
+``marfa_corr_l8`` 1.0 are unchanged beside it.
+
+* Its RTL is the frozen ``rtl/`` with release 1.2's change, applied by make
+  to a copy in ``build/1g25``, with no patch of its own. Its functional
+  constraints are a copy of ``constraints/func.sdc`` at 800 ps that make
+  writes with the RTL copy. Its layout settings (``1g25/layout.mk``) aim
+  placement at 5% of the period, scale the macro power of the flow's drop
+  estimate, and give each macro a clock branch of its own
+  (``flow/macro_branch.tcl``).
+* ``signoff/marfa_corr_1g25.toml`` signs it off against its locked limits,
+  keeps release 1.2.1's pins, pin order and outline under ``[frozen]``, and
+  adds the dump beat bench and the three clock gate faults at 0.800 ns.
+* Its own checks add a bound of 32.5 mW on full-load power, the pin check of
+  its abstract against release 1.2.1's, and the port-by-port comparison of
+  its views with sign-off.
+* The plan was reviewed before the full pass, and the seven findings are 24
+  to 30 of *Marfa-CORR design review*.
+
+Runs: *R24: trial synthesis of the 1.25 GHz grade* (51,704 cells, placed at
++44.5 ps), *R25: first layouts of the 1.25 GHz grade and the macro clock
+branches* (366 hold cells at macro inputs against 888 without branches),
+and *R26: whole sign-off of the 1.25 GHz grade, recorded* (SIGNOFF PASS,
+setup +32.8 ps, hold +10.28 ps, drop 0.57% and 0.73%, full load 29.94 mW,
+idle 7.0% and half load 44.2%). The README gives the grade's targets
+against R26.
+
+The same work added to the other levels, without changing their layouts:
+``make final DERIVATIVE=l8`` now stops unless the derivative's database has
+its release MD5, ``check-sink-rate`` runs the eight-lane ``workload`` with a
+dump sink at one beat in 12 cycles (107,500 to 107,511 cycles against the
+limit of 107,520), and every level with views compares them with sign-off
+port by port. ``make signoff`` builds the levels in two streams and signs
+them off one at a time.
 
 ``marfa_corr_l8`` 1.0
 ---------------------
@@ -26,7 +67,8 @@ beside release 1.2.1 of the six-lane block, which it leaves as it was.
   ``tests/cases/l8``.
 * ``signoff/marfa_corr_l8.toml`` signs it off against its locked limits,
   with a goal on the die area (46,105 um2), the dump beat bench and the three
-  clock gate faults.
+  clock gate faults. The die-area goal later became part of the locked
+  limits and left the configuration.
 * The plan was reviewed before the layout, and the six findings are 18 to 23
   of *Marfa-CORR design review*.
 
