@@ -3,20 +3,10 @@
 # The read-back script sets every VIEWS_* variable and reads the log by the
 # step lines that start with "views:".
 source [file join [file dirname [info script]] views_ports.tcl]
-set facts [open $::env(VIEWS_FACTS) w]
-proc fact {args} {
-  puts $::facts [join $args \t]
-}
 
 # Read the kit, whose output-pin timing groups are harmless
-puts "views: step kit"
 suppress_message STA 1212
-foreach lef $::env(VIEWS_KIT_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(VIEWS_KIT_LIBS) {
-  read_liberty $lib
-}
+read_kit
 
 # Read the views
 puts "views: step netlist"

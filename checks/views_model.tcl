@@ -1,19 +1,9 @@
 # Abstract and timing model in a wrapper top
 
 source [file join [file dirname [info script]] views_ports.tcl]
-set facts [open $::env(VIEWS_FACTS) w]
-proc fact {args} {
-  puts $::facts [join $args \t]
-}
 
 # Read the technology, the cells and the port driver's timing
-puts "views: step kit"
-foreach lef $::env(VIEWS_KIT_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(VIEWS_KIT_LIBS) {
-  read_liberty $lib
-}
+read_kit
 
 # Read the abstract and the model, and link a top around them
 puts "views: step abstract"

@@ -3,20 +3,11 @@
 # VIEWS_SESSION is "reference" for the flat netlist with its SPEF, which
 # gives the clock arrival at the SDC's reference pin, or "model" for the
 # wrapper top around the model, which gives each port's worst slack.
-set facts [open $::env(VIEWS_FACTS) w]
-proc fact {args} {
-  puts $::facts [join $args \t]
-}
+source [file join [file dirname [info script]] views_ports.tcl]
 
 # Read the technology and the cells, whose output-pin timing groups are harmless
-puts "views: step kit"
 suppress_message STA 1212
-foreach lef $::env(VIEWS_KIT_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(VIEWS_KIT_LIBS) {
-  read_liberty $lib
-}
+read_kit
 
 if {$::env(VIEWS_SESSION) eq "reference"} {
   # Link the netlist with its parasitics
@@ -67,18 +58,7 @@ if {$::env(VIEWS_SESSION) eq "reference"} {
     set direction [get_property $port direction]
     set option [expr {$direction eq "input" ? "-from" : "-to"}]
     foreach side {max min} {
-      set worst ""
-      foreach end [find_timing_paths $option $port -path_delay $side -group_path_count 1] {
-        if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
-          set worst $end
-        }
-      }
-      if {$worst eq ""} {
-        fact port $name $direction $side none
-      } else {
-        fact port $name $direction $side [get_property $worst slack] \
-          [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]
-      }
+      fact port $name $direction $side {*}[worst_path $option $port $side]
     }
   }
 }

@@ -1,7 +1,42 @@
+# Shared steps of the read-back sessions
+
+# Write facts for the read-back script, one tab-separated line each
+set facts [open $::env(VIEWS_FACTS) w]
+proc fact {args} {
+  puts $::facts [join $args \t]
+}
+
+# Read the technology and the cells
+proc read_kit {} {
+  puts "views: step kit"
+  foreach lef $::env(VIEWS_KIT_LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(VIEWS_KIT_LIBS) {
+    read_liberty $lib
+  }
+}
+
 # Worst port slack by group
 
 # Write one line for each group, direction and check: the worst slack over
 # every path group, with its start and end, or "none" when nothing is timed.
+# Find the worst path from or to some ports, as its slack, start and end,
+# or "none" when nothing is timed
+proc worst_path {option ports side} {
+  set worst ""
+  foreach end [find_timing_paths $option $ports -path_delay $side -group_path_count 1] {
+    if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+      set worst $end
+    }
+  }
+  if {$worst eq ""} {
+    return none
+  }
+  return [list [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
+    [get_full_name [get_property $worst endpoint]]]
+}
+
 proc report_port_groups {groups} {
   foreach {group pattern} $groups {
     set inputs [get_ports -quiet -filter "direction == input" $pattern]
@@ -12,18 +47,7 @@ proc report_port_groups {groups} {
           continue
         }
         set option [expr {$kind eq "in" ? "-from" : "-to"}]
-        set worst ""
-        foreach end [find_timing_paths $option $ports -path_delay $side -group_path_count 1] {
-          if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
-            set worst $end
-          }
-        }
-        if {$worst eq ""} {
-          fact group $group $kind $side none
-        } else {
-          fact group $group $kind $side [get_property $worst slack] \
-            [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]
-        }
+        fact group $group $kind $side {*}[worst_path $option $ports $side]
       }
     }
   }
