@@ -22,3 +22,7 @@ POWER_FULL_LOAD_MAX = 32.5
 
 # CI: the placed pins and outline against the frozen placement
 DERIVATIVE_CI_AFTER = check-pins
+
+# Routed database of release 1.0 (R26, R27), which make final must give
+# again at 8 threads
+DERIVATIVE_DB_MD5 = c76d41401af497fe00551cea2a227857
