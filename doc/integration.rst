@@ -783,7 +783,12 @@ block, with the same names, into ``build/1g25/views``, and ``make
 views-check DERIVATIVE=1g25`` reads them back (11 checks, all passed in
 R26). The models are written from the grade's own constraints at 800 ps.
 ``make final DERIVATIVE=1g25`` builds the layout from the checkout in about
-five minutes at eight threads, and ``make signoff-level DERIVATIVE=1g25``
-builds it, writes the views and runs the sign-off command and the own
-checks. The grade's pin check reads release 1.2.1's abstract in
-``build/views``, so build that first (``make views``).
+five minutes at eight threads, and stops unless the routed database has
+release 1.0's MD5 (``c76d41401af497fe00551cea2a227857``, R26, and again
+from a plain export in R27); its stream had MD5
+``9a4879144008df549d24e0199424e44a`` in both. As for the frozen design,
+the guard refuses a thread count other than eight, the only one at which
+the grade was built. ``make signoff-level DERIVATIVE=1g25`` builds it,
+writes the views and runs the sign-off command and the own checks. The
+grade's pin check reads release 1.2.1's abstract in ``build/views``, so
+build that first (``make views``).

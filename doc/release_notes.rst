@@ -14,8 +14,8 @@ title cited here, and the figures of the last recorded whole sign-off are in
 ``marfa_corr_1g25`` 1.0
 -----------------------
 
-``marfa_corr_1g25`` 1.0 is the six-lane block of release 1.2.1 at 1.25 GHz
-(800 ps), in release 1.2.1's outline and pin map (*Marfa-CORR
+``marfa_corr_1g25`` 1.0 is commit ``512abd4``, the six-lane block of
+release 1.2.1 at 1.25 GHz (800 ps), in release 1.2.1's outline and pin map (*Marfa-CORR
 specification*, section 1.25 GHz speed grade). Releases 1.2.1 and
 ``marfa_corr_l8`` 1.0 are unchanged beside it.
 
@@ -42,6 +42,17 @@ and *R26: whole sign-off of the 1.25 GHz grade, recorded* (SIGNOFF PASS,
 setup +32.8 ps, hold +10.28 ps, drop 0.57% and 0.73%, full load 29.94 mW,
 idle 7.0% and half load 44.2%). The README gives the grade's targets
 against R26.
+
+*R27: release of marfa_corr_1g25 1.0, with releases 1.2.1 and l8 1.0*
+exported commit ``512abd4`` with ``git archive`` into an empty folder and
+ran ``make signoff SIGNOFF_ARGS=--release`` there, on a machine with an
+empty build cache, in 124 minutes. It gave SIGNOFF PASS with the release
+bars for the frozen design, the change, the derivative and the grade, with
+nothing open, each record check 19 of 19, and every own check of every
+level passed. The frozen design's database, the change's stream and the
+derivative's database had their release MD5s, and the grade's database
+(``c76d41401af497fe00551cea2a227857``) and stream those of R26. Its open
+items are listed in the README.
 
 The same work added to the other levels, without changing their layouts:
 ``make final DERIVATIVE=l8`` now stops unless the derivative's database has

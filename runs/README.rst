@@ -76,6 +76,10 @@ R25   a149ab2   routed, GDS,     +39.4    0     +10.8  0         0       7,756  
 R26   ac24930   whole sign-off,  +32.8    0     +10.3  0         0       7,756            SIGNOFF PASS for
                 1g25                                                                      ``marfa_corr_1g25``,
                                                                                           recorded
+R27   512abd4   release, plain   +32.8    0     +10.3  0         0       7,756 / 7,697 /  SIGNOFF PASS with the
+                export, every                                            7,689 / 9,626    release bars for all
+                level                                                                     four levels,
+                                                                                          ``marfa_corr_1g25`` 1.0
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
