@@ -9,14 +9,7 @@ suppress_message STA 1212
 read_kit
 
 # Read the views
-puts "views: step netlist"
-read_verilog $::env(VIEWS_NETLIST)
-link_design $::env(VIEWS_DESIGN)
-puts "views: step parasitics"
-read_spef $::env(VIEWS_SPEF)
-puts "views: step constraints"
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
+read_flat
 puts "views: step timing"
 
 # Sort the drivers without parasitics into unused outputs and real misses

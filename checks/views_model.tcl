@@ -6,13 +6,7 @@ source [file join [file dirname [info script]] views_ports.tcl]
 read_kit
 
 # Read the abstract and the model, and link a top around them
-puts "views: step abstract"
-read_lef $::env(VIEWS_LEF)
-puts "views: step model"
-read_liberty $::env(VIEWS_LIB)
-puts "views: step wrapper"
-read_verilog $::env(VIEWS_WRAPPER)
-link_design $::env(VIEWS_WRAPPER_TOP)
+read_model_top
 
 # List the abstract's outline, pins and obstructions
 puts "views: step listing"

@@ -11,14 +11,7 @@ read_kit
 
 if {$::env(VIEWS_SESSION) eq "reference"} {
   # Link the netlist with its parasitics
-  puts "views: step netlist"
-  read_verilog $::env(VIEWS_NETLIST)
-  link_design $::env(VIEWS_DESIGN)
-  puts "views: step parasitics"
-  read_spef $::env(VIEWS_SPEF)
-  puts "views: step constraints"
-  set ::clock_tree_built 1
-  read_sdc $::env(VIEWS_SDC)
+  read_flat
 
   # Report the early and late clock arrival at the reference pin
   puts "views: step timing"
@@ -29,13 +22,7 @@ if {$::env(VIEWS_SESSION) eq "reference"} {
   fact reference $::env(VIEWS_REFERENCE) $early $late
 } else {
   # Link a top around the abstract and the model
-  puts "views: step abstract"
-  read_lef $::env(VIEWS_LEF)
-  puts "views: step model"
-  read_liberty $::env(VIEWS_LIB)
-  puts "views: step wrapper"
-  read_verilog $::env(VIEWS_WRAPPER)
-  link_design $::env(VIEWS_WRAPPER_TOP)
+  read_model_top
   puts "views: step constraints"
   read_sdc $::env(VIEWS_SDC)
 

@@ -17,10 +17,30 @@ proc read_kit {} {
   }
 }
 
-# Worst port slack by group
+# Link the netlist view with its parasitics and constraints, against the
+# built clock tree
+proc read_flat {} {
+  puts "views: step netlist"
+  read_verilog $::env(VIEWS_NETLIST)
+  link_design $::env(VIEWS_DESIGN)
+  puts "views: step parasitics"
+  read_spef $::env(VIEWS_SPEF)
+  puts "views: step constraints"
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEWS_SDC)
+}
 
-# Write one line for each group, direction and check: the worst slack over
-# every path group, with its start and end, or "none" when nothing is timed.
+# Link a wrapper top around the abstract and the timing model
+proc read_model_top {} {
+  puts "views: step abstract"
+  read_lef $::env(VIEWS_LEF)
+  puts "views: step model"
+  read_liberty $::env(VIEWS_LIB)
+  puts "views: step wrapper"
+  read_verilog $::env(VIEWS_WRAPPER)
+  link_design $::env(VIEWS_WRAPPER_TOP)
+}
+
 # Find the worst path from or to some ports, as its slack, start and end,
 # or "none" when nothing is timed
 proc worst_path {option ports side} {
@@ -37,6 +57,8 @@ proc worst_path {option ports side} {
     [get_full_name [get_property $worst endpoint]]]
 }
 
+# Write one line for each group, direction and check: the worst slack over
+# every path group, with its start and end, or "none" when nothing is timed
 proc report_port_groups {groups} {
   foreach {group pattern} $groups {
     set inputs [get_ports -quiet -filter "direction == input" $pattern]
