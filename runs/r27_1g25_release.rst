@@ -100,6 +100,16 @@ the placement, early sign-off and floorplan check of the frozen design, the
 derivative and the grade, with the frozen design's placed netlist proved
 equal to the RTL, and the grade's pin check against the frozen placement.
 
+After the release
+-----------------
+
+Commit ``86c2243`` moved the read-back sessions' reading of the netlist view
+and of the model's wrapper top into two shared procedures. ``make
+views-check views-signoff`` with that commit's check scripts, run on this
+release's build for the grade, the derivative and the change, gave the
+verdicts above again (11 checks each; 12.4, 10.1 and 10.6 ps). Nothing
+else changed after ``512abd4`` but documents and records.
+
 Not checked
 -----------
 
