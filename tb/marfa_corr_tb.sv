@@ -1098,6 +1098,52 @@ module marfa_corr_tb;
     end_of_tracking(1);
   endtask
 
+  // Hold the dump sink off from within a pass that has an enabled channel.
+  // The replay then waits at the end of that pass or of the next, and the
+  // code macros, which serve only the window fetch in the gap before a pass
+  // and the host, are free while it waits: a host code write is answered
+  // while the sink still holds dump_tready low. The word is written with the
+  // value that it holds, so the dumps stay the case's.
+  task automatic code_write_while_waiting();
+    logic [31:0] status_first;
+    logic [31:0] status_then;
+    longint seen;
+    longint posted;
+    int response;
+    int stalled;
+    int word;
+    int tag;
+    stalled = -1;
+    for (int q = (sb_pass < 2) ? 2 : sb_pass + 1; q < PASSES - 1 && stalled < 0; q++)
+      if (pass_enables(q) != 0)
+        stalled = q;
+    if (stalled < 0) begin
+      fail("the case has no pass with an enabled channel left before pass 15");
+      return;
+    end
+    wait_pass(0, stalled, cycle + (stalled + 1) * (BLOCK_SAMPLES + 64) + 2000, seen);
+    u_dumps.force_low = 1;
+    wait_cycles(2 * (BLOCK_SAMPLES + 64) + 200);
+    read_status(status_first, response);
+    word = 16 * 5 + 3;
+    tag = 0;
+    for (int part = 0; part < 8; part++)
+      tag = u_host.post_write(CODE_BASE + 32 * word + 4 * part, code_mirror[word][32*part +: 32], 4'hF, OKAY);
+    posted = cycle;
+    while (!u_host.write_response.exists(tag) && cycle < posted + 1000)
+      @(negedge clk);
+    if (!u_host.write_response.exists(tag))
+      fail($sformatf("host code write %h got no response in %0d cycles while the replay waited for the dump sink",
+                     CODE_BASE + 32 * word + 28, cycle - posted));
+    read_status(status_then, response);
+    if (status_first[1] !== 1'b1 || int'(status_first[7:4]) < stalled || int'(status_first[7:4]) > stalled + 1 ||
+        status_then[7:4] !== status_first[7:4])
+      fail($sformatf("the replay did not wait after pass %0d for the stalled dump sink: STATUS %h, then %h", stalled,
+                     status_first, status_then));
+    u_dumps.force_low = 0;
+    u_host.wait_write(tag, response);
+  endtask
+
   task automatic run_codewrap();
     load_case("codewrap");
     bring_up(1);
@@ -1108,6 +1154,7 @@ module marfa_corr_tb;
     fork
       uncounted_beats(block_done[0] + 100000);
     join_none
+    code_write_while_waiting();
     wait_replayed(0, block_done[0] + 120000);
     u_dumps.wait_drained(cycle + 2000);
     end_of_tracking(1);
