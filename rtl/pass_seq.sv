@@ -150,6 +150,7 @@ module pass_seq #(
   logic [127:0]   macro_read_data;
 
   logic gap_swap;
+  logic gap_step;
   logic gap_fetch;
   logic [3:0] gap_fetch_lane;
   logic gap_fetch_enable;
@@ -222,9 +223,13 @@ module pass_seq #(
   );
 
   // Gap events
-  assign gap_fetch      = (state == GAP) & ~last_gap & (gap_count != 5'd0) & (gap_count <= LAST_FETCH);
-  assign gap_fetch_lane = 4'(gap_count - 5'd1);
+  // The count holds at SWAP_COUNT until the swap, which can wait for the
+  // dumps. A window is fetched only in a cycle that advances the count, so
+  // that the code macros stay free for the host while the gap waits.
   assign gap_swap       = (state == GAP) & (gap_count == SWAP_COUNT) & loader_done & (first_gap | dump_empty);
+  assign gap_step       = (gap_count != SWAP_COUNT) | gap_swap;
+  assign gap_fetch      = (state == GAP) & gap_step & ~last_gap & (gap_count != 5'd0) & (gap_count <= LAST_FETCH);
+  assign gap_fetch_lane = 4'(gap_count - 5'd1);
 
   // Block and pass control
   always_ff @(posedge sequence_clk) begin
@@ -265,7 +270,7 @@ module pass_seq #(
         end
 
         GAP: begin
-          if (gap_count != SWAP_COUNT || gap_swap) begin
+          if (gap_step) begin
             gap_count <= gap_count + 5'd1;
           end
           if (gap_swap) begin
