@@ -8,29 +8,29 @@ SHELL = /bin/bash
 export DESIGN_NAME = marfa_corr
 export NUM_CORES = 8
 
-# Metal-only changes on the frozen design, in order: CHANGE is empty for the
-# frozen design itself, else a change's name (eco1), whose settings stand in
-# eco/NAME.mk and whose build folder is build/NAME. The last one ships.
-CHANGE ?=
-CHANGES = eco1
-SHIPPED_CHANGE = $(lastword $(CHANGES))
-
-# Derivatives: designs of their own, laid out on all layers from the frozen
-# RTL with release 1.2's change and patches of their own. DERIVATIVE is empty
-# for the frozen design and its changes, else a derivative's name (l8, the
-# eight-lane bank, or 1g25, the 1.25 GHz grade), whose patches, cases and
-# clock stand in NAME/NAME.mk, whose layout settings stand in NAME/layout.mk,
-# and whose build folder is build/NAME.
+# Derivatives: designs of their own, laid out on all layers from rtl/ with
+# patches of their own. DERIVATIVE is empty for the six-lane design, else a
+# derivative's name (l8, the eight-lane bank, or 1g25, the 1.25 GHz grade),
+# whose patches, cases and clock stand in NAME/NAME.mk, whose layout
+# settings stand in NAME/layout.mk, and whose build folder is build/NAME.
 DERIVATIVE ?=
 DERIVATIVES = l8 1g25
-ifneq ($(and $(CHANGE),$(DERIVATIVE)),)
-$(error CHANGE and DERIVATIVE exclude each other: a derivative has no metal-only change yet)
+
+# Routed database of a release, which make final must give again at
+# 8 threads; a derivative's settings replace it
+RELEASED_DB_MD5 =
+ifneq ($(CHANGE),)
+$(error CHANGE: no metal-only change is built from this tree; eco/ holds release 1.2's, which the README places)
 endif
 ifneq ($(DERIVATIVE),)
 include $(DERIVATIVE)/$(DERIVATIVE).mk
 endif
 DERIVATIVE_SETTINGS = $(if $(DERIVATIVE),$(DERIVATIVE)/layout.mk)
-LEVEL = $(CHANGE)$(DERIVATIVE)
+LEVEL = $(DERIVATIVE)
+
+# Own checks of the six-lane design beside the common ones: the dump beat,
+# zero while dump_tvalid is low
+BASE_CHECKS = check-dump-beat
 BUILD_DIR = build$(if $(LEVEL),/$(LEVEL))
 export RESULTS_DIR = $(BUILD_DIR)/flow
 export REPORTS_DIR = $(RESULTS_DIR)/reports
@@ -39,20 +39,17 @@ export LOG_DIR = $(RESULTS_DIR)/logs
 # Lane count from 6 to 10, or the RTL's default when empty
 export LANES ?=
 
-# A change or a derivative reads a copy of rtl/ with its patches applied, and
-# a copy of the design description that names it
+# A derivative reads a copy of rtl/ with its patches applied, and a copy of
+# the design description that names it
 RTL_LIST = $(if $(LEVEL),$(BUILD_DIR)/rtl/files.f,rtl/files.f)
 DESIGN_FILE = $(if $(LEVEL),$(BUILD_DIR)/design.json,design.json)
-ifneq ($(CHANGE),)
-include eco/$(CHANGE).mk
-endif
 
 RTL_FILES = $(patsubst rtl/%,$(dir $(RTL_LIST))%,$(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' rtl/files.f))
 
 # Core clock period in functional mode. A derivative with a clock of its own
 # (DERIVATIVE_PERIOD_PS) reads a copy of the functional mode's constraints
 # with that period, made with the RTL copy; the budgets, as shares of the
-# period, follow it. Scan shift and the shared settings are the frozen ones.
+# period, follow it. Scan shift and the shared settings are the six-lane design's.
 CLOCK_PERIOD_PS = $(or $(DERIVATIVE_PERIOD_PS),941)
 CLOCK_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CLOCK_PERIOD_PS) / 1000 }')
 FUNC_SDC = $(if $(DERIVATIVE_PERIOD_PS),$(BUILD_DIR)/constraints/func.sdc,constraints/func.sdc)
@@ -66,7 +63,7 @@ ifneq ($(FLOW_INCLUDE),)
 include $(FLOW_INCLUDE)
 endif
 
-# A derivative's layout settings after the frozen design's, which they
+# A derivative's layout settings after the six-lane design's, which they
 # replace
 ifneq ($(DERIVATIVE),)
 include $(DERIVATIVE_SETTINGS)
@@ -94,16 +91,16 @@ refresh = $(if $(dry_run),,$(shell if [ -f $(1) ] && [ "$$(cat $(1))" = "$$($(ca
                   else touch -c -d @0 $(4) $(5); fi))
 record = $(call content_hash,$(2),$(3)) > $(1)
 
-# RTL copy of a change or a derivative
+# RTL copy of a derivative
 # It is made again at every make call, before any date is compared, so that
 # a patch or an RTL file that changed reaches it. Files whose content is the
 # same keep their dates. A derivative's bench runs read its own committed
 # cases, which the copy of the design description names.
 ifneq ($(LEVEL),)
 ifeq ($(dry_run),)
-RTL_COPY_STATUS := $(shell python3 eco/copy_rtl.py --out $(BUILD_DIR) $(if $(DERIVATIVE_CASES),--cases $(DERIVATIVE_CASES)) \
+RTL_COPY_STATUS := $(shell python3 flow/copy_rtl.py --out $(BUILD_DIR) $(if $(DERIVATIVE_CASES),--cases $(DERIVATIVE_CASES)) \
                      $(if $(DERIVATIVE_PERIOD_PS),--period-ps $(DERIVATIVE_PERIOD_PS)) \
-                     $(CHANGE_PATCHES) $(DERIVATIVE_PATCHES) >&2 || echo failed)
+                     $(DERIVATIVE_PATCHES) >&2 || echo failed)
 ifneq ($(RTL_COPY_STATUS),)
 $(error $(LEVEL): the RTL copy could not be made)
 endif
@@ -217,28 +214,6 @@ $(EQUIV_DIR)/place.pass: $(RESULTS_DIR)/3_place.v $(RTL_LIST) $(RTL_FILES) $(EQU
 	@$(call record,$(EQUIV_DIR)/place.inputs,$(EQUIV_PLACE_INPUTS),$(EQUIV_TEXT))
 	touch $@
 
-# Change description, written again by its generator from the base's final
-# netlist and DEF; the committed one must be the same
-CHANGE_GENERATED = $(RESULTS_DIR)/eco/$(notdir $(METAL_CHANGES))
-CELL_LIB_COPIES = $(addprefix $(LIB_COPIES)/,$(CELL_LIBS))
-
-.PHONY: eco-description eco-check
-ifneq ($(CHANGE),)
-eco-description: $(CHANGE_GENERATED)
-
-$(CHANGE_GENERATED): $(CHANGE_BASE)/7_final.v $(CHANGE_BASE)/7_final.def $(CHANGE_GENERATOR) | $(LIBS)
-	@mkdir -p $(@D)
-	$(call change_generate,$@)
-
-eco-check: $(CHANGE_GENERATED)
-	@cmp -s $< $(METAL_CHANGES) || { diff $(METAL_CHANGES) $< | head -20; \
-	  echo "eco-check: $(METAL_CHANGES) is not what $(CHANGE_GENERATOR) writes from the base"; exit 1; }
-	@echo "eco-check: $(METAL_CHANGES) is what $(CHANGE_GENERATOR) writes from the base"
-else
-eco-description eco-check:
-	$(MAKE) --no-print-directory $@ CHANGE=$(SHIPPED_CHANGE)
-endif
-
 # Constraints and taps of the placed design, before routing
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)$(if $(LEVEL),_$(LEVEL)).toml
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
@@ -270,8 +245,8 @@ bench:
 	done
 
 # Function checks of the sign-off command: the bench in its own simulator,
-# coverage and mutants, for the frozen design and then for each change and
-# each derivative. FUNCTION_CHECKS and, for the derivatives,
+# coverage and mutants, for the six-lane design and then for each
+# derivative. FUNCTION_CHECKS and, for the derivatives,
 # DERIVATIVE_FUNCTION_CHECKS can narrow them.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 DERIVATIVE_FUNCTION_CHECKS ?= $(FUNCTION_CHECKS)
@@ -280,22 +255,19 @@ function-level:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_$(SIGNOFF_NAME)
 
 function: function-level
-	$(if $(LEVEL),,$(foreach change,$(CHANGES),$(MAKE) --no-print-directory function-level CHANGE=$(change) &&) true)
 	$(if $(LEVEL),,$(foreach derivative,$(DERIVATIVES),$(MAKE) --no-print-directory function-level DERIVATIVE=$(derivative) \
 	  FUNCTION_CHECKS=$(DERIVATIVE_FUNCTION_CHECKS) &&) true)
 
-# Sign-off of one level, the frozen design, a change or a derivative: its
-# build to the stream (and, for a change or a derivative, the hand-off
-# views), the sign-off command on every check, then the own checks that apply
-# to it: those on the final design, the spare cell report, the read-back of
-# the views and their comparison with the sign-off command's timing and, for
-# a change, the check of the change description, or for a derivative, the
-# check of its bench cases and those its settings add.
+# Sign-off of one level, the six-lane design or a derivative: its build to
+# the stream and the hand-off views, the sign-off command on every check,
+# then the own checks that apply to it: those on the final design, the spare
+# cell report, the read-back of the views and their comparison with the
+# sign-off command's timing and, for a derivative, the check of its bench
+# cases and those its settings add.
 # Both parts always run, and the target fails if either failed.
-LEVEL_CHECKS = checks spare-report $(if $(LEVEL),views-check views-signoff) $(if $(CHANGE),eco-check) \
-  $(if $(DERIVATIVE_CASES),check-cases)
+LEVEL_CHECKS = checks spare-report views-check views-signoff $(if $(DERIVATIVE_CASES),check-cases)
 .PHONY: signoff-level level-build level-signoff level-checks
-level-build: synth final $(if $(LEVEL),views)
+level-build: synth final views
 
 level-signoff:
 	@mkdir -p build/signoff
@@ -311,27 +283,23 @@ signoff-level: level-build
 	$(MAKE) --no-print-directory level-checks || status=1; \
 	exit $$status
 
-# Whole sign-off of every level: the frozen design, each change on it, and
-# each derivative.
+# Whole sign-off of every level: the six-lane design and each derivative.
 # First the builds, in two streams side by side at their pinned thread
-# count: the frozen design and then each change, and each derivative in
-# turn. Then the sign-off command on one level at a time, in the same order,
+# count: the six-lane design, and each derivative in turn. Then the sign-off command on one level at a time, in the same order,
 # with each level's own checks beside the next level's sign-off. Every level
 # runs, and the target fails if any part failed. Each part writes its log
 # under build/signoff. The libraries are unpacked first, since both build
 # streams read them.
-LEVEL_ARGUMENTS = "" $(addprefix CHANGE=,$(CHANGES)) $(addprefix DERIVATIVE=,$(DERIVATIVES))
-LEVEL_NAMES = $(DESIGN_NAME) $(addprefix $(DESIGN_NAME)_,$(CHANGES) $(DERIVATIVES))
+LEVEL_ARGUMENTS = "" $(addprefix DERIVATIVE=,$(DERIVATIVES))
+LEVEL_NAMES = $(DESIGN_NAME) $(addprefix $(DESIGN_NAME)_,$(DERIVATIVES))
 ifeq ($(LEVEL),)
 signoff: | $(LIBS)
 	@mkdir -p build/signoff
 	status=0; \
-	{ $(MAKE) --no-print-directory level-build && \
-	  for change in $(CHANGES); do $(MAKE) --no-print-directory level-build CHANGE=$$change || exit 1; done; \
-	} > build/signoff/build_frozen.log 2>&1 & frozen=$$!; \
+	$(MAKE) --no-print-directory level-build > build/signoff/build_base.log 2>&1 & base=$$!; \
 	{ for derivative in $(DERIVATIVES); do $(MAKE) --no-print-directory level-build DERIVATIVE=$$derivative || exit 1; done; \
 	} > build/signoff/build_derivatives.log 2>&1 & derivatives=$$!; \
-	wait $$frozen || status=1; tail -5 build/signoff/build_frozen.log; \
+	wait $$base || status=1; tail -5 build/signoff/build_base.log; \
 	wait $$derivatives || status=1; tail -5 build/signoff/build_derivatives.log; \
 	test $$status = 0 || { echo "signoff: a build failed, see build/signoff/build_*.log"; exit 1; }; \
 	checks=""; \
@@ -362,28 +330,27 @@ release:
 	$(MAKE) -C $(RELEASE_DIR) signoff SIGNOFF_ARGS=--release 2>&1 | tee -a build/release.log
 
 # What CI runs, in two streams side by side: the function checks of the
-# frozen design and its changes, then the frozen design's flow through
-# placement, the placed netlist's equivalence, the early sign-off and the
-# floorplan check; and for each derivative in turn its function checks
-# without coverage, its own CI checks (DERIVATIVE_CI_CHECKS), placement,
-# early sign-off and floorplan check. Then each derivative's checks against
-# the frozen placement (DERIVATIVE_CI_AFTER). Each stream writes its log
-# under build/, printed when the stream ends.
-.PHONY: ci-frozen ci-derivatives ci-derivative ci-after
+# six-lane design, then its flow through placement, the placed netlist's
+# equivalence, the early sign-off and the floorplan check; and for each
+# derivative in turn its function checks without coverage, its own CI
+# checks (DERIVATIVE_CI_CHECKS), placement, early sign-off and floorplan
+# check. Then each derivative's checks against the six-lane placement
+# (DERIVATIVE_CI_AFTER). Each stream writes its log under build/, printed
+# when the stream ends.
+.PHONY: ci-base ci-derivatives ci-derivative ci-after
 # The libraries are unpacked first, since both streams read them.
 ci: | $(LIBS)
 	@mkdir -p build
 	status=0; \
-	$(MAKE) --no-print-directory ci-frozen > build/ci_frozen.log 2>&1 & frozen=$$!; \
+	$(MAKE) --no-print-directory ci-base > build/ci_base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory ci-derivatives > build/ci_derivatives.log 2>&1 & derivatives=$$!; \
-	wait $$frozen || status=1; cat build/ci_frozen.log; \
+	wait $$base || status=1; cat build/ci_base.log; \
 	wait $$derivatives || status=1; cat build/ci_derivatives.log; \
 	exit $$status
 	$(foreach derivative,$(DERIVATIVES),$(MAKE) --no-print-directory ci-after DERIVATIVE=$(derivative) &&) true
 
-ci-frozen:
+ci-base:
 	$(MAKE) --no-print-directory function-level
-	$(foreach change,$(CHANGES),$(MAKE) --no-print-directory function-level CHANGE=$(change) &&) true
 	$(MAKE) --no-print-directory place equiv-place early floorplan-check
 
 ci-derivatives:
@@ -395,10 +362,10 @@ ci-derivative: $(DERIVATIVE_CI_CHECKS) place early floorplan-check
 ci-after: $(DERIVATIVE_CI_AFTER)
 
 clean:
-	rm -rf $(RESULTS_DIR) $(BUILD_DIR)/syn $(BUILD_DIR)/bench $(VIEWS_DIR) $(if $(LEVEL),,$(addprefix build/,$(CHANGES) $(DERIVATIVES)))
+	rm -rf $(RESULTS_DIR) $(BUILD_DIR)/syn $(BUILD_DIR)/bench $(VIEWS_DIR) $(if $(LEVEL),,$(addprefix build/,$(DERIVATIVES)))
 
 # The README's layout picture, a reduced copy of the routed layout's picture
-readme-picture: build/$(SHIPPED_CHANGE)/flow/reports/7_final.png
+readme-picture: build/flow/reports/7_final.png
 	convert $< -resize 640x -colors 64 doc/layout.png
 
 # Each derivative's layout picture, a reduced copy of its routed layout's

@@ -4,8 +4,8 @@ CHECK_RESULTS ?= $(or $(RESULTS_DIR),build/flow)
 CHECK_PYTHON ?= python3
 CHECK_CORES ?= 4-7
 CHECK_THREADS ?= 4
-# Set here, not taken from the environment, since a change's checks run in a
-# make call under the frozen design's
+# Set here, not taken from the environment, since a derivative's checks can
+# run in a make call under the six-lane design's
 export CHECK_BUILD = $(BUILD_DIR)/checks
 
 # Bench plusargs of the level, which every bench run of the checks takes
@@ -26,15 +26,14 @@ POWER_SPEF ?= $(FINAL_SOURCE_SPEF)
 POWER_DEF ?= $(CHECK_RESULTS)/7_final.def
 POWER_REPORT ?= $(CHECK_RESULTS)/reports/power_loads.rpt
 POWER_SDC ?= $(SDC_FILE)
-# The floorplan and placement of a metal-only change are those of its base
-UTIL_RESULTS ?= $(or $(CHANGE_BASE),$(CHECK_RESULTS))
-UTIL_DEFS ?= $(UTIL_RESULTS)/2_floorplan.def $(UTIL_RESULTS)/3_place.def
+UTIL_DEFS ?= $(CHECK_RESULTS)/2_floorplan.def $(CHECK_RESULTS)/3_place.def
 DUMP_NETLIST ?= $(CHECK_RESULTS)/7_final.v
 
 .PHONY: checks check-gating check-vt check-reset check-scan check-power check-util check-gate-activity \
   check-dump-beat check-cases check-pins check-pins-lef check-sink-rate
 
-checks: check-gating check-vt check-reset check-scan check-power check-util check-gate-activity $(CHANGE_CHECKS) $(DERIVATIVE_CHECKS)
+checks: check-gating check-vt check-reset check-scan check-power check-util check-gate-activity \
+  $(if $(DERIVATIVE),$(DERIVATIVE_CHECKS),$(BASE_CHECKS))
 
 check-gating:
 	$(check_run) checks/clock_gating.py $(GATING_NETLIST)
@@ -74,11 +73,10 @@ check-sink-rate:
 	$(check_run) checks/sink_rate.py --files $(RTL_LIST) --sink-period $(SINK_PERIOD) --every-phase \
 	  $(if $(DERIVATIVE_LANES),--lanes $(DERIVATIVE_LANES))
 
-# Outline and pin map against release 1.2.1: the placed DEF against the
-# frozen design's, and for sign-off the hand-off abstract against the
-# release's. A metal-only change has no placement of its own, so its final
-# DEF is read.
-PINS_DEF ?= $(CHECK_RESULTS)/$(if $(CHANGE),7_final.def,3_place.def)
+# Outline and pin map against the six-lane design's: the placed DEF against
+# its placed DEF, and for sign-off the hand-off abstract against its
+# abstract
+PINS_DEF ?= $(CHECK_RESULTS)/3_place.def
 PINS_DEF_REFERENCE ?= build/flow/3_place.def
 PINS_LEF ?= $(VIEWS_DIR)/marfa_corr.lef
 PINS_LEF_REFERENCE ?= build/views/marfa_corr.lef

@@ -13,8 +13,8 @@ import simulation
 from verdict import cannot_run, finish
 
 CHECK = "DUMP BEAT"
-MONITOR = os.path.join("eco", "tests", "dump_beat_monitor.sv")
-MUTANTS = os.path.join("eco", "tests", "dump_beat_mutants.txt")
+MONITOR = os.path.join("checks", "dump_beat_monitor.sv")
+MUTANTS = os.path.join("checks", "dump_beat_mutants.txt")
 MUTATED_FILE = "dump_out.sv"
 
 # The quick runs go first, so that a caught mutant stops early

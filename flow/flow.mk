@@ -1,5 +1,4 @@
 # Layout stages: floorplan and placement, then clock tree, routing, ECO and final
-# for the frozen design, metal stage and final for a change on it
 
 include flow/settings/platform.mk
 include flow/settings/floorplan.mk
@@ -27,26 +26,16 @@ define run_stage
 	fi
 endef
 
-# The frozen design's routed database must come out byte for byte as the one
-# that was signed off (R15), which holds at 8 threads. A change reads it as
-# its base, and stops first if it differs.
-FROZEN_DB_MD5 = fc14a8e6c3e3291d6df1efe182ddda14
-FROZEN_THREADS = 8
-frozen_check = test "$(NUM_CORES)" = "$(FROZEN_THREADS)" || \
-    { echo "frozen: $(1) repeats only at $(FROZEN_THREADS) threads, not at $(NUM_CORES)"; exit 1; }; \
+# A released level's routed database (RELEASED_DB_MD5, in its settings) must
+# come out byte for byte as the one that was signed off, which holds at
+# 8 threads
+RELEASED_THREADS = 8
+released_check = test "$(NUM_CORES)" = "$(RELEASED_THREADS)" || \
+    { echo "$(SIGNOFF_NAME): $(1) repeats only at $(RELEASED_THREADS) threads, not at $(NUM_CORES)"; exit 1; }; \
   md5="$$(md5sum < $(1) | cut -d' ' -f1)"; test "$$md5" = "$(2)" || \
-    { echo "frozen: $(1) has MD5 $$md5, not the signed-off $(2): the frozen design has changed"; exit 1; }
+    { echo "$(SIGNOFF_NAME): $(1) has MD5 $$md5, not the released $(2): the released design has changed"; exit 1; }
 
-# A released derivative (DERIVATIVE_DB_MD5 in its settings) is guarded in the
-# same way, at the same thread count
-released_check = test "$(NUM_CORES)" = "$(FROZEN_THREADS)" || \
-    { echo "$(LEVEL): $(1) repeats only at $(FROZEN_THREADS) threads, not at $(NUM_CORES)"; exit 1; }; \
-  md5="$$(md5sum < $(1) | cut -d' ' -f1)"; test "$$md5" = "$(2)" || \
-    { echo "$(LEVEL): $(1) has MD5 $$md5, not the released $(2): the released design has changed"; exit 1; }
-
-# Stages of the frozen design
-ifeq ($(CHANGE),)
-
+# Floorplan and placement
 .PHONY: floorplan place
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -116,43 +105,12 @@ eco: $(RESULTS_DIR)/6_eco.odb
 $(ECO_OUTPUTS) &: $(ECO_INPUTS)
 	$(call run_stage,$(RESULTS_DIR)/6_eco.inputs,$(ECO_INPUTS),$(ECO_OUTPUTS),flow/eco.tcl,$(LOG_DIR)/6_eco.log)
 
-else
-
-# Metal-only change on its base's routed database
-# The change's settings in eco/ name the base and its descriptions. Each
-# description is applied, and only the touched nets are routed again. No cell
-# is added, removed, moved or resized.
-BASE_FILES = $(METAL_BASE_DB) $(METAL_BASE_SPEF) $(CHANGE_BASE)/7_final.def $(CHANGE_BASE)/7_final.v
-METAL_BASE_STAMP = $(RESULTS_DIR)/base.md5
-
-$(BASE_FILES):
-	@echo "$(CHANGE): no base file $@; build the frozen design first (make final)"; exit 1
-
-$(METAL_BASE_STAMP): $(METAL_BASE_DB)
-	@mkdir -p $(@D)
-	@$(call frozen_check,$<,$(CHANGE_BASE_MD5))
-	md5sum < $< > $@
-
-METAL_SCRIPTS = flow/load.tcl flow/procs.tcl flow/metal.tcl flow/settings/platform.mk flow/settings/cts.mk \
-                flow/settings/route.mk flow/settings/place.mk tools/tools.mk
-METAL_INPUTS = $(METAL_BASE_STAMP) $(METAL_BASE_DB) $(METAL_BASE_SPEF) $(METAL_CHANGES) $(SDC_FILES) $(METAL_SCRIPTS)
-METAL_OUTPUTS = $(RESULTS_DIR)/6_metal.odb $(RESULTS_DIR)/6_metal.def $(RESULTS_DIR)/6_metal.spef
-
-.PHONY: metal
-metal: $(RESULTS_DIR)/6_metal.odb
-
-$(METAL_OUTPUTS) &: $(METAL_INPUTS)
-	$(call run_stage,$(RESULTS_DIR)/6_metal.inputs,$(METAL_INPUTS),$(METAL_OUTPUTS),flow/metal.tcl,$(LOG_DIR)/6_metal.log)
-
-endif
-
-# Fill, checks and the final database, netlist, stream and picture
-# The frozen design's final stage fills the ECO round's result; a change's
-# takes its metal stage's result, which keeps the base's fill.
+# Fill, checks and the final database, netlist, stream and picture, from the
+# ECO round's result
 FINAL_SCRIPTS = flow/load.tcl flow/procs.tcl flow/final.tcl flow/settings/platform.mk flow/settings/final.mk tools/tools.mk \
                 $(DERIVATIVE_SETTINGS)
-export FINAL_SOURCE_DB = $(RESULTS_DIR)/$(if $(CHANGE),6_metal,6_eco).odb
-export FINAL_SOURCE_SPEF = $(RESULTS_DIR)/$(if $(CHANGE),6_metal,6_eco).spef
+export FINAL_SOURCE_DB = $(RESULTS_DIR)/6_eco.odb
+export FINAL_SOURCE_SPEF = $(RESULTS_DIR)/6_eco.spef
 FINAL_INPUTS = $(FINAL_SOURCE_DB) $(FINAL_SOURCE_SPEF) $(SDC_FILES) $(FINAL_SCRIPTS)
 FINAL_OUTPUTS = $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v
 
@@ -160,10 +118,8 @@ FINAL_OUTPUTS = $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.def $(RESULTS_
 final: $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/7_final.gds $(REPORTS_DIR)/7_final.png
 	@test -s $(REPORTS_DIR)/7_final.rpt || { echo "final: no summary in $(REPORTS_DIR)/7_final.rpt"; exit 1; }
 	@! grep -H "^fault" $(REPORTS_DIR)/7_final.rpt
-	$(if $(LEVEL),,@$(call frozen_check,$(RESULTS_DIR)/7_final.odb,$(FROZEN_DB_MD5)))
-	$(if $(LEVEL),,@echo "final: $(RESULTS_DIR)/7_final.odb is the signed-off frozen design (MD5 $(FROZEN_DB_MD5))")
-	$(if $(DERIVATIVE_DB_MD5),@$(call released_check,$(RESULTS_DIR)/7_final.odb,$(DERIVATIVE_DB_MD5)))
-	$(if $(DERIVATIVE_DB_MD5),@echo "final: $(RESULTS_DIR)/7_final.odb is the released $(LEVEL) (MD5 $(DERIVATIVE_DB_MD5))")
+	$(if $(RELEASED_DB_MD5),@$(call released_check,$(RESULTS_DIR)/7_final.odb,$(RELEASED_DB_MD5)))
+	$(if $(RELEASED_DB_MD5),@echo "final: $(RESULTS_DIR)/7_final.odb is the released $(SIGNOFF_NAME) (MD5 $(RELEASED_DB_MD5))")
 
 $(FINAL_OUTPUTS) &: $(FINAL_INPUTS)
 	$(call run_stage,$(RESULTS_DIR)/7_final.inputs,$(FINAL_INPUTS),$(FINAL_OUTPUTS),flow/final.tcl,$(LOG_DIR)/7_final.log)
@@ -180,14 +136,10 @@ $(REPORTS_DIR)/7_final.png: $(RESULTS_DIR)/7_final.def flow/picture.tcl flow/set
 # Hand-off views: abstract, Liberty by corner, parasitics, netlist with its
 # chain order, constraints by mode
 # The Liberty views are written from copies of the constraints without the
-# port drivers, which would else be counted into every arc. The views are
-# those of the layout that ships, the last change on the frozen design, and
-# each derivative's own.
-VIEWS_DIR = $(if $(DERIVATIVE),$(BUILD_DIR)/views,build/views)
+# port drivers, which would else be counted into every arc.
+VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_SDC_DIR = $(RESULTS_DIR)/objects/views
 .PHONY: views views-check views-signoff
-
-ifneq ($(LEVEL),)
 
 VIEW_INPUTS = $(RESULTS_DIR)/7_final.odb flow/views.tcl flow/settings/platform.mk tools/tools.mk $(DERIVATIVE_SETTINGS)
 export VIEWS_DIR
@@ -251,13 +203,6 @@ views-check: views
 # same layout, port by port, into $(VIEWS_DIR)/signoff_ports.rpt
 views-signoff: views
 	$(check_run) checks/views_signoff.py --views $(VIEWS_DIR) --timing build/signoff/$(SIGNOFF_NAME)/timing
-
-else
-
-views views-check views-signoff:
-	$(MAKE) --no-print-directory $@ CHANGE=$(SHIPPED_CHANGE)
-
-endif
 
 # Where hold repair put its cells, and the clock arrivals behind the largest group
 .PHONY: hold-report

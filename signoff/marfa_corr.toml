@@ -7,6 +7,14 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/7_final.def"
 gds = "build/flow/7_final.gds"
 
+# Dump beat, zero while dump_tvalid is low
+[[extra_bench]]
+top = "marfa_corr_tb"
+files = ["tb/marfa_tb_pkg.sv", "tb/axil_master.sv", "tb/sample_source.sv", "tb/dump_sink.sv", "tb/fft_source.sv",
+         "tb/product_checker.sv", "tb/marfa_corr_tb.sv", "checks/dump_beat_monitor.sv"]
+plusargs = ["+test=workload", "+test=idle", "+test=half", "+test=reset_core"]
+timescale = "1ns/1ps"
+
 [[fault]]
 name = "lane_pipe_gate_open"
 patch = "tests/faults/lane_pipe_gate_open.patch"

@@ -7,7 +7,7 @@ def = "build/1g25/flow/7_final.def"
 gds = "build/1g25/flow/7_final.gds"
 
 # Functional mode at 800 ps, from the copy of the constraints that make
-# writes with the RTL copy; scan shift is the frozen design's
+# writes with the RTL copy; scan shift is the six-lane design's
 [[mode]]
 name = "func"
 sdc = ["build/1g25/constraints/func.sdc"]
@@ -16,18 +16,17 @@ sdc = ["build/1g25/constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Outline and pins of release 1.2.1, whose routed layout is the metal-only
-# change on the frozen design
+# Outline and pins of the six-lane design
 [frozen]
-start = "build/eco1/flow/7_final.def"
+start = "build/flow/7_final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the grade drops into the place of release 1.2.1 on the chip, with its outline and pin map unchanged"
+reason = "the grade drops into the six-lane design's place on the chip, with its outline and pin map unchanged"
 
-# Release 1.2's dump beat, zero while dump_tvalid is low, at 800 ps
+# Dump beat, zero while dump_tvalid is low, at 800 ps
 [[extra_bench]]
 top = "marfa_corr_tb"
 files = ["tb/marfa_tb_pkg.sv", "tb/axil_master.sv", "tb/sample_source.sv", "tb/dump_sink.sv", "tb/fft_source.sv",
-         "tb/product_checker.sv", "tb/marfa_corr_tb.sv", "eco/tests/dump_beat_monitor.sv"]
+         "tb/product_checker.sv", "tb/marfa_corr_tb.sv", "checks/dump_beat_monitor.sv"]
 plusargs = ["+test=workload +period_ns=0.800", "+test=idle +period_ns=0.800",
             "+test=half +period_ns=0.800", "+test=reset_core +period_ns=0.800"]
 timescale = "1ns/1ps"

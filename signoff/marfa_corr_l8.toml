@@ -13,11 +13,11 @@ gds = "build/l8/flow/7_final.gds"
 # 2.16 um margin, so the die is 261.900 x 176.040 um (specification,
 # section Eight-lane derivative).
 
-# Release 1.2's dump beat, zero while dump_tvalid is low, at eight lanes
+# Dump beat, zero while dump_tvalid is low, at eight lanes
 [[extra_bench]]
 top = "marfa_corr_tb"
 files = ["tb/marfa_tb_pkg.sv", "tb/axil_master.sv", "tb/sample_source.sv", "tb/dump_sink.sv", "tb/fft_source.sv",
-         "tb/product_checker.sv", "tb/marfa_corr_tb.sv", "eco/tests/dump_beat_monitor.sv"]
+         "tb/product_checker.sv", "tb/marfa_corr_tb.sv", "checks/dump_beat_monitor.sv"]
 plusargs = ["+test=workload +cases=tests/cases/l8", "+test=idle +cases=tests/cases/l8",
             "+test=half +cases=tests/cases/l8", "+test=reset_core +cases=tests/cases/l8"]
 timescale = "1ns/1ps"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""RTL copy of a metal-only change or of a derivative, with the constraints of a derivative's own clock"""
+"""RTL copy of a derivative, with the constraints of its own clock"""
 
 import argparse
 import filecmp
@@ -40,26 +40,26 @@ def constraints_at(period_ps, out):
         text, count = re.subn(pattern, line, text, flags=re.MULTILINE)
         if count != 1:
             fail(f"constraints/func.sdc has {count} lines like '{pattern}', not one")
-    header = (f"# Written by eco/copy_rtl.py from constraints/func.sdc for {out}, with the\n"
+    header = (f"# Written by flow/copy_rtl.py from constraints/func.sdc for {out}, with the\n"
               f"# core clock at {period_ps} ps; the budgets are shares of the period.\n")
     return header + text
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy rtl/ under a build folder and apply a change's patches to it")
-    parser.add_argument("--out", required=True, help="build folder of the change, such as build/eco1")
+    parser = argparse.ArgumentParser(description="Copy rtl/ under a build folder and apply a derivative's patches to it")
+    parser.add_argument("--out", required=True, help="build folder of the derivative, such as build/l8")
     parser.add_argument("--design", default="design.json", help="design description to rewrite for the copy")
     parser.add_argument("--cases", help="folder of bench cases for the copy, which every bench run reads "
                         "through the bench's cases plusarg in place of tests/cases")
     parser.add_argument("--period-ps", type=int, help="core clock period of the copy in ps, for which "
                         "OUT/constraints/func.sdc is written and which the design description and its bench runs take")
-    parser.add_argument("patches", nargs="+", help="patches for patch -p1, applied in this order")
+    parser.add_argument("patches", nargs="*", help="patches for patch -p1, applied in this order")
     arguments = parser.parse_args()
     os.chdir(ROOT)
     out = os.path.normpath(arguments.out)
 
     with tempfile.TemporaryDirectory(prefix="copy_rtl.") as scratch:
-        # Copy the frozen RTL, then apply each patch to the copy
+        # Copy the RTL, then apply each patch to the copy
         # Leftovers of a patch of rtl/ itself (.orig, .rej) are not copied
         shutil.copytree("rtl", os.path.join(scratch, "rtl"), ignore=shutil.ignore_patterns("*.orig", "*.rej"))
         for patch in arguments.patches:
