@@ -33,23 +33,6 @@ marfa_corr_1g25,setup_slack_ns,0.032754
 marfa_corr_1g25,synth_cells,51704
 marfa_corr_1g25,timed_endpoints,54518
 marfa_corr_1g25,wire_length_um,397459
-marfa_corr_eco1,bench_power_end_ns,205094
-marfa_corr_eco1,bench_power_start_ns,185805
-marfa_corr_eco1,bench_replay_cycles,106751
-marfa_corr_eco1,cell_area_um2,9382.36
-marfa_corr_eco1,core_area_um2,40020.4
-marfa_corr_eco1,die_area_um2,41803.1
-marfa_corr_eco1,excepted_endpoints,240
-marfa_corr_eco1,exceptions,8
-marfa_corr_eco1,hold_slack_ns,0.010351
-marfa_corr_eco1,max_delays_ns,0.47
-marfa_corr_eco1,multicycles,3
-marfa_corr_eco1,period_ns,0.941
-marfa_corr_eco1,power_mw,69.2255
-marfa_corr_eco1,setup_slack_ns,0.046238
-marfa_corr_eco1,synth_cells,51126
-marfa_corr_eco1,timed_endpoints,54518
-marfa_corr_eco1,wire_length_um,406710
 marfa_corr_l8,bench_power_end_ns,206468
 marfa_corr_l8,bench_power_start_ns,187179
 marfa_corr_l8,bench_replay_cycles,106807
