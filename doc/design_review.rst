@@ -346,11 +346,11 @@ of the sign-off command's bench check.
        cycles for a drain of about 55.
      - low
      - The swap interval was measured at eight lanes with a monitor: 6,669
-       cycles, as at six, so the gaps do not grow with the lane count. The
-       derivative's budget now gives 16 x 6,669 measured and the 103 cycles
-       of the wait and the drain as one remainder. The six-lane table's
-       split of its remainder is left as it stands, an estimate whose total
-       is measured.
+       cycles, two more than at six, so the gap grows by one cycle a lane
+       from 11 idle cycles at six lanes. The derivative's budget now gives
+       16 x 6,669 measured and the 103 cycles of the wait and the drain as
+       one remainder. The six-lane table splits its remainder into a wait
+       of 34 cycles and a drain of 56.
      - The monitor in ``l8/tests`` on the ``workload`` run (R21), and the
        replay figure of run R22.
    * - 22

@@ -54,7 +54,8 @@ While ``rst_axil_n`` is low:
 
 * ``axil_awready``, ``axil_wready`` and ``axil_arready`` are low, and
   ``axil_bvalid`` and ``axil_rvalid`` are low. A transfer in progress is
-  dropped without a response.
+  dropped without a response, but a write whose address and data were both
+  taken may still be performed.
 * Every host register returns to its reset value. ``CTRL`` goes to zero,
   so the sample stream stops being accepted and the search stops. Channel
   enables go to zero, so from the next context read every channel is
@@ -140,10 +141,13 @@ Beat ``b`` of a block carries samples ``4b`` to ``4b + 3``, sample
 1,664 beats. Beats are accepted when ``smp_tvalid`` and ``smp_tready`` are
 both high. ``smp_tready`` is low while ``CTRL.TRACK`` is clear, during core
 reset, and while the next bank to be filled still holds a block that has
-not finished its 16 passes (an overrun). The front end delivers one beat
-every 80 cycles, at which rate no overrun occurs. ``STATUS.OVERRUN`` is set
-in any cycle with ``smp_tvalid`` high and ``smp_tready`` low while
-``CTRL.TRACK`` is set and the core is out of reset.
+not finished its 16 passes (an overrun). A block has finished once pass 15
+has read its last sample, even while its dumps are still leaving. At all
+other times ``smp_tready`` is high, from one cycle after ``CTRL.TRACK`` is
+set or the core leaves reset, and the buffer takes up to one beat a cycle.
+The front end delivers one beat every 80 cycles, at which rate no overrun
+occurs. ``STATUS.OVERRUN`` is set in any cycle with ``smp_tvalid`` high and
+``smp_tready`` low while ``CTRL.TRACK`` is set and the core is out of reset.
 
 Clearing ``CTRL.TRACK`` stops acceptance at once. The partly filled block
 stays, and filling continues with the next accepted beat. A complete
@@ -233,8 +237,11 @@ low, which lies within the four cycles for which the reset must be held, and
 it holds in every later cycle apart from the first three cycles after
 ``rst_core_n`` falls again. Before the first reset the port is undefined. If the
 dumps of a pass have not all left when the next pass ends, the replay
-waits. The throughput figure holds for a sink that takes ``8 * LANES``
-beats within each pass of 6,656 cycles.
+waits. A sink that takes the ``8 * LANES`` beats of each pass within 6,656
+cycles keeps the passes at their pace. The 107,520 cycles of a replay count
+to the last dump beat of pass 15, so they also need that pass's beats taken
+at one in 17 cycles or faster at six lanes, one in 14 at seven, one in 12 at
+eight, one in 10 at nine and one in 9 at ten.
 
 At the end of a pass the finished state (``theta``, ``f``, ``n``, ``c``) of
 each enabled channel is written back to its state word. The window position
@@ -262,8 +269,8 @@ from zero, and saturated to -32,768 and 32,767. ``prod_data[15:0]`` and
 ``prod_valid`` and ``prod_sof`` are the counted ``fft_valid`` and its
 ``fft_sof``, exactly seven cycles later: a beat presented in the cycle that
 ends at edge ``e`` gives its products in the cycle that ends at edge
-``e + 7``. ``prod_data`` is undefined while ``prod_valid`` is low. There is no
-handshake on either side.
+``e + 7``. ``prod_sof`` is low while ``prod_valid`` is low, and ``prod_data``
+is undefined. There is no handshake on either side.
 
 Host interface
 --------------
@@ -272,8 +279,10 @@ The slave takes one write and one read at a time. It takes the write
 address and the write data in either order, each on its own handshake, and
 starts the write once it holds both. ``axil_awready`` and ``axil_wready``
 are high while the slave can take that part. Reads and writes proceed
-independently. Register accesses respond in the next bus cycle, memory
-accesses as soon as the memory has a free cycle.
+independently. For a register access ``axil_bvalid`` or ``axil_rvalid``
+rises at the first bus edge after the one that takes the access, so the
+master sees the answer at the second. Memory accesses answer as soon as the
+memory has a free cycle.
 
 Address map
 ~~~~~~~~~~~
@@ -290,6 +299,8 @@ byte address      contents            access
 
 A read of the spectra or code space, and any access to an address that
 is not mapped, returns SLVERR (with read data zero) and changes nothing.
+Addresses of the register page that the Registers table does not list are
+not mapped.
 
 Registers
 ~~~~~~~~~
@@ -302,7 +313,9 @@ address                     reset     fields
                                       bit 2 ``BANK``
 0x0008 ``STATUS``           0         bit 0 ``OVERRUN`` (write 1 to clear),
                                       bit 1 ``REPLAY`` (a block is being
-                                      replayed), bits 7:4 the current pass
+                                      replayed), bits 7:4 the current pass,
+                                      or with ``REPLAY`` clear the last pass
+                                      (0 after a core reset)
 0x0010 + 4i ``CHAN_EN[i]``  0         bit ``b`` enables channel ``32i + b``,
                                       i = 0 to 4
 0x0040 + 4l ``LANE_CFG[l]`` 0         bits ``2t+1:2t`` mode of tap ``t``,
@@ -352,11 +365,12 @@ Context words
 ~~~~~~~~~~~~~
 
 Word ``ch`` (0 to 159) is channel ``ch``'s state word: ``theta`` in bits
-31:0, ``f`` in bits 63:32, ``n`` in bits 75:64 and ``c`` in bits 80:76, the
-rest zero. Word ``160 + ch / 2`` is a rate word, carrying ``w`` in bits
-31:0 and ``r`` in bits 63:32 for the even channel, and ``w`` in bits 95:64
-and ``r`` in bits 127:96 for the odd one. Words 240 to 255 are free.
-``n`` above 4,091 is not allowed.
+31:0, ``f`` in bits 63:32, ``n`` in bits 75:64 and ``c`` in bits 80:76. The
+lanes ignore bits 127:81, and a write-back clears them. Word
+``160 + ch / 2`` is a rate word, carrying ``w`` in bits 31:0 and ``r`` in
+bits 63:32 for the even channel, and ``w`` in bits 95:64 and ``r`` in bits
+127:96 for the odd one. Words 240 to 255 are free. ``n`` above 4,091 is not
+allowed.
 
 Code words
 ~~~~~~~~~~
@@ -402,8 +416,10 @@ host read of a state word and write-back   order free: a read that goes to the m
                                            read from the read register after part 0 come
                                            from the word that part 0 read
 host code write and window fetch           order free: the fetch gets the old or the new
-                                           word, whole. Change codes only for channels that
-                                           are disabled
+                                           word, whole. The fetch of a lane's window may
+                                           fall anywhere in the gap before its pass, a wait
+                                           for the dumps included. Change codes only for
+                                           channels that are disabled
 host spectra write to the active bank      the last part (part 3) is refused with SLVERR
                                            while ``CTRL.SEARCH`` is set, and the memory
                                            keeps the old word; parts 0 to 2 and the

@@ -64,14 +64,14 @@ then reads one word in 16 cycles and sends one sample a cycle along the
 broadcast spine to all lanes, while the other bank fills with the next block.
 
 Before each pass ``pass_seq`` has read the context of the next channel into
-the shadow of each lane. At the pass start the lanes exchange shadow and live
-state, ``code_fetch`` reads the code window of each lane's channel, and the
-lanes load their windows one lane a cycle. Each lane wipes the carrier off
-the samples, forms the replicas of its eight taps and keeps 16 sums. At the
-pass end the sums move into the lanes' dump segments, and ``dump_out`` sends
-them to the east pins lane by lane while the next pass runs. During that pass
-``pass_seq`` writes the finished states back to the context memory and loads
-the shadows again.
+the shadow of each lane. In the gap before the pass the lanes exchange shadow
+and live state, ``code_fetch`` reads the code window of each lane's channel,
+and the lanes load their windows one lane a cycle. Each lane wipes the
+carrier off the samples, forms the replicas of its eight taps and keeps 16
+sums. At the pass end the sums move into the lanes' dump segments, and
+``dump_out`` sends them to the east pins lane by lane while the next pass
+runs. During that pass ``pass_seq`` writes the finished states back to the
+context memory and loads the shadows again.
 
 ``spec_mul`` works apart from tracking. It takes two bins a cycle from the
 west pins, multiplies them by the stored spectrum of the active bank and sends
@@ -93,15 +93,18 @@ order, one a cycle. Replay of the next block starts only after pass 15 of the
 previous one. ``STATUS`` shows whether a block is being replayed and which
 pass is running.
 
-The passes follow each other at a fixed pace, measured at six lanes.
+The passes follow each other at a fixed pace, measured at six, eight and ten
+lanes.
 
 ========================================================== =====================
 interval at the spine                                      cycles
 ========================================================== =====================
-block complete to the first sample of pass 0               about 3 x ``LANES``
-                                                           + 18 (36 at 6 lanes)
-last sample of a pass to the first sample of the next      14
-start of a pass to the start of the next                   6,669
+block complete to the first sample of pass 0               4 x ``LANES`` + 11
+                                                           (35 at six lanes)
+last sample of a pass to the first sample of the next      ``LANES`` + 6
+                                                           (12 at six lanes)
+start of a pass to the start of the next                   6,661 + ``LANES``
+                                                           (6,667 at six lanes)
 ========================================================== =====================
 
 Lane pipeline
@@ -200,9 +203,10 @@ already been read with the enable set. That channel runs its pass and then
 writes back its state. A state write in between is refused, as the pending
 rule above says. After you clear the enable of a channel of pass ``p``, wait
 until ``STATUS`` shows a pass after ``p``, or the end of the replay, before
-you write its state word. A write refused with SLVERR can be repeated. The
-outcome of each host access during the cycle is listed in *Marfa-CORR
-interface*, section Meeting requests.
+you write its state word. For ``p`` = 15, pass 0 of the next block counts,
+because ``REPLAY`` can stay set when blocks follow back to back. A write
+refused with SLVERR can be repeated. The outcome of each host access during
+the cycle is listed in *Marfa-CORR interface*, section Meeting requests.
 
 Code window
 ~~~~~~~~~~~
@@ -215,9 +219,11 @@ the prompt. The taps therefore use window bits 0 to 141 at most.
 In the gap before a pass ``code_fetch`` reads, for each lane in turn, the two
 code words that hold the window. Word ``v`` of a code and the next word lie
 in different macros (even words in one, odd words in the other), and both
-are read in one cycle. The fetch presents 508 bits to the funnel, which selects
-the 144 bits from the window's first chip on. The window travels along the
-spine, and the lanes load it one lane a cycle.
+are read in one cycle. The windows of lanes 0 to ``LANES`` - 4 are read at
+the start of the gap, and the others from the cycle in which the swap is
+decided, which can wait for the dumps. The fetch presents 508 bits to the
+funnel, which selects the 144 bits from the window's first chip on. The
+window travels along the spine, and the lanes load it one lane a cycle.
 
 A code has 4,092 chips in 16 words, and bits 252 to 255 of word 15 are
 unused. When the window's first word is word 15, the fetch presents bits 0
@@ -306,14 +312,14 @@ Host access
 
 ``host_if`` samples the bus at the end of each cycle with ``div2_phase``
 high. It takes the write address and the write data in either order, each on
-its own handshake. Register accesses answer one bus edge after they are
-accepted. Memory accesses wait for a free cycle of the macro, and on the
-context memory the sequencer goes first. Memory words wider than 32 bits are
-collected part by part in one staging register and written when their last
-part arrives. A spectra write to the active bank is refused at that last
-part while the search runs. After a host reset the slave takes its first
-transfer at the bus edge after its ready signals rise. The address map, the
-register fields and the refused accesses are given in *Marfa-CORR
+its own handshake. Register accesses answer at the first bus edge after the
+one that accepts them. Memory accesses wait for a free cycle of the macro,
+and on the context memory the sequencer goes first. Memory words wider than
+32 bits are collected part by part in one staging register and written when
+their last part arrives. A spectra write to the active bank is refused at
+that last part while the search runs. After a host reset the slave takes its
+first transfer at the bus edge after its ready signals rise. The address map,
+the register fields and the refused accesses are given in *Marfa-CORR
 interface*, sections Host interface and Meeting requests.
 
 The staging register is loaded before use and has no reset. After power-up
@@ -530,9 +536,9 @@ less standard-cell power than inside a replay.
 
 Each load case's window starts 20,000 cycles after the run's first block is
 complete and lasts 20,500 cycles. The replay of that block reaches pass 3
-about 20,040 cycles after the block is complete, at 6,669 cycles a pass,
-so every window holds passes 3 to 5 whole, the last 40 cycles before pass 3
-and the first 450 cycles of pass 6. The three load cases are measured at the
+20,036 cycles after the block is complete, at 6,667 cycles a pass, so every
+window holds passes 3 to 5 whole, the last 35 cycles before pass 3 and the
+first 464 cycles of pass 6. The three load cases are measured at the
 same point of a replay, so their ratios compare like with like. In the
 ``workload`` window all six lanes run enabled channels, the next block
 arrives at the front-end rate and FFT frames pass through the multiply back
@@ -992,26 +998,29 @@ item                                               cycles
 arrival of a block (6,656 samples x 20)            133,120
 limit for the 16 passes                            107,520
 sample cycles (16 x 6,656)                         106,496
-idle cycles between passes (15 x 13)               195
-wait before pass 0 (about 3 x ``LANES`` + 18)      36
-end of pass 15 to its last dump beat (rest)        24
+idle cycles between passes (15 x 11)               165
+idle cycles before pass 0 (4 x ``LANES`` + 10)     34
+end of pass 15 to its last dump beat               56
 replay, measured by the ``workload`` run           106,751
 margin                                             769
 ================================================== ==============
 
 The testbench's ``workload`` run counts the replay from the acceptance of a
 block's last beat to the edge at which the dump sink takes the last dump
-beat of pass 15, and reports it as ``replay_cycles``. The 13 idle cycles between passes cover
-the drain of the lane pipeline, the swap and the window load. Up to 64 idle
-cycles between passes would still fit.
+beat of pass 15, and reports it as ``replay_cycles``. The ``LANES`` + 5 idle
+cycles between passes (11 at six lanes) cover the drain of the lane
+pipeline, the swap and the window load. Up to 62 idle cycles between passes
+would still fit.
 
 Throughput and sink rate
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The replay figure holds for a dump sink that takes the ``8 * LANES`` beats of
-a pass (48 at six lanes) before the next pass ends, 6,669 cycles later. A
-sink that falls behind makes the replay wait at the pass end, and a long
-enough wait overruns the sample banks.
+A dump sink that takes the ``8 * LANES`` beats of a pass (48 at six lanes)
+before the next pass ends, 6,667 cycles later, keeps the passes at their
+pace. The replay figure counts to the last beat of pass 15, so it also needs
+the 48 beats of that pass taken at one in 17 cycles or faster (Eight-lane
+derivative, Pass budget). A sink that falls behind makes the replay wait at
+the pass end, and a long enough wait overruns the sample banks.
 
 Accumulator range
 ~~~~~~~~~~~~~~~~~
@@ -1053,13 +1062,17 @@ products       ``prod_*`` out               east   45%         423.45    489.55
 dumps          ``dump_*`` in and out        east   55%         517.55    395.45
 host           ``axil_*`` in and out        north  50% of      941       913
                                                    1,882 ps
-phase, resets  ``div2_phase``, ``rst_*``    north  40%         376.4     536.6
+phase          ``div2_phase``               north  40%         376.4     536.6
+resets         ``rst_*``                    north  none        none      470 bound
 scan (shift)   ``scan_*`` in and out        north  40% of      4,000     5,972
                                                    10 ns
 ============== ============================ ====== =========== ========= ==========
 
 The host figures span two cycles of ``clk``, as described under Clocking. In
 the ``func`` mode the scan ports take the default of 40% of the 941 ps period.
+The resets have no input delay. Each is bounded to 470 ps of wire and buffer
+delay from its pin to the first stage of its synchronizer, with the clock
+latency ignored, and has no hold check.
 
 Eight-lane derivative
 ---------------------
@@ -1099,7 +1112,7 @@ lanes                                      6               8
 channels (16 x ``LANES``)                  96              128
 context words used (1.5 a channel)         144 of 256      192 of 256
 context cycles a pass (3 x ``LANES``)      18              24
-wait before pass 0 (3 x ``LANES`` + 18)    36              42
+wait before pass 0 (4 x ``LANES`` + 10)    34              42
 dump beats a pass (8 x ``LANES``)          48              64
 planned cells                              50,000          64,000
 ========================================== =============== ===============
@@ -1116,13 +1129,13 @@ other units what they take at six lanes.
 Pass budget
 ~~~~~~~~~~~
 
-The pass length does not depend on the lane count. A monitor on the
-sequencer's swap in the ``workload`` run at eight lanes found a swap every
-6,669 cycles, as at six lanes (*R21: first layout of the eight-lane
-derivative*). The context sequencer uses at most 24 of those cycles, and the
-swap is one cycle. What grows with the lane count is the wait before pass 0
-and the drain of the dump segments after pass 15, which is 64 beats with
-``dump_tready`` high.
+The pass interval grows by one cycle a lane (Blocks and passes). A monitor
+on the sequencer's swap in the ``workload`` run at eight lanes found a swap
+every 6,669 cycles (*R21: first layout of the eight-lane derivative*). The
+context sequencer uses at most 24 of those cycles, and the swap is one
+cycle. The wait before pass 0 and the drain of the dump segments after
+pass 15, which is 64 beats with ``dump_tready`` high, grow with the lane
+count too.
 
 ==================================================== ==========
 item                                                 cycles
