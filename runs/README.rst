@@ -80,6 +80,12 @@ R27   512abd4   release, plain   +32.8    0     +10.3  0         0       7,756 /
                 export, every                                            7,689 / 9,626    release bars for all
                 level                                                                     four levels,
                                                                                           ``marfa_corr_1g25`` 1.0
+R28   16c7123   whole sign-off,  +71.5    0     +10.4  0         0       7,696 / 9,610 /  window fetch mended, every
+                every level                                              7,770            level laid out anew from
+                                                                                          ``rtl/``: SIGNOFF PASS for
+                                                                                          all three, recorded; the
+                                                                                          grade's views 13.3 ps
+                                                                                          optimistic (bound 13)
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
