@@ -16,9 +16,9 @@ export NUM_CORES = 8
 DERIVATIVE ?=
 DERIVATIVES = l8 1g25
 
-# Routed database of a release, which make final must give again at
+# Routed database signed off in R28, which make final must give again at
 # 8 threads; a derivative's settings replace it
-RELEASED_DB_MD5 =
+RELEASED_DB_MD5 = f57d7a43e9718d5d8f5dd75a33eb0583
 ifneq ($(CHANGE),)
 $(error CHANGE: no metal-only change is built from this tree; eco/ holds release 1.2's, which the README places)
 endif

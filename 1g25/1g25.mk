@@ -23,4 +23,6 @@ POWER_FULL_LOAD_MAX = 32.5
 # CI: the placed pins and outline against the six-lane placement
 DERIVATIVE_CI_AFTER = check-pins
 
-RELEASED_DB_MD5 =
+# Routed database signed off in R28, which make final must give again at
+# 8 threads
+RELEASED_DB_MD5 = ad9a52a00e66b2bb1e0afcec362abbe4

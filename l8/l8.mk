@@ -14,7 +14,9 @@ DERIVATIVE_CASES = tests/cases/l8
 # limit with a dump sink at one beat in 12 cycles
 DERIVATIVE_CHECKS = check-dump-beat check-sink-rate
 
-RELEASED_DB_MD5 =
+# Routed database signed off in R28, which make final must give again at
+# 8 threads
+RELEASED_DB_MD5 = 2e8266fe24b188cf832e0d832a4be569
 
 # CI: the committed cases against a fresh write
 DERIVATIVE_CI_CHECKS = check-cases
