@@ -294,7 +294,9 @@ of the sign-off command's bench check.
        settings in ``eco/``, applied to a copy under ``build/eco1``, and has
        its own configuration ``marfa_corr_eco1`` (*Marfa-CORR
        specification*, section Metal-only change). Its layout is release
-       1.2's byte for byte.
+       1.2's byte for byte. Since the window fetch mend ``rtl/`` carries the
+       zero beat and every level is laid out from it, and the change's files
+       run at commit ``512abd4``.
      - Run R18: ``git archive`` of commit ``c3d6134`` unpacked into an
        empty folder, with no ``.git``, ran ``make signoff`` to SIGNOFF PASS
        for both configurations. The frozen design's routed database had

@@ -93,8 +93,8 @@ load. This 2% is the block's share of the drop. The chip's own drop from its
 supply to the straps adds to it, and the chip's budget must allow for the
 sum.
 
-The sign-off command measured 0.47% on ``VDD`` and 0.70% on ``VSS`` inside
-the block (run R16), at 69.2 mW: its power check's figure, which counts the
+The sign-off command measured 0.57% on ``VDD`` and 0.45% on ``VSS`` inside
+the block (run R28) at 69.2 mW, its power check's figure, which counts the
 macros at their Liberty power with the specification's macro figures added.
 *Marfa-CORR specification*, sections Power grid and Power figures, gives the
 figures.
@@ -103,25 +103,25 @@ Power by load
 ~~~~~~~~~~~~~
 
 The table gives the block's power in three load cases, from the project's
-power check on the final netlist of run R16, with the bench's own
+power check on the final netlist of run R28, with the bench's own
 activity, at the typical corner (TT, 0.7 V, 25 C) and with the parasitics
-extracted from the routed layout after the metal-only change
-(``build/eco1/flow/6_metal.spef``). The netlist simulation has no cell delays, so
-glitches are not counted. All figures are in mW.
+extracted from the routed layout (``build/flow/6_eco.spef``). The netlist
+simulation has no cell delays, so glitches are not counted. All figures are
+in mW.
 
 ====== ========= ======== ======= ======== ======== ========
 load   switching internal leakage standard of which macros
                                   cells    clock
 ====== ========= ======== ======= ======== ======== ========
-idle   0.57      1.06     0.11    1.74     0.92     21.17
-half   3.76      7.12     0.11    10.99    2.63     21.17
-full   8.93      16.12    0.11    25.16    5.25     26.90
+idle   0.60      1.09     0.12    1.80     0.96     21.17
+half   3.90      7.27     0.12    11.28    2.76     21.17
+full   9.06      16.16    0.12    25.33    5.23     26.90
 ====== ========= ======== ======= ======== ======== ========
 
 The standard cells are the sum of switching, internal and leakage power.
 The clock column is part of them. It holds the clock buffers and clock
 gates, while the flip-flops' clock pins count with the flip-flops. Idle is
-6.9% and half load 43.7% of full load.
+7.1% and half load 44.5% of full load.
 
 The macros' figures come from the fakeram Liberty, which charges a fixed
 energy at each clock edge of a macro and almost nothing for an access. They
@@ -134,9 +134,8 @@ have real views, allow for both figures when you plan the supply.
 Each load case takes its activity from one bench run on the final netlist,
 between the marks that the run prints (*Marfa-CORR specification*, section
 Power figures, says why the windows stand for their loads). ``make
-check-power CHANGE=eco1`` writes the activity files into
-``build/eco1/checks/power`` and this table into
-``build/eco1/flow/reports/power_loads.rpt``.
+check-power`` writes the activity files into ``build/checks/power`` and this
+table into ``build/flow/reports/power_loads.rpt``.
 
 ====== ============ ====================== ======= =========================
 load   bench run    window                 cycles  activity file
@@ -193,14 +192,14 @@ only while ``CTRL.SEARCH`` is set. The products leave seven cycles later on
 must therefore take each beat that ``prod_valid`` marks.
 
 The dump sink follows AXI4-Stream rules and may stall with ``dump_tready``,
-which drives only a two-entry skid buffer. The replay time holds for a sink
-that takes the ``8 * LANES`` beats of each pass (48 with six lanes) before
-the next pass ends. A slower sink makes the replay wait, and a long enough
-wait overruns the sample banks. Release 1.1 left ``dump_tdata`` undefined
-while ``dump_tvalid`` was low. Since release 1.2 the beat reads zero in those
-cycles, with the exceptions given under Reset sequencing (*Marfa-CORR
-interface*, section Dumps). The dump ports' pins and timing budgets are
-unchanged.
+which drives only a two-entry skid buffer. A sink that takes the
+``8 * LANES`` beats of each pass (48 with six lanes) within the pass keeps
+the passes at their pace. The replay figure counts to the last beat of
+pass 15, so it also needs that pass's beats taken at one in 17 cycles or
+faster at six lanes. *Marfa-CORR interface*, section Dumps, gives the rate
+for each lane count. A slower sink makes the replay wait, and a long enough
+wait overruns the sample banks. The beat reads zero while ``dump_tvalid`` is
+low, with the exceptions that the same section gives.
 
 The host software reads a channel's state word with part 0 first. That read
 takes the whole word into the block's read register, and the reads of parts
@@ -213,66 +212,37 @@ Spare cells and metal-only changes
 ----------------------------------
 
 The block carries 810 spare cells in 54 islands over the whole standard-cell
-area, with no row point farther than 19.4 um from an island. Each island
-holds two INVx2, two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, an AOI22x1,
-an OAI22x1, an XOR2x1, a BUFx2, a BUFx4, an SDFHx1 scan flop and the TIELOx1
-that holds every input of the island low. The names, the placement rule and
-how the repairs, the scan chains and the clock tree leave the spares alone
-are given in *Marfa-CORR specification*, section Spare cells.
-``make spare-report`` writes ``build/flow/reports/7_final_spares.rpt`` for the
-frozen design and ``make spare-report CHANGE=eco1`` writes
-``build/eco1/flow/reports/7_final_spares.rpt`` for release 1.2. Each lists
-every island and its cells, used and free. The spares are in the final
-netlist and the views. Their outputs are open, and a free spare flop has its
-clock on the tie net, so it is in no scan chain.
+area, with no row point farther than 19.3 um from an island (run R28).
+Each island holds two INVx2, two NAND2x1, two NOR2x1, an AND2x2, an OR2x2,
+an AOI22x1, an OAI22x1, an XOR2x1, a BUFx2, a BUFx4, an SDFHx1 scan flop and
+the TIELOx1 that holds every input of the island low. The names, the
+placement rule and how the repairs, the scan chains and the clock tree leave
+the spares alone are given in *Marfa-CORR specification*, section Spare
+cells. ``make spare-report`` writes ``build/flow/reports/7_final_spares.rpt``,
+which lists every island and its cells, used and free. The spares are in the
+final netlist and the views. Their outputs are open, and a free spare flop
+has its clock on the tie net, so it is in no scan chain.
 
-Release 1.2 is the first metal-only change, ``eco1`` (*Marfa-CORR
-specification*, section Metal-only change). It uses three spares of island
-``x8_y5``. The frozen design stays in ``rtl/``, ``constraints/`` and the flow,
-and the change stands in ``eco/`` with its own sign-off configuration. A later
-change, say ``eco2`` on top of ``eco1``, is made in the same way:
+A metal-only change on a released layout follows release 1.2's change
+(*Marfa-CORR specification*, section Metal-only change), whose make rules,
+scripts and sign-off configuration are those of commit ``512abd4``. The
+current Makefile builds no such change. A change needs:
 
-1. Write its RTL change as a patch against ``rtl/`` in ``eco/``, for
-   ``patch -p1``. Its copy of the RTL must have the same registers as the
-   layout and the next-state functions of the change to be built. The
-   patched copy is the golden of the change. The frozen design's files are
-   not edited.
-2. Write the change description in ``eco/``. A line ``gate NAME FUNCTION
-   SPARE`` builds a new gate on a free spare of that function, ``net NAME``
-   makes a new net, ``rewire INSTANCE/PIN FROM TO`` cuts a pin from one net and
-   joins it to another, and ``join INSTANCE/PIN NET`` gives an open output a
-   net. A generated description is committed with its generator, and its
-   header says so, as ``eco/dump_beat.eco`` is with ``eco/generate.py``.
-3. Write its settings, ``eco/eco2.mk``, after ``eco/eco1.mk``. They name the
-   base (``CHANGE_BASE = build/eco1/flow``, with the MD5 of that database
-   once it is signed off), every patch from the first change on
-   (``CHANGE_PATCHES``), the description (``METAL_CHANGES``), its generator
-   and its own checks. Add the name to ``CHANGES`` in the Makefile. The last
-   change in ``CHANGES`` ships, and the hand-off views are its own.
-4. Write its configuration, ``signoff/marfa_corr_eco2.toml``, as
-   ``signoff/marfa_corr_eco1.toml`` is written. It includes the locked limits
-   and the shared file, names the copy of the design description in
-   ``build/eco2``, and holds a ``[frozen]`` table against the base's routed
-   DEF, the goals on cells added, removed, moved and resized, the change's
-   bench runs and at least one fault that breaks the change.
-5. ``make final CHANGE=eco2`` checks the base's MD5, runs the metal stage
-   and then the final stage, the stream and the picture. The metal stage
-   stops if any cell was added, removed, moved or resized, or if the router
-   leaves a violation, and its report ``build/eco2/flow/reports/6_metal.rpt``
-   lists the spares used and the nets touched.
-6. ``make signoff`` rebuilds the frozen design and every change from a clean
-   checkout and runs the sign-off command on each configuration, then the own
-   checks that apply to each. Every one must give SIGNOFF PASS. The frozen
-   check compares the change's layout with the base's, keeping the base
-   layers, the placement, the pins and their order, the outline, the ports
-   and the clock tree. The equivalence checks compare the change's final
-   netlist with its synthesized patched copy and with that copy itself.
-   Record the new figures with ``make signoff SIGNOFF_ARGS=--record``, which
-   writes each configuration's rows of ``runs/signoff.csv``.
+* a patch to a copy of ``rtl/``, which keeps the layout's registers and gives
+  the next-state functions of the fix, as the golden of the change
+* a change description that builds gates on free spares and moves pins from
+  net to net, committed with its generator if it is generated
+* a metal stage that reads the released routed database, stops unless that
+  database has its released MD5, applies the description, routes the touched
+  nets again and stops if a cell was added, removed, moved or resized
+* its own sign-off configuration, with a ``[frozen]`` table against the
+  released layout (base layers, placement, pins, pin order, outline, ports
+  and clock tree), goals of zero cells added, removed, moved and resized,
+  the change's bench runs and a fault that breaks the change
 
 A change that needs a new flop uses a spare flop. Its clock pin then joins
-the clock tree, which the frozen check reports as a changed sink; name that
-spare under ``except`` of ``[frozen]`` with the reason.
+the clock tree, which the frozen check reports as a changed sink, so name
+that spare under ``except`` of ``[frozen]`` with the reason.
 
 SRAM models
 -----------
@@ -301,14 +271,20 @@ the floorplan has to be redone.
 Views
 -----
 
-``make views`` builds the hand-off views from the final database, netlist
-and stream of the layout that ships, release 1.2's change ``eco1``
-(``build/eco1/flow``), into ``build/views``. Each view can also be
-built alone by naming its file, for example ``make
+``make views`` builds the hand-off views from the six-lane design's final
+database, netlist and stream in ``build/flow`` into ``build/views``. Each
+view can also be built alone by naming its file, for example ``make
 build/views/marfa_corr_ss.lib``. The views are generated and are not
 committed. Every view that is not a copy is written by ``flow/views.tcl`` in
-a layout session of its own. The figures in this section come from run R16
-(commit ``a3dd5e7``), the whole sign-off of release 1.2.
+a layout session of its own. The figures in this section come from run R28,
+the whole sign-off of every level, unless another run is named.
+
+The layout is built first when it is missing, by ``make final`` from the
+checkout. The routed database of run R28 has MD5
+``f57d7a43e9718d5d8f5dd75a33eb0583`` and its stream
+``bedaa79589f391230d0eab8d5a2876e8``. The Makefile holds that MD5
+(``RELEASED_DB_MD5``), and ``make final`` stops unless it builds that
+database again, which it does only at eight threads.
 
 ===================== ======================== ===============================================
 view                  file in ``build/views``  made by
@@ -367,15 +343,15 @@ Use the models as follows:
 * Apply your cell-delay derates to the block's instance as to any cell. The
   model's clock-to-output arcs are nominal delays, while its setup and hold
   tables already hold the block's 5% derates. With the 5% of the block's own
-  constraints applied at the top, the model's port slack is within 0.7 ps of
+  constraints applied at the top, the model's port slack is within 0.6 ps of
   the flat netlist's for all but two groups (see Read-back).
 * The arcs count from the ``clk`` pin and include the block's clock tree.
   The port budgets count from the mean clock arrival at the block's
   registers, and the ``func`` SDC names a register clock pin near that mean
   as ``-reference_pin``. At the top, add that pin's clock arrival to each
   input delay and subtract it from each output delay, the late arrival for
-  ``-max`` and the early one for ``-min``. In the layout of run R16 it is
-  265.5 ps early and 313.8 ps late at SS, and 164.6 ps and 192.7 ps at
+  ``-max`` and the early one for ``-min``. In the layout of run R28 it is
+  257.9 ps early and 303.6 ps late at SS, and 159.7 ps and 185.9 ps at
   FF.
 * The model holds no path exceptions. Set the two-cycle paths of the
   ``axil_*`` ports at the top as the ``func`` SDC sets them.
@@ -383,9 +359,9 @@ Use the models as follows:
   the synchronizers' first stages, with the clock tree included. The block's
   own bound on these pins (470 ps from the pin to the first stage, with the
   clock latency ignored) cannot be carried by the model. Inside the block the
-  path takes 48.8 ps at SS (run R16), so bound the chip's reset wires to the
+  path takes 52.4 ps at SS (run R28), so bound the chip's reset wires to the
   rest, and never time the model's reset pins with ``-ignore_clock_latency``,
-  which leaves the tree latency in the check and passes by about 253 ps too
+  which leaves the tree latency in the check and passes by about 247 ps too
   much.
 
 Parasitics
@@ -396,17 +372,16 @@ One SPEF serves both corners. The platform's extraction rules
 command extracts once with the same rules and times its slow and fast
 corners on that extraction. The layout tool writes the SPEF from the final
 database, and both Liberty views are timed on it. It annotates every net
-that has a load. The 1,011 drivers left without parasitics in run R16 are
-the 753 open outputs of the free spare cells and 258 unused outputs of full
-adders. None of them drives a load, so none has a wire, and the spare
-outputs and three of the full-adder outputs have no net at all in the
-netlist.
+that has a load. The 1,017 drivers left without parasitics in run R28 are
+the 756 open outputs of the free spare cells and 261 unused outputs of full
+adders. None of them drives a load, so none has a wire.
 
 The layout tool's extractor gives more capacitance than the open extractor
-that the sign-off command runs on the same rules, 64.2 pF against 58.2 pF
-over all nets in run R16 (17% at the median net) with 2% less resistance.
-Timing on this SPEF is therefore pessimistic for setup on most ports, as the
-comparison below shows.
+that the sign-off command runs on the same rules. On the layout of run R16
+it gave 64.2 pF against 58.2 pF over all nets (17% at the median net) with
+2% less resistance, and this comparison was not repeated on the layout of
+run R28. Timing on this SPEF is therefore pessimistic for setup on most
+ports, as the comparison below shows.
 
 Scan order and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,41 +435,40 @@ Liberty, SS, FF  OpenROAD, in a wrapper  no warning on reading and linking, ever
 ================ ======================= ==================================================
 
 The check counts a driver that has no net, such as an open output of a free
-spare or one of the three full-adder outputs named under Parasitics, as an
-unused output, as it does one whose net has no load. In run R16 every check
-passes. The report reads, in part::
+spare, as an unused output, as it does one whose net has no load. In run R28
+every check passes. The report reads, in part::
 
   PASS  scan order   16 chains of 804 to 805 flops, 12866 listed of the
                      netlist's 12866 scan flops, 54 free spare flops left out
-  PASS  spef         61585 nets in the netlist, 0 loaded nets without
-                     parasitics, 1011 unused cell outputs without a wire, 753
+  PASS  spef         61956 nets in the netlist, 0 loaded nets without
+                     parasitics, 1017 unused cell outputs without a wire, 756
                      of them open outputs of free spares
-  PASS  sdc func ss  netlist and SPEF, setup +41.0 ps, hold +30.9 ps, a
+  PASS  sdc func ss  netlist and SPEF, setup +65.0 ps, hold +30.7 ps, a
                      rising clock edge at 12875 of 12929 registers, 54 of them
                      free spare flops that no clock reaches
-  PASS  sdc func ff  netlist and SPEF, setup +201.0 ps, hold +10.8 ps, a
+  PASS  sdc func ff  netlist and SPEF, setup +211.7 ps, hold +10.8 ps, a
                      rising clock edge at 12875 of 12929 registers, 54 of them
                      free spare flops that no clock reaches
-  PASS  sdc shift ss netlist and SPEF, setup +421.2 ps, hold +39.4 ps, a
+  PASS  sdc shift ss netlist and SPEF, setup +417.6 ps, hold +37.4 ps, a
                      rising clock edge at 12 of 12929 registers, 54 of them
                      free spare flops that no clock reaches
   PASS  lef          249.318 x 167.67 um, 363 signal pins, VDD 40 shapes on
                      M9, VSS 41 shapes on M9, obstructions on LVTN, LVTP,
                      M1, M2, M3, M4, M5, M6, M7, M8, M9, SLVTN, SLVTP
   PASS  gds          top marfa_corr, outline 249.318 x 167.67 um, 365 pin
-                     labels, 162 cells placed (4 fill cells beside the
+                     labels, 159 cells placed (4 fill cells beside the
                      netlist's), without layout: fakeram7_256x256,
                      fakeram_256x128, fakeram_256x64
   PASS  liberty ss   cell marfa_corr, 363 pins linked, port setup slack
-                     within 5.0 ps of the netlist's
+                     within 0.6 ps of the netlist's
   PASS  liberty ff   cell marfa_corr, 363 pins linked, port hold slack
-                     within 4.9 ps of the netlist's
+                     within 3.1 ps of the netlist's
 
-Two groups differ by more than 2 ps between model and netlist. The model's
-setup check on ``dump_tready`` is 5.0 ps tighter than the netlist's at SS,
-and at FF its hold checks are 4.9 ps tighter on ``dump_tready`` and 2.9 ps
-on ``div2_phase``. All these errors are on the safe side. The reset pins are
-listed but not compared, for the reason given under Timing model.
+Two groups differ by more than 2 ps between model and netlist, both at FF.
+The model's hold checks are 3.1 ps tighter than the netlist's on
+``dump_tready`` and 2.8 ps on ``div2_phase``. Both errors are on the safe
+side. The reset pins are listed but not compared, for the reason given
+under Timing model.
 
 Not read: the layout of the SRAM macros, which does not exist, DRC and LVS of
 the GDS, which sign-off runs, the ``shift`` mode at FF and behind the clock
@@ -505,69 +479,53 @@ are not kept.
 Model against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table compares the worst port slack of each group from the models, under
-the ``func`` budgets as above, with the sign-off command's own timing of the
-same routed block in run R16 (commit ``a3dd5e7``), from whose build the views
-were made. Sign-off's figures are the port paths in its list of the worst
-path to each endpoint. Setup is at SS and hold at FF, in picoseconds. A
-positive difference means that the model is looser than sign-off.
+``make views-signoff`` compares the models, under the ``func`` budgets as
+above, with the sign-off command's own timing of the same routed block, port
+by port, and writes ``build/views/signoff_ports.rpt``. Sign-off's figures are
+the port paths in its list of the worst path to each endpoint. Setup is
+compared at SS and hold at FF. The table gives the largest optimism of each
+group in run R28, where a positive figure means that the model is looser
+than sign-off.
 
-============== ===== ====== ======== ===== ===== ======== =====
-group          ports setup  setup    diff  hold  hold     diff
-                     model  sign-off       model sign-off
-============== ===== ====== ======== ===== ===== ======== =====
-``smp_*``      in    +143.3 +145.8   -2.5  +23.3 +18.7    +4.6
-``smp_*``      out   +235.0 +235.2   -0.3  +61.2 +63.4    -2.3
-``fft_*``      in    +238.3 +241.5   -3.2  +15.2 +12.2    +3.0
-``prod_*``     out   +189.9 +187.3   +2.6  +61.6 +63.1    -1.5
-``dump_*``     in    +49.6  +63.5    -13.9 +26.6 +27.2    -0.6
-``dump_*``     out   +238.6 +233.6   +5.0  +40.8 +43.9    -3.2
-``axil_*``     in    +524.8 n/a            +16.2 +12.6    +3.6
-``axil_*``     out   +693.3 +696.0   -2.7  +51.1 +53.2    -2.1
-``div2_phase`` in    +210.0 +219.6   -9.6  +22.4 +20.3    +2.1
-``scan_*``     in    +287.8 +297.5   -9.7  +18.9 +15.1    +3.7
-``scan_*``     out   +263.2 +262.1   +1.0  +60.1 +63.3    -3.1
-============== ===== ====== ======== ===== ===== ======== =====
+============== ===== ================ ================
+group          side  setup optimism,  hold optimism,
+                     SS (ps)          FF (ps)
+============== ===== ================ ================
+``smp_*``      in    none             3.8
+``smp_*``      out   none             none
+``fft_*``      in    4.7              5.4
+``prod_*``     out   2.3              3.2
+``dump_*``     in    none             none
+``dump_*``     out   6.9              2.5
+``axil_*``     in    none (1 of 69)   4.6
+``axil_*``     out   3.5              3.0
+``div2_phase`` in    none             0.2
+``scan_*``     in    1.2              3.2
+``scan_*``     out   0.7              3.2
+============== ===== ================ ================
 
-Sign-off's list holds no setup figure for the ``axil_*`` inputs at SS,
-because a register path is worse at every endpoint that they reach. In run
-R13 the open timer on the netlist and ``func`` SDC views with sign-off's own
-parasitics gave +514.2 ps for the group, 7.2 ps more than the model. That
-timing was not repeated on the views of run R16.
+Keep the optimism of each group as margin at the top: 7 ps of setup on the
+``dump_*`` outputs, 5 ps on the ``fft_*`` inputs, 4 ps on the ``axil_*``
+outputs, 3 ps on the ``prod_*`` outputs, 2 ps on the ``scan_*`` inputs and 1
+ps on the ``scan_*`` outputs, and 6 ps of hold on the ``fft_*`` inputs, 5 ps
+on the ``axil_*`` inputs, 4 ps on the ``smp_*`` inputs, the ``prod_*``
+outputs and the ``scan_*`` ports, 3 ps on the ``axil_*`` and ``dump_*``
+outputs and 1 ps on ``div2_phase``. Sign-off lists the worst path to each
+endpoint only, so 71 input checks, most of them of the ``axil_*`` inputs at
+SS, have no sign-off figure and were not compared.
 
 The differences come from the reference register and from the parasitics.
 The sign-off command picks its reference register at each corner on its own
 parasitics. On them, the reference pin that the SDC view names receives the
-clock 3.7 ps later than sign-off's at SS and 3.2 ps later at FF. Against
-sign-off, the views therefore let each input arrive later and give each
-output more time by about these amounts, which tightens input setup and
-output hold and loosens input hold and output setup. The rest comes from the
-SPEF view's parasitics and, on the ``dump_*`` inputs and ``div2_phase``,
-from the model's own errors described under Read-back. It was not split
-further on run R16. In run R13 the netlist and SDC views, timed with
-sign-off's parasitics in place of the SPEF view, gave sign-off's worst
-slacks exactly and every group within 1.8 ps of sign-off's, with the two
-reference registers 1.7 ps (SS) and 0.3 ps (FF) apart. That run was not
-repeated on the views of run R16.
-
-The views are thus optimistic for setup by 2.6 ps on the ``prod_*``
-outputs, 5.0 ps on the ``dump_*`` outputs and 1.0 ps on the ``scan_*``
-outputs, and for hold by 2.1 to 4.6 ps on every input group but the
-``dump_*`` inputs. Keep 3 ps of setup margin at the top on the ``prod_*``
-and ``scan_*`` outputs and 6 ps on the ``dump_*`` outputs, and 5 ps of hold
-margin on the ``smp_*``, ``fft_*``, ``axil_*`` and ``scan_*`` inputs and on
-``div2_phase``.
-
-Port by port, against the sign-off command's timing of run R23 on the same
-layout (``make views-signoff``, report ``build/views/signoff_ports.rpt``),
-the models of release 1.2.1 are looser at single ports than the group
-figures above show: for setup by up to 10.6 ps on the ``prod_*`` outputs,
-7.2 ps on the ``scan_*`` outputs, 6.4 ps on the ``dump_*`` outputs, 6.2 ps
-on the ``axil_*`` outputs and 1.3 ps on the ``fft_*`` inputs, and for hold
-by up to 7.3 ps on the ``fft_*`` inputs, 5.8 ps on the ``scan_*`` inputs,
-4.9 ps on the ``smp_*`` and ``axil_*`` inputs and 4.7 ps on the ``prod_*``
-outputs. Take these per-port figures as the margins at the top in place of
-those above.
+clock 1.4 ps later than sign-off's at SS and 0.6 ps later at FF in run R28.
+Against sign-off, the views therefore let each input arrive later and give
+each output more time by about these amounts, which tightens input setup
+and output hold and loosens input hold and output setup. The rest comes from
+the SPEF view's parasitics and, on ``dump_tready`` and ``div2_phase``, from
+the model's own errors described under Read-back. In run R13, on an earlier
+layout, the netlist and SDC views timed with sign-off's parasitics in place
+of the SPEF view gave sign-off's worst slacks exactly and every group within
+1.8 ps of sign-off's. That timing was not repeated on the views of run R28.
 
 Eight-lane derivative
 ---------------------
@@ -576,8 +534,8 @@ Eight-lane derivative
 registers, clocking, resets, scan scheme, port budgets and memory map are
 those of the six-lane block, and everything above applies to it except the
 figures in this section. The host reads ``LANES`` = 8 from the ID register,
-and channels 0 to 127 are valid. The figures come from run R22 (sign-off
-command, own checks and views) on the layout of run R21.
+and channels 0 to 127 are valid. The figures come from run R28 (sign-off
+command, own checks and views).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -603,17 +561,17 @@ Port timing
 
 The port budgets are the six-lane block's (*Marfa-CORR specification*,
 section Port budgets) and are met in ``func`` and ``shift``. The registers
-on port paths lie within 12.7 ps of the mean clock arrival (295.3 ps at SS,
-182.5 ps at FF), against 47.05 ps allowed. The Liberty views gave port setup
-slack within 0.7 ps of the netlist's at SS and port hold slack within 2.9 ps
-at FF. Compared with the sign-off command's timing of run R22 port by port
-(``make views-signoff DERIVATIVE=l8``), the models are looser by at most
-10.1 ps of setup on the ``fft_*`` inputs, 3.5 ps on the ``scan_*`` inputs
-and 1.6 ps elsewhere, and by at most 9.2 ps of hold on the ``prod_*``
-outputs, 7.2 ps on the ``scan_*`` outputs, 6.7 ps on the ``axil_*`` outputs
-and 4.6 ps elsewhere. Keep these as margins at the top. Sign-off lists no
-figure for 73 input checks, most of them of the ``axil_*`` inputs at SS,
-which were not compared.
+on port paths lie within 11.3 ps of the mean clock arrival (298.4 ps at SS,
+184.6 ps at FF), against 47.05 ps allowed. The Liberty views gave port setup
+slack within 1.7 ps of the netlist's at SS and port hold slack within 3.5 ps
+at FF. Compared with the sign-off command's timing port by port (``make
+views-signoff DERIVATIVE=l8``), the models are looser by at most 11.5 ps of
+setup on the ``prod_*`` outputs, 8.8 ps on the ``axil_*`` outputs, 8.6 ps on
+the ``dump_*`` outputs and 6.0 ps on the ``scan_*`` outputs, and by at most
+8.5 ps of hold on the ``fft_*`` inputs, 5.5 ps on the ``axil_*`` inputs,
+3.9 ps on the ``scan_*`` inputs and 2.9 ps elsewhere. Keep these as margins
+at the top. Sign-off lists no figure for 76 input checks, most of them of
+the ``axil_*`` inputs at SS, which were not compared.
 
 The dump sink must take the 64 beats of pass 15 at one in 12 cycles or
 faster, or the replay of a block exceeds the specification's limit of
@@ -625,8 +583,8 @@ Power
 ~~~~~
 
 Connect ``VDD`` and ``VSS`` to the M9 straps, as for the six-lane block. The
-sign-off command measured 0.48% on ``VDD`` and 0.62% on ``VSS`` inside the
-block, at 73.0 mW with the macros.
+sign-off command measured 0.76% on ``VDD`` and 0.63% on ``VSS`` inside the
+block, at 72.8 mW with the macros.
 
 The power check on the final netlist, with the bench's own activity at eight
 lanes, the typical corner and the parasitics extracted from the routed
@@ -637,9 +595,9 @@ is four of the eight lanes, with the search off.
 load   switching internal leakage standard of which macros   share of
                                   cells    clock             full load
 ====== ========= ======== ======= ======== ======== ======== ============
-idle   0.639     1.220    0.141   2.000    1.096    21.173   6.4%
-half   5.017     9.409    0.139   14.564   3.505    21.173   46.2%
-full   11.208    20.153   0.135   31.496   6.426    26.896   100%
+idle   0.628     1.145    0.124   1.897    1.023    21.173   6.1%
+half   4.975     9.258    0.121   14.355   3.357    21.173   46.0%
+full   11.047    20.032   0.119   31.197   6.421    26.896   100%
 ====== ========= ======== ======= ======== ======== ======== ============
 
 The windows are those that the bench's runs print at eight lanes: 51,011 to
@@ -661,23 +619,25 @@ Views
 ``make views DERIVATIVE=l8`` builds the nine view files of the six-lane
 block, with the same names, from the derivative's final database in
 ``build/l8/flow`` into ``build/l8/views``. ``make views-check
-DERIVATIVE=l8`` reads them back (11 checks, all passed in R22). The
-derivative's layout is built first when it is missing:
-``make final DERIVATIVE=l8`` builds it from the checkout in about four
-minutes at eight threads, and gives the signed-off database byte for byte
-(MD5 ``c6b4599936dffb8ffb0c8e36202b9284``). ``make signoff-level
-DERIVATIVE=l8`` builds it, writes the views and runs the sign-off command
-and the own checks.
+DERIVATIVE=l8`` reads them back (11 checks, all passed in R28). The
+derivative's layout is built first when it is missing, by ``make final
+DERIVATIVE=l8`` from the checkout. ``make signoff-level DERIVATIVE=l8``
+builds it, writes the views and runs the sign-off command and the own
+checks. The routed database of run R28 has MD5
+``2e8266fe24b188cf832e0d832a4be569`` and its stream
+``c6357c7c0e904c88d0d978d5bd612615``. ``l8/l8.mk`` holds that MD5
+(``RELEASED_DB_MD5``), and ``make final`` stops unless it builds that
+database again, which it does only at eight threads.
 
 1.25 GHz grade
 --------------
 
 ``marfa_corr_1g25`` is the six-lane block clocked at 1.25 GHz (800 ps). Its
-ports, registers, resets, scan scheme, memory map and function are release
-1.2.1's, and so are its outline and every pin, so it takes release 1.2.1's
-place on the chip unchanged. Everything above applies to it except the
-clock figures and the figures in this section, which come from run R26 on
-the layout of run R25.
+ports, registers, resets, scan scheme, memory map and function are the
+six-lane design's, and so are its outline and every pin, so it takes the
+six-lane design's place on the chip unchanged. Everything above applies to
+it except the clock figures and the figures in this section, which come
+from run R28.
 
 Clocks and bus ratio
 ~~~~~~~~~~~~~~~~~~~~
@@ -685,18 +645,19 @@ Clocks and bus ratio
 Run ``clk`` at 1.25 GHz and the host bus at 625 MHz from the same divider,
 with ``div2_phase`` high in each ``clk`` cycle that ends on a rising bus
 edge, as above. Scan shift stays at 100 MHz. The block's tree reaches its
-registers 290.3 to 319.9 ps after the ``clk`` pin at SS (mean 303.6 ps) and
-176.6 to 195.7 ps at FF (mean 187.2 ps), after routing.
+registers 266.2 to 298.8 ps after the ``clk`` pin at SS (mean 275.2 ps) and
+162.3 to 181.0 ps at FF (mean 168.5 ps), after routing.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
 The die is 249.318 by 167.67 um (41,803 um2), and each of the 365 pins lies
-at the place, on the layer and with the shape of release 1.2.1's. The
-sign-off command's frozen check compared the routed grade with release
-1.2.1's layout (0 changes to pins, pin order and outline), and
+at the place, on the layer and with the shape of the six-lane design's. The
+sign-off command's frozen check compared the routed grade with the six-lane
+design's routed layout (0 changes to pins, pin order and outline), and
 ``make check-pins-lef DERIVATIVE=1g25`` compared the two abstracts pin by
-pin. The nine macros stand where they stand in release 1.2.1.
+pin, with all 365 pins and the die kept. The nine macros stand where they
+stand in the six-lane design.
 
 Port timing
 ~~~~~~~~~~~
@@ -704,8 +665,8 @@ Port timing
 The port budgets are the same shares of the period as the six-lane block's
 (*Marfa-CORR specification*, section 1.25 GHz speed grade, which gives them
 in ps at 800 ps) and are met in ``func`` and ``shift``. The registers on
-port paths lie within 12.7 ps of the mean clock arrival at SS, against
-40 ps allowed. The tightest port is ``dump_tready``, with +32.8 ps of setup
+port paths lie within 19.4 ps of the mean clock arrival at SS, against
+40 ps allowed. The tightest port is ``dump_tready``, with +44.1 ps of setup
 at SS.
 
 The Liberty views were compared with the sign-off command's timing of the
@@ -717,35 +678,39 @@ model is looser than sign-off.
 group          side  setup optimism,  hold optimism,
                      SS (ps)          FF (ps)
 ============== ===== ================ ================
-``smp_*``      in    3.7              1.1
-``smp_*``      out   none             3.4
-``fft_*``      in    12.4             2.9
-``prod_*``     out   none             5.6
-``dump_*``     in    5.2              none
-``dump_*``     out   none             3.6
-``axil_*``     in    none (1 of 69)   1.8
-``axil_*``     out   none             5.9
-``div2_phase`` in    1.5              none
-``scan_*``     in    12.2             3.1
-``scan_*``     out   none             4.8
+``smp_*``      in    4.0              none
+``smp_*``      out   none             4.2
+``fft_*``      in    13.3             1.5
+``prod_*``     out   none             3.1
+``dump_*``     in    0.6              none
+``dump_*``     out   none             3.1
+``axil_*``     in    none (0 of 69)   none
+``axil_*``     out   none             5.1
+``div2_phase`` in    none             none
+``scan_*``     in    2.6              1.7
+``scan_*``     out   none             5.1
 ============== ===== ================ ================
 
-Keep the optimism of each group as margin at the top: 13 ps of setup on the
-``fft_*`` and ``scan_*`` inputs, 6 ps on the ``dump_*`` inputs and 4 ps on
-the ``smp_*`` inputs and ``div2_phase``, and 6 ps of hold on the
-``prod_*``, ``axil_*`` and ``scan_*`` outputs and 4 ps on the other groups.
-Sign-off lists the worst path to each endpoint only, so 72 input checks,
-most of them of the ``axil_*`` inputs at SS, have no sign-off figure and
-were not compared. The resets are not compared, for the reason given under
-Read-back. The same comparison gave at most 10.6 ps of optimism for release
-1.2.1's views and 10.1 ps for ``marfa_corr_l8``'s.
+The setup optimism of 13.3 ps on ``fft_data[33]`` exceeds the check's bound
+of 13 ps, so ``make views-signoff DERIVATIVE=1g25`` failed in run R28 on
+that one port. Keep the optimism of each group as margin at the top: 14 ps
+of setup on the ``fft_*`` inputs, 4 ps on the ``smp_*`` inputs, 3 ps on the
+``scan_*`` inputs and 1 ps on ``dump_tready``, and 6 ps of hold on the
+``axil_*`` and ``scan_*`` outputs, 5 ps on ``smp_tready``, 4 ps on the
+``prod_*`` and ``dump_*`` outputs and 2 ps on the ``fft_*`` and ``scan_*``
+inputs. Sign-off lists the worst path to each endpoint only, so 72 input
+checks, most of them of the ``axil_*`` inputs at SS, have no sign-off
+figure and were not compared. The resets are not compared, for the reason
+given under Read-back. In run R28 the same comparison gave at most 6.9 ps
+of optimism for the six-lane design's views and 11.5 ps for
+``marfa_corr_l8``'s.
 
 Power
 ~~~~~
 
 Connect ``VDD`` and ``VSS`` to the M9 straps, as for the six-lane block.
-The sign-off command measured 0.57% on ``VDD`` and 0.73% on ``VSS`` inside
-the block at 81.4 mW with the macros, whose supply figures it scales by the
+The sign-off command measured 0.59% on ``VDD`` and 0.65% on ``VSS`` inside
+the block at 81.0 mW with the macros, whose supply figures it scales by the
 clock ratio (4.71, 3.53 and 2.36 mW).
 
 The power check on the final netlist, with the bench's own activity at
@@ -756,12 +721,12 @@ layout (``build/1g25/flow/6_eco.spef``), gives these figures in mW.
 load   switching internal leakage standard of which macros   share of
                                   cells    clock             full load
 ====== ========= ======== ======= ======== ======== ======== ============
-idle   0.685     1.298    0.121   2.103    1.130    24.700   7.0%
-half   4.509     8.595    0.118   13.222   3.232    24.700   44.2%
-full   10.665    19.159   0.113   29.937   6.219    31.432   100%
+idle   0.688     1.208    0.109   2.005    1.030    24.700   6.8%
+half   4.487     8.416    0.105   13.008   3.081    24.700   44.2%
+full   10.476    18.879   0.101   29.455   5.957    31.432   100%
 ====== ========= ======== ======= ======== ======== ======== ============
 
-Full load is 29.94 mW against the grade's budget of 32.5 mW. The windows
+Full load is 29.46 mW against the grade's budget of 32.5 mW. The windows
 are 42,200 to 58,599 ns for ``idle`` and ``half`` and 157,964 to
 174,363 ns for ``workload``, 20,499 cycles each. ``make check-power
 DERIVATIVE=1g25`` writes the activity files into ``build/1g25/checks/power``
@@ -771,9 +736,7 @@ figures are the same placeholders as for the six-lane block.
 Scan
 ~~~~
 
-The grade has the six-lane block's 16 chains of 804 or 805 flops. One hop
-of chain 5 passes a clock inverter (``CKINVDCx20``) that the setup repair
-placed, which the scan order view counts as an inversion.
+The grade has the six-lane block's 16 chains of 804 or 805 flops.
 
 Views and rebuild
 ~~~~~~~~~~~~~~~~~
@@ -781,14 +744,13 @@ Views and rebuild
 ``make views DERIVATIVE=1g25`` builds the nine view files of the six-lane
 block, with the same names, into ``build/1g25/views``, and ``make
 views-check DERIVATIVE=1g25`` reads them back (11 checks, all passed in
-R26). The models are written from the grade's own constraints at 800 ps.
-``make final DERIVATIVE=1g25`` builds the layout from the checkout in about
-five minutes at eight threads, and stops unless the routed database has
-release 1.0's MD5 (``c76d41401af497fe00551cea2a227857``, R26, and again
-from a plain export in R27); its stream had MD5
-``9a4879144008df549d24e0199424e44a`` in both. As for the frozen design,
-the guard refuses a thread count other than eight, the only one at which
-the grade was built. ``make signoff-level DERIVATIVE=1g25`` builds it,
-writes the views and runs the sign-off command and the own checks. The
-grade's pin check reads release 1.2.1's abstract in ``build/views``, so
-build that first (``make views``).
+R28). The models are written from the grade's own constraints at 800 ps.
+``make final DERIVATIVE=1g25`` builds the layout from the checkout, and
+``make signoff-level DERIVATIVE=1g25`` builds it, writes the views and runs
+the sign-off command and the own checks. The routed database of run R28 has
+MD5 ``ad9a52a00e66b2bb1e0afcec362abbe4`` and its stream
+``01363a6ffd0e41f0ad30f7d65c2fdf2a``. ``1g25/1g25.mk`` holds that MD5
+(``RELEASED_DB_MD5``), and ``make final`` stops unless it builds that
+database again, which it does only at eight threads. The grade's pin checks read the six-lane
+design's placed DEF in ``build/flow`` and its abstract in ``build/views``,
+so build those first (``make final views``).

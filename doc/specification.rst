@@ -26,28 +26,29 @@ Data flow
 ================= ========================================= =========== =============
 unit              function                                  cells, plan cells,
                                                             (est.)      synthesized
+                                                                        (R28)
 ================= ========================================= =========== =============
-``smp_buffer``    sample stream input, packing into 64-bit  700         713
+``smp_buffer``    sample stream input, packing into 64-bit  700         712
                   words, ping-pong banks, replay serializer
-``code_fetch``    code macros, 508-to-144-bit funnel,       2,500       2,657
+``code_fetch``    code macros, 508-to-144-bit funnel,       2,500       2,716
                   window broadcast
-``pass_seq``      block and pass control, context swap and  1,800       2,563
+``pass_seq``      block and pass control, context swap and  1,800       2,573
                   write-back, window load order, host
                   read register
-``corr_lane``     carrier and code NCOs, wipe-off, tap      4,300 a     5,017 to
-                  replicas, 16 accumulators, context        lane        5,209 a lane
+``corr_lane``     carrier and code NCOs, wipe-off, tap      4,300 a     5,039 to
+                  replicas, 16 accumulators, context        lane        5,248 a lane
                   shadow
-``dump_out``      dump segments, beat multiplexer, output   6,300       6,932
+``dump_out``      dump segments, beat multiplexer, output   6,300       6,890
                   skid buffer
-``spec_mul``      spectral multiply, rounding, saturation,  3,200       5,628
+``spec_mul``      spectral multiply, rounding, saturation,  3,200       5,613
                   spectra banks
-``host_if``       AXI4-Lite slave, register file,           2,000       2,102
+``host_if``       AXI4-Lite slave, register file,           2,000       2,085
                   wide-word staging
-``marfa_corr``    top level with the units, ``LANES``                   162, and 3 in
+``marfa_corr``    top level with the units, ``LANES``                   157, and 3 in
                   lanes, reset synchronizers and unit                   each of the
                   clock gates                                           two reset
                                                                         synchronizers
-total                                                       50,900 at   51,105 at
+total                                                       50,900 at   51,213 at
                                                             eight lanes six lanes
 ================= ========================================= =========== =============
 
@@ -257,13 +258,9 @@ Entry 0 of the skid buffer drives the port. It loads whenever the port is
 free (``dump_tready`` high or ``dump_tvalid`` low): entry 1 if the buffer is
 full, else the beat that the chain pushes in that cycle, and zero when
 neither follows. The beat therefore reads zero in every cycle with
-``dump_tvalid`` low. The reset clears ``dump_tvalid`` and the buffer's count
-at the third rising edge after ``rst_core_n`` falls, and entry 0 loads zero at
-the fourth. Release 1.1 loaded the chain's beat in that case too, which left
-the port undefined after reset and showed the dropped beats of idle lanes
-while ``dump_tvalid`` was low. Release 1.2 makes this change in the metal
-layers alone, so the frozen design's RTL in ``rtl/`` keeps release 1.1's
-load, and the change is a patch in ``eco/`` (Metal-only change).
+``dump_tvalid`` low, and the dropped beats of idle lanes never reach the
+port. The reset clears ``dump_tvalid`` and the buffer's count at the third
+rising edge after ``rst_core_n`` falls, and entry 0 loads zero at the fourth.
 
 With ``dump_tready`` high the segments drain in about ``8 * LANES`` cycles
 (48 at six lanes). If beats are still waiting at the next pass end, the
@@ -397,20 +394,21 @@ shift  ``clk``   10 ns     scan shift at 100 MHz, ``scan_en`` high
 
 The clock tree is built of LVT buffers with its skew bounded at 25 ps, and
 the tree builder estimates its wires with the values of M5. The macros' clock
-pins sit on the same tree as the registers, and the flow clocks five of
-them ahead of the registers that drive their inputs (Timing after routing).
-The latencies below are taken after routing (run R16).
+pins sit on the same tree as the registers, and the flow can clock a macro
+ahead of the registers that drive its inputs (Timing after routing). The
+latencies below are the flow's after routing, and the slew is the sign-off
+command's (run R28).
 
 ============================================== ===============================
 item                                           value
 ============================================== ===============================
-buffers                                        700, ``BUFx8`` to ``BUFx24``
+buffers                                        709, ``BUFx8`` to ``BUFx24``
 levels                                         10
-register latency, slow corner                  275.9 to 298.5 ps, mean 285.4 ps
-register latency, fast corner                  167.4 to 182.9 ps
-port registers, distance from the mean         at most 10.8 ps
-macro clock pins against their drivers, slow   37.7 ps ahead to 2.0 ps behind
-slew at the clock pins, typical corner         29.5 ps
+register latency, slow corner                  270.6 to 290.8 ps, mean 279.9 ps
+register latency, fast corner                  165.3 to 182.1 ps
+port registers, distance from the mean         at most 7.1 ps
+macro clock pins against their drivers, slow   13.5 ps ahead to 0.7 ps behind
+slew at the clock pins, typical corner         29.0 ps
 ============================================== ===============================
 
 Resets
@@ -479,9 +477,9 @@ repair goes, and two flow trials*). The dump gate now clocks only the beat
 counter, the lane flags and the skid buffer.
 
 At least 92% of the flops must sit behind a gate. The design has 96 clock
-gates, and 99.96% of its 12,866 flops sit behind one (run R16). Only the four flops of
-the reset synchronizers and the bus-phase register of the host reset run
-free.
+gates, and 99.96% of its 12,866 flops sit behind one (run R28). Only the
+four flops of the reset synchronizers and the bus-phase register of the host
+reset run free.
 
 Power is standard-cell power from the testbench runs. The full-load run
 has all lanes and the search active. The idle run has the clock running and
@@ -502,7 +500,7 @@ different question, so compare them only as the table shows.
 figure          power check, full load  sign-off power check      macro power of
                                                                   the specification
 =============== ======================= ========================= ==================
-value (R16)     25.2 mW                 69.2 mW                   25 mW
+value (R28)     25.3 mW                 69.2 mW                   25 mW
 includes        standard cells only;    standard cells 17.3 mW,   the nine macros
                 the macros' Liberty     the macros' Liberty       at 4, 3 and 2 mW
                 power (26.9 mW) is      26.9 mW, and the 25 mW    (Power grid)
@@ -514,8 +512,8 @@ activity        ``workload`` run on the ``workload`` run on the   stated figures
                 simulator               command's simulator
 window          20,500 cycles inside    the whole run, 423,072    none
                 the replay (below)      cycles
-parasitics      flow extraction after   the sign-off command's    none
-                the metal-only change   own extraction
+parasitics      flow extraction of the  the sign-off command's    none
+                routed layout           own extraction
 used for        idle and half-load      the static drop check     added to each
                 ratios                                            macro's Liberty
                                                                   power by sign-off
@@ -526,7 +524,7 @@ an average over the whole ``workload`` run, in which the lanes replay in
 about half of the cycles, while reset, the host set-up, the first block's
 fill and the gaps after each replay hold them stopped. The power check
 measures inside a replay, with all lanes and the search running, and reads
-25.2 mW. Both read the same 26.9 mW from the macros' Liberty, which
+25.3 mW. Both read the same 26.9 mW from the macros' Liberty, which
 charges a fixed energy at each clock edge of a macro whether it is accessed
 or not. The sign-off command adds the specification's 25 mW to that figure,
 so it counts 51.9 mW of macros and 69.2 mW in all, and its static drop check
@@ -615,8 +613,8 @@ keep-out moves to the nearest point of a standard-cell row that holds the
 island and lies at least one island width from every other island, so the
 islands of the macro band line the channels between the macros and never
 overlap. An island's cells stand side by side in one row, centred on
-its point. No point of a standard-cell row lies farther than 19.4 um from an
-island (the spare report of run R15). No island is placed for a known fix.
+its point. No point of a standard-cell row lies farther than 19.3 um from an
+island (the spare report of run R28). No island is placed for a known fix.
 
 Each island's tie cell drives a net that holds every input of the island
 low, the flop's clock, data, scan enable and scan input included. The
@@ -647,9 +645,10 @@ The placement stage lists the islands, and the spare report lists each island
 with its cells, used and free, and measures the largest distance from a
 standard-cell row to an island. The layout picture marks the islands.
 
-A spare counts as used once the metal change connects one of its outputs to
-a load or one of its inputs to a net other than its tie net. The project's
-own checks recognise spares by their name:
+A spare counts as used once a metal-only change connects one of its outputs
+to a load or one of its inputs to a net other than its tie net, and it then
+counts as the logic or register that it has become. The project's own checks
+recognise free spares by their name:
 
 ==================== =======================================================
 check                free spares
@@ -665,80 +664,17 @@ views read-back      free spare flops left out of the scan order, and their
                      open outputs named beside the parasitics
 ==================== =======================================================
 
-A used spare counts as the logic or register it has become. A spare is used
-when one of its outputs drives a load or one of its inputs sits on another
-net than its tie net.
-
 Metal-only change
 -----------------
 
-Release 1.2 is the frozen design, release 1.1's RTL with the spare cells
-(commit ``e503307``, run R15), changed in the metal layers alone so that the
-dump beat reads zero while ``dump_tvalid`` is low (Dumps). Release 1.2.1
-holds the same layout, kept in the repository as the frozen design and one
-change on it:
-
-* ``rtl/``, ``constraints/``, the synthesis script and the flow's stages and
-  settings are the frozen design's, as at ``e503307``. ``make final`` builds
-  its routed database from the checkout into ``build/flow`` and stops when
-  the database is not the one that was signed off (MD5
-  ``fc14a8e6c3e3291d6df1efe182ddda14``, which holds at 8 threads).
-* The change is called ``eco1``, and ``CHANGE=eco1`` on the make command line
-  builds it. Its settings, ``eco/eco1.mk``, name the base, the RTL patch
-  ``eco/dump_beat.patch``, the change description ``eco/dump_beat.eco``, the
-  generator that writes the description and the own check of the change.
-* At every make call with ``CHANGE=eco1``, make copies ``rtl/`` to
-  ``build/eco1/rtl``, applies the patch to the copy, and writes a copy of the
-  design description that names it. The change's synthesis, equivalence,
-  bench runs and own checks read that copy. The patch is the golden of the
-  fix: entry 0 of the skid buffer loads zero when neither entry 1 nor a
-  pushed beat follows, with the same registers as before.
-* The metal stage checks the MD5 of the base's routed database in
-  ``build/flow``, applies the description to it and writes the change's
-  results to ``build/eco1/flow``. The hand-off views come from them.
-* Two sign-off configurations include the same locked limits and a shared
-  file of modes, macros and exceptions. ``marfa_corr`` signs off the frozen
-  design. ``marfa_corr_eco1`` signs off the change, with a frozen table
-  against the base's routed DEF, goals of zero cells added, removed, moved
-  and resized, the dump beat bench run and a fault that drops a pin from the
-  description. Each has its own rows in ``runs/signoff.csv``.
-
-The frozen design's final stage fills the ECO round's result, and the
-change's final stage takes the metal stage's result and keeps the base's
-fill. The rest of the flow is shared and unchanged for the frozen design.
-
-The change description ``eco/dump_beat.eco`` is written by
-``eco/generate.py`` from the base's final netlist and DEF. The generator
-finds the nets that carry the buffer's full flag, its inverse and the push of
-a beat, by their function over random register values. For each of the 76
-entry 0 registers it then chooses the fewest select pins that, moved from the
-full flag to ``take_chain_n`` (full or no push) or from its inverse to
-``take_chain`` (not full and a push), give the new next state. Where every
-load of a buffer or inverter of the flag's tree moves alike, its input moves
-instead. Finally it applies the description to a copy of the netlist and
-compares the next state of every register of the dump unit with the intended
-one. The committed description must equal what the generator writes from
-the base (``make eco-check``).
-
-The change takes three spares of island ``x8_y5``, 14.3 um from the centre
-of the moved pins:
-
-============================== ========== ===============================
-spare                          new gate   net
-============================== ========== ===============================
-``spare_x8_y5_nand2_0``        NAND2      ``eco_take_chain_n_drive``
-``spare_x8_y5_buf4_0``         BUFx4      ``eco_take_chain_n``, 59 loads
-``spare_x8_y5_and2_0``         AND2       ``eco_take_chain``, 2 loads
-============================== ========== ===============================
-
-It moves 61 pins and touches 9 nets. In a trial on an earlier build of the
-base, a NAND2 that drove the 57 loads of that build without the buffer gave
-them a 474 ps slew and missed setup by 96 ps, so three spares are the fewest
-that meet timing. The metal stage (``flow/metal.tcl``) reads the
-base's routed database, applies the description, takes the wires off the
-touched nets and routes them again. It stops if a cell was added, removed,
-moved or resized, or if the router leaves a violation. Fill, reports, stream
-and views come from its result.
+The spare cells let a released layout take a fix of function in the metal
+layers alone, with every cell, the placement, the clock tree, the pins and
+the outline kept as they were signed off. The files of release 1.2's change,
+which made the dump beat read zero while ``dump_tvalid`` is low, stay in
+``eco/`` and ``flow/metal.tcl`` and run at commit ``512abd4``. No target
+reads them, because ``rtl/`` carries the zero beat (Dumps) and every level
+is laid out from ``rtl/`` on all layers. What a new change needs is listed
+in *Marfa-CORR integration*, section Spare cells and metal-only changes.
 
 Floorplan
 ---------
@@ -767,8 +703,8 @@ margins.
 Each macro input needs about one hold buffer at the fast corner, because the
 macros' 50 ps hold time with 10 ps uncertainty exceeds the clock-to-output
 time of a scan flop. The channels keep room for a buffer on each of the 1,242
-macro inputs. Release 1.0 took about one on each. With five macros clocked
-ahead of their drivers, run R16 needs 385 (Timing after routing).
+macro inputs. A macro clocked ahead of its drivers needs fewer (Timing after
+routing).
 
 The band above the macro row holds the lanes, the dump chain, the sequencer,
 the host interface and the flight path of the spectral multiply. The
@@ -813,8 +749,9 @@ the 15,114 stacks through M3 to M7 and takes 7% of the router's M6 capacity,
 and the grid generator cannot place its stacks. With the drop under a third
 of the limit, the core keeps its stacks to M9 only. If the chip needs a
 larger share of the drop, you can take the M8 grid after a new sign-off of
-the layout. ASAP7 gives no current-density limit. The worst current is
-47.6 uA in a stack (run R16), which has a single cut in V5.
+the layout. ASAP7 gives no current-density limit. On the layout of run R16
+the worst current was 47.6 uA in a stack, which has a single cut in V5. It
+was not measured on the present layout.
 
 The static drop must stay at or under 2% of the supply on each rail at full
 load. The macros count as follows.
@@ -828,22 +765,20 @@ macro                count power     total
 ==================== ===== ========= ========
 
 The drop measured by the sign-off command at the power of its own power
-check (69.2 mW in run R16, see Power figures), fed at the M9 straps, and the
+check (69.2 mW in run R28, see Power figures), fed at the M9 straps, and the
 flow's own estimate at the slow corner with an activity of 0.1 are these.
 
 ======= ====================== ====================== =======
-rail    sign-off (run R16)     flow estimate (R16)    limit
+rail    sign-off (run R28)     flow estimate (R28)    limit
 ======= ====================== ====================== =======
-VDD     0.47%                  0.92%                  2%
-VSS     0.70%                  1.24%                  2%
+VDD     0.57%                  0.87%                  2%
+VSS     0.45%                  0.97%                  2%
 ======= ====================== ====================== =======
 
-The worst node of each rail lies at a clock buffer that drives the clock
-pin of one macro alone. On VDD it is the buffer of the odd code macro, on a
-row above that macro (x = 126 um). On VSS it is a buffer of the multiply's
-tree that clocks a spectra macro, at the top of the channel between the two
-spectra macros (x = 227 um). In release 1.1 (run R13) the drop was 0.59% on
-VDD and 0.73% on VSS.
+The worst node of each rail lies at a clock buffer in the channel of the
+sample banks. On VDD it is the buffer that drives the clock pin of the
+first sample bank macro alone (x = 21.7 um). On VSS it is a buffer of the
+tree's fourth level (x = 25.7 um).
 
 The flow's estimate gives each macro the figure in the table above. The
 sign-off command adds that figure to the macro's Liberty power. Neither is
@@ -858,35 +793,39 @@ start or end at a macro rest on its typical-only model, so their slack is an
 estimate.
 
 ======= ============ ====================
-check   corner       worst slack (R16)
+check   corner       worst slack (R28)
 ======= ============ ====================
-setup   slow (SS)    +46.2 ps
-hold    fast (FF)    +10.35 ps
+setup   slow (SS)    +71.5 ps
+hold    fast (FF)    +10.43 ps
 ======= ============ ====================
 
-Hold repair adds 2,443 delay cells, 4.2% of the 57,767 cells of the routed
-design besides its 810 spare cells (run R16). All of them were placed in the
-base, and the metal-only change added none. The repair figures here come
-from the hold report of the base (run R15). Each dump segment captures its
-lane's accumulators at a pass end, and the two share the lane's branch of
-the clock tree down to the buffer behind the lane gate (Clock gating and
-power). The worst capture meets hold with about 15 ps and no repair cell,
-and the segments' inputs take 399 cells, 234 of them on scan hops. In
-release 1.0 the two hung under different gated branches that shared only
+The routed layout holds 3,026 hold cells, 5.2% of its 58,250 cells besides
+taps, spare cells and macros (run R28, counted by ``flow/cell_classes.py``).
+They are the cells of hold repair, the 10 late ones of the ECO round and the
+delay cells that the repairs put on port and setup paths.
+
+Each dump segment captures its lane's accumulators at a pass end, and the
+two share the lane's branch of the clock tree down to the buffer behind the
+lane gate (Clock gating and power). The hold report (``make hold-report``)
+splits the repair cells by the pin that they serve. On the layout of run
+R28 it counts 2,908: 495 at macro inputs, 1,181 at data pins, 949 on scan
+hops and 283 at other logic. On the layout of run R15 the worst capture met
+hold with about 15 ps and no repair cell, and the segments' inputs took 399
+of 2,443 repair cells, 234 of them on scan hops. In release 1.0 the two hung under different gated branches that shared only
 the first 55 ps of the tree, and the segments' inputs took 3,265 of 6,160
 cells (*R08: where hold repair goes, and two flow trials*). *R12: the dump
 chain's clock structure, and the trials for release 1.1* gives the options
 and trials.
 
-The macro inputs take 385 cells, nearly as many, because their 50 ps hold
-time exceeds a scan flop's clock to output. After the tree is built, each
-macro's clock pin moves up the chain of buffers that drives it alone, by up
-to 70 ps at the slow corner and onto no net with other sinks. Five macros
-move up by 10 to 34 ps (run R16), and the others keep the tree's latency.
-Setup repair from the tree on keeps a margin of 20 ps, since the trials
-without it ended under the 40 ps that release 1.1 keeps. Before the chains
-took one clock gate's flops after another (run R06), hold repair added
-about 12,300 cells, 18% of all cells, most of them on scan hops.
+The macro inputs need repair because their 50 ps hold time exceeds a scan
+flop's clock to output. After the tree is built, each macro's clock pin
+moves up the chain of buffers that drives it alone, by up to 70 ps at the
+slow corner and onto no net with other sinks. In the layout of run R28 the
+context macro moves up by 12.6 ps, and the other eight keep the tree's
+latency. Setup repair from the tree on keeps a margin of 20 ps, since the
+trials without it ended under 40 ps. Before the chains took one clock gate's
+flops after another (run R06), hold repair added about 12,300 cells, 18% of
+all cells, most of them on scan hops.
 
 Sizes and margins
 -----------------
@@ -898,31 +837,27 @@ Lane count
 came nearest the planned 50,000 cells. The other values are given in *R01:
 trial synthesis and the lane count*.
 
-The derivative's column gives the trial synthesis of ``marfa_corr_l8``,
-the frozen RTL with release 1.2's change at eight lanes (*R20: trial
-synthesis of the eight-lane derivative*).
+The last column gives the synthesis of ``rtl/`` in run R28, for
+``marfa_corr`` at six lanes and for ``marfa_corr_l8`` at eight.
 
-========= ======== ==================== ==========================================
-``LANES`` cells    cells,               note
-          (R01)    ``marfa_corr_l8``
-                   (R20)
-========= ======== ==================== ==========================================
-8         63,671   63,900               the plan's value, and the derivative's
-                                        (planned 64,000, Eight-lane derivative)
-6         50,783   n/a                  nearest 50,000, chosen for ``marfa_corr``
-========= ======== ==================== ==========================================
+========= ======== ======== ==========================================
+``LANES`` cells    cells    note
+          (R01)    (R28)
+========= ======== ======== ==========================================
+8         63,671   63,733   the plan's value, and the derivative's
+                            (planned 64,000, Eight-lane derivative)
+6         50,783   51,213   nearest 50,000, chosen for ``marfa_corr``
+========= ======== ======== ==========================================
 
-Synthesis of the change's patched RTL, at the slow corner, gives these
-totals (run R16). The routed block keeps the netlist that the frozen design
-synthesized from release 1.1's RTL, with 51,105 cells and 7,697.1 um2 (run
-R15), because a metal-only change adds no cell.
+Synthesis of ``rtl/`` at the slow corner gives these totals for the six-lane
+design (run R28).
 
 =================================== ================
 item                                value
 =================================== ================
-cells                               51,126
+cells                               51,213
 registers                           12,866
-standard-cell area                  7,688.7 um2
+standard-cell area                  7,695.7 um2
 macro area (Liberty)                12,383.5 um2
 =================================== ================
 
@@ -951,10 +886,9 @@ utilization ``U``, the core of aspect 1.5 is::
 The height is rounded to whole rows of 0.27 um and the width to whole sites
 of 0.054 um. The cell area counts every flop at the size of the scan flop
 that replaces it. The table gives the sizing at the RTL freeze. The core
-then stays at that size, and the floorplan takes it from its settings, so
-the fixes of findings 12 and 14 in *Marfa-CORR design review* raised the
-starting utilization to 53.1% (8,650.8 um2 of cells) and left the outline
-as it was.
+then stays at that size, and the floorplan takes it from its settings, so a
+later change of the RTL moves the starting utilization and not the outline.
+The floorplan of run R28 starts at 53.1%, with 8,633.6 um2 of cells.
 
 ==================================== ======================
 item                                 value
@@ -985,9 +919,9 @@ spectra            18.6         276
 Freeze
 ~~~~~~
 
-The RTL and the outline above are frozen at the commit named in the README.
-Every later change of the RTL names its reason, which is a run report, a
-review finding or a failing test.
+The outline above is frozen, with the floorplan and the pin map, and a
+change of the RTL leaves it as it is. Every change of the RTL names its
+reason, which is a run report, a review finding or a failing test.
 
 Pass budget
 ~~~~~~~~~~~
@@ -1078,23 +1012,21 @@ Eight-lane derivative
 ---------------------
 
 ``marfa_corr_l8`` is the bank with the eight lanes and 128 channels that the
-requirements plan. It has release 1.2's function, the same nine macros,
-clock, modes, ports and pin sides, and an outline, floorplan, spare cells,
-sign-off and release of its own. The six-lane block stays the main product,
-and its layout is not touched.
+requirements plan. It has the six-lane design's function, the same nine
+macros, clock, modes, ports and pin sides, and an outline, floorplan, spare
+cells, sign-off and release of its own. The six-lane block stays the main
+product, and the derivative does not touch its layout.
 
 RTL
 ~~~
 
-The derivative's RTL is the frozen RTL with release 1.2's change and
-``LANES`` = 8, in a copy that make writes under ``build/l8``. Both edits are
-patches in ``l8/``, applied in order: the change of the dump beat
-(Metal-only change) and a one-line patch that sets the default of ``LANES``
-to 8. The testbench instantiates the block with no parameter override, so the
-copy's default is the lane count. No other RTL edit is needed. Every unit is
-built at full size for any lane count, and only the lane array, the dump
-segments, the context sequencing and the per-lane enables grow with
-``LANES``.
+The derivative's RTL is ``rtl/`` with ``LANES`` = 8, in a copy that make
+writes under ``build/l8``. A one-line patch, ``l8/lanes.patch``, sets the
+default of ``LANES`` to 8 in the copy. The testbench instantiates the block
+with no parameter override, so the copy's default is the lane count. No
+other RTL edit is needed. Every unit is built at full size for any lane
+count, and only the lane array, the dump segments, the context sequencing
+and the per-lane enables grow with ``LANES``.
 
 The bench runs read the eight-lane cases in ``tests/cases/l8``, which the
 committed generator writes with ``--lanes 8``, and each run chooses them with
@@ -1118,13 +1050,15 @@ planned cells                              50,000          64,000
 ========================================== =============== ===============
 
 The trial synthesis (*R20: trial synthesis of the eight-lane derivative*)
-gives 63,900 cells, of which 16,128 are registers, 9,626.1 um2 of cells and
-12,383.5 um2 of macros, 0.2% under the plan. The planned size therefore
-stands. Note that the derivative is 28% larger than the block of about
-50,000 cells that the requirements ask for. Its own limits plan 64,000
+gave 63,900 cells, 0.2% under the plan, and the outline below is derived
+from it. Synthesis of ``rtl/`` at eight lanes gives 63,733 cells, of which
+16,128 are registers, 9,609.9 um2 of cells and 12,383.5 um2 of macros (run
+R28). Each lane takes 4,972 to 5,177 cells, the dump chain 9,025, the
+sequencer 3,096 and the host interface 2,415, and the other units what they
+take at six lanes. Note that the derivative is 28% larger than the block of
+about 50,000 cells that the requirements ask for. Its own limits plan 64,000
 cells, the size that the plan's eight lanes give, and the six-lane block
-stays the product of about 50,000 cells. Each lane takes 4,977 to 5,205 cells, the dump chain 9,050 and the
-other units what they take at six lanes.
+stays the product of about 50,000 cells.
 
 Pass budget
 ~~~~~~~~~~~
@@ -1213,13 +1147,14 @@ east pins.
 
 The spare cells follow the rule of Spare cells: the same island of 15 cells
 and its tie cell, on an even grid of 10 columns by 7 rows, 70 islands and
-1,050 cells. That is 1.41% of the placed standard cells, and every row point
-lies within 17.89 um of an island (run R22). The picture shows the routed
-derivative (run R21) with the islands framed.
+1,050 cells. That is 1.44% of the 73,131 placed standard cells besides fill
+and taps, and every row point lies within 17.89 um of an island (run
+R28). The picture shows the routed derivative of run R28 with the islands
+framed.
 
 .. image:: layout_l8.png
    :width: 480
-   :alt: routed layout of the eight-lane derivative, run R21, spare islands framed
+   :alt: routed layout of the eight-lane derivative, run R28, spare islands framed
 
 Scan
 ~~~~
@@ -1236,11 +1171,9 @@ Power grid and drop
 
 The grid is the six-lane block's, with M9 straps every 6.08 um fed over
 their whole length, on a core 10% larger. The extra lanes add about a sixth
-to the power, spread over the band, so the static drop was expected near the
-six-lane figures (0.47% on VDD and 0.70% on VSS in run R16) scaled by the
-power per unit area, well under the 2% limit. The sign-off command measured
-0.48% on VDD and 0.62% on VSS at 73.0 mW (run R22), with the worst node of
-each rail at a clock buffer, as at six lanes.
+to the power, spread over the band. The sign-off command measured 0.76% on
+VDD and 0.63% on VSS at 72.8 mW (run R28), well under the 2% limit, with the
+worst node of each rail at a clock buffer, as at six lanes.
 
 Timing
 ~~~~~~
@@ -1259,32 +1192,35 @@ segment, whose gate hangs under its lane's gate.
 
 The derivative's targets are those of the six-lane block, with setup at the
 slow corner at least +20 ps after uncertainty and OCV. At placement the
-setup slack was +46.2 ps on the accumulators, and the broadcast paths kept
-+142 to +689 ps (run R21). After routing the sign-off command measured these
-(run R22).
+worst setup slack was +43.9 ps, in the spectral multiply (run R28). In the
+first layout of run R21 the broadcast paths kept +142 to +689 ps at
+placement. After routing the sign-off command measured these (run R28).
 
 ======= ============ ====================
-check   corner       worst slack (R22)
+check   corner       worst slack (R28)
 ======= ============ ====================
-setup   slow (SS)    +76.5 ps
-hold    fast (FF)    +10.53 ps
+setup   slow (SS)    +53.8 ps
+hold    fast (FF)    +7.62 ps
 ======= ============ ====================
 
-The worst setup path lies in the multiply's adder. Hold repair adds 4,575
-cells. The macro inputs take 1,339 of them and the dump segments' inputs
-455, against 385 and 399 at six lanes. At eight lanes the clock tree gave
-each macro a leaf buffer of its own on a net that also feeds other sinks, so
-no macro's clock pin moved ahead of its drivers (Timing after routing), and
-each macro input takes about one cell.
+The worst setup path lies in a lane's code NCO, and the worst hold path runs
+from an ``fft_data`` pin to the multiply's input register. The routed layout
+holds 3,732 hold cells, against 3,026 at six lanes (run R28, counted by
+``flow/cell_classes.py``). After the tree is built the flow moves five
+macros up their chains, by 10.0 to 34.7 ps: the two code macros, the
+context macro and two of the sample bank macros (Timing after routing).
+The hold report counts 3,669 repair cells, 1,057 of them at macro inputs
+(run R28). On the layout of run R22, where no macro moved, hold repair added
+4,575 cells, of which the macro inputs took 1,339.
 
 1.25 GHz speed grade
 --------------------
 
-``marfa_corr_1g25`` is the six-lane bank of release 1.2.1 clocked at
-1.25 GHz (800 ps). It has release 1.2's function, six lanes and 96
-channels, the same nine macros, modes, ports and bus ratio, and release
-1.2.1's outline and pin map, so that it drops into the same place on the
-chip. Releases 1.2.1 and ``marfa_corr_l8`` 1.0 are not changed by it.
+``marfa_corr_1g25`` is the six-lane bank clocked at 1.25 GHz (800 ps). It
+has the six-lane design's function, six lanes and 96 channels, the same nine
+macros, modes, ports and bus ratio, and the six-lane design's outline and pin
+map, so that it drops into the same place on the chip. The grade changes
+neither the six-lane design nor the eight-lane derivative.
 
 Clocks
 ~~~~~~
@@ -1312,17 +1248,15 @@ arrival rate.
 RTL and constraints
 ~~~~~~~~~~~~~~~~~~~
 
-The grade's RTL is the frozen RTL with release 1.2's change
-(``eco/dump_beat.patch``), in a copy that make writes under
-``build/1g25``. No other patch was needed: synthesis at 800 ps met the
-period with the frozen RTL (R24). A later RTL change for the grade must be
-a patch in ``1g25/`` that names the path, from a synthesis or placement
-report, that settings could not close. It must keep each loop a
-single-cycle loop, each dump at its exact value and cycle, and the
-bin-to-product latency at 7 cycles.
+The grade's RTL is ``rtl/`` with no patch, in a copy that make writes under
+``build/1g25``. Synthesis at 800 ps meets the period with it (run R28), so
+no patch is needed. An RTL change for the grade must be a patch in ``1g25/``
+that names the path, from a synthesis or placement report, that settings
+could not close. It must keep each loop a single-cycle loop, each dump at
+its exact value and cycle, and the bin-to-product latency at 7 cycles.
 
-The functional mode's constraints are a copy of the frozen ones with the
-period set to 800 ps, which make writes with the RTL copy
+The functional mode's constraints are a copy of the six-lane design's with
+the period set to 800 ps, which make writes with the RTL copy
 (``build/1g25/constraints/func.sdc``). Every port budget is a share of the
 period and follows it. The reset bound of 470 ps and the scan shift
 constraints are unchanged. The copy of the design description names the
@@ -1341,32 +1275,37 @@ The synthesis reads the functional mode's constraints, so at 800 ps it
 builds faster adders than at 941 ps. Both periods give the 24-bit
 accumulators and the 32-bit NCOs a few full adders at the bottom of each
 chain and carry lookahead over the rest. At 800 ps the lookahead starts
-lower, with 2,065 full adders in all against 2,338 at 941 ps (*R24: trial
-synthesis of the 1.25 GHz grade*). Each loop stays one add a cycle.
+lower, with 2,101 full adders in all against 2,338 at 941 ps (synthesis in
+run R28). Each loop stays one add a cycle.
 
 =============================== ============================================ ==========
-path class                      plan at 800 ps                               slack (R26)
+path class                      plan at 800 ps                               slack (R28)
 =============================== ============================================ ==========
-spectral multiply               two multiply stages, the add and the         +45.5 ps
-                                rounding, 7 cycles from bin to product
-carrier NCO, 32-bit loop        one add a cycle, carry lookahead             +47.1 ps
-spectral flight hop             the flight register splits the west-to-east  +51.5 ps
+carrier NCO, 32-bit loop        one add a cycle, carry lookahead             +39.1 ps
+spectral flight hop             the flight register splits the west-to-east  +41.9 ps
                                 run into two hops of about 107 um
-code NCO, 32-bit loop           one add a cycle, carry lookahead             +56.2 ps
-accumulators, 24-bit loop       one add a cycle, carry lookahead             +70.2 ps
-macro inputs                    register to pin, 50 ps setup, less the       +179.7 ps
+code NCO, 32-bit loop           one add a cycle, carry lookahead             +45.2 ps
+accumulators, 24-bit loop       one add a cycle, carry lookahead             +49.5 ps
+spectral multiply               two multiply stages, the add and the         +52.0 ps
+                                rounding, 7 cycles from bin to product
+macro inputs                    register to pin, 50 ps setup, less the       +169.9 ps
                                 macro's clock advance
 macro reads                     218 ps x 1.10 = 240 ps from the macro        +377.1 ps
-                                clock, which leaves about 484 ps for the     (flow)
-                                logic to the next register
+                                clock, which leaves about 484 ps for the     (R25,
+                                logic to the next register                   flow)
 =============================== ============================================ ==========
 
-The slacks are the sign-off command's at the slow corner with the built
-tree (run R26), except the macro reads, which are the flow's own after
-routing (*R25: first layouts of the 1.25 GHz grade and the macro clock
-branches*), because sign-off lists the worst path to each endpoint only.
-The code words to every lane and the context swap are macro reads. The
-worst path of the block is a port path, given below.
+The slacks are the sign-off command's at the slow corner with the built tree
+(run R28). The flight hop counts the paths from the flight register to the
+first multiply stage, and the spectral multiply those that start at a
+multiply stage. Sign-off lists the worst path to each endpoint only, so it
+sees a macro read only where that is the worst path to its endpoint, which
+holds at 240 endpoints, the tightest at +404.8 ps. For the macro reads the
+table therefore keeps the flow's own figure after routing on the earlier
+layout of *R25: first layouts of the 1.25 GHz grade and the macro clock
+branches*. The code words to every lane and the context swap are macro
+reads. The worst path of the block is the carrier NCO's, and the worst port
+path is given below.
 
 The macros' 10% derate is a cell-delay derate, so it acts on their clock to
 output and not on their 50 ps setup and hold checks, which enter timing as
@@ -1398,51 +1337,55 @@ fans out to the skid buffer's 78 registers within the same 332 ps, less
 their setup. ``div2_phase`` ends at the enable of the host interface's
 clock gate, whose clock arrives near the root of the tree, about 195 ps
 before the registers' mean, so its 452 ps shrink to about 240 ps. The
-sign-off command gives these worst slacks of each port group (run R26).
+sign-off command gives these worst slacks of each port group (run R28).
 
 ============== ===== ================== ================
 group          side  setup, SS (ps)     hold, FF (ps)
 ============== ===== ================== ================
-``smp_*``      in    +86.1              +18.5
-``smp_*``      out   +209.5             +61.5
-``fft_*``      in    +123.0             +17.0
-``prod_*``     out   +183.3             +48.0
-``dump_*``     in    +32.8              +25.2
-``dump_*``     out   +170.4             +40.3
-``axil_*``     in    +366.4             +20.6
-``axil_*``     out   +553.5             +55.9
-``div2_phase`` in    +139.8             +24.1
-``scan_*``     in    +176.4             +19.3
-``scan_*``     out   +205.1             +75.8
+``smp_*``      in    +80.0              +19.0
+``smp_*``      out   +201.4             +59.4
+``fft_*``      in    +148.3             +17.9
+``prod_*``     out   +245.7             +42.8
+``dump_*``     in    +44.1              +26.0
+``dump_*``     out   +163.4             +41.6
+``axil_*``     in    none listed        +18.4
+``axil_*``     out   +542.7             +57.5
+``div2_phase`` in    +151.0             +34.9
+``scan_*``     in    +220.4             +15.3
+``scan_*``     out   +192.0             +71.8
 ============== ===== ================== ================
 
-The worst setup path of the block is ``dump_tready`` to the skid buffer's
-count, at +32.8 ps. The registers on port paths lie within 12.7 ps of the
-mean clock arrival at the slow corner (sign-off's port skew, 40 ps
-allowed), and within 12.4 ps by the flow's clock report.
+Sign-off lists the worst path to each endpoint only, and at SS a register
+path is worse at every endpoint that the ``axil_*`` inputs reach. The worst
+port path is ``dump_tready`` to the register of ``dump_tvalid``, at
++44.1 ps. The registers on port paths lie within 19.4 ps of the mean clock
+arrival at the slow corner (sign-off's port skew, 40 ps allowed), and
+within 18.3 ps by the flow's clock report.
 
 Floorplan
 ~~~~~~~~~
 
 The core (244.998 x 163.350 um), the die (41,803 um2), the macro row and
-every pin are release 1.2.1's, from the frozen layout settings. The macros
-stand where they stand in release 1.2.1, with the spectra macros at the
-east end, because no path called for a change: the spectral flight hop
-kept +51.5 ps and the paths into the macros at least +179.7 ps (R26). The
-sign-off configuration keeps the pins, their order and the outline against
-release 1.2.1's routed layout, and ``make check-pins-lef DERIVATIVE=1g25``
-compares the grade's abstract with release 1.2.1's pin by pin. CI runs
-``check-pins`` on the placed layout.
+every pin are the six-lane design's, from its layout settings. The macros
+stand where they stand in the six-lane design, with the spectra macros at
+the east end, because no path called for a change. The spectral flight hop
+keeps +41.9 ps and the paths into the macros at least +169.9 ps (run R28).
+The sign-off configuration keeps the pins, their order and the outline
+against the six-lane design's routed DEF (``build/flow/7_final.def``), and
+``make check-pins-lef DERIVATIVE=1g25`` compares the grade's abstract with
+the six-lane design's (``build/views/marfa_corr.lef``) pin by pin. CI runs
+``check-pins``, which compares the placed layout with the six-lane design's
+placed DEF.
 
-The spare cells are those of release 1.2: 54 islands of 15 cells on the
-same 9 by 6 grid, 810 cells, 1.36% of the 59,593 placed standard cells
-besides fill and taps, and every row point lies within 19.36 um of an
-island (run R26). The
-picture shows the routed grade (run R26) with the islands framed.
+The spare cells are those of the six-lane design: 54 islands of 15 cells on
+the same 9 by 6 grid, 810 cells, 1.35% of the 60,177 placed standard cells
+besides fill and taps, and every row point lies within 19.44 um
+of an island (run R28). The picture shows the routed grade of run R28 with
+the islands framed.
 
 .. image:: layout_1g25.png
    :width: 480
-   :alt: routed layout of the 1.25 GHz grade, run R26, spare islands framed
+   :alt: routed layout of the 1.25 GHz grade, run R28, spare islands framed
 
 Macro clocks and hold
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1450,10 +1393,10 @@ Macro clocks and hold
 Each macro input needs about 60 ps of hold at the fast corner (50 ps at
 the macro and 10 ps of uncertainty), more than a scan flop's clock to
 output, so the macros are clocked ahead of the registers that drive them.
-In release 1.2.1 the flow moved a macro's clock pin up the chain of buffers
-that drives it alone. That moved five macros by 10 to 34 ps, and at eight
-lanes, where each macro's leaf buffer shared its net with other sinks, it
-moved none.
+The six-lane design and the eight-lane derivative move a macro's clock pin
+up the chain of buffers that drives it alone (Timing after routing), which
+depends on how the tree happens to drive each macro. In run R28 that moved
+one macro at six lanes and five at eight.
 
 The grade gives each macro a clock branch of its own once the tree is
 built (``flow/macro_branch.tcl``). A new ``BUFx8`` stands where the macro's
@@ -1461,68 +1404,71 @@ leaf buffer stood and is driven from the highest tree net that clocks the
 macro at most 70 ps ahead of its tree latency at the slow corner, measured
 with the branch in. The old leaf chain is removed where it drove the macro
 alone. All nine macros take a branch. The table gives each macro against
-the mean clock arrival at the registers that drive its inputs, after
-routing, with the worst slack at its inputs and the hold cells there
-(run R26).
+the mean clock arrival at the registers that drive its inputs, from the
+flow's clock report after routing, with the sign-off command's worst slack
+at its inputs (run R28).
 
-============================= ========= ========= =========== ========== =======
-macro                         ahead,    ahead,    setup at    hold at    hold
-                              SS (ps)   FF (ps)   inputs, SS  inputs, FF cells
-============================= ========= ========= =========== ========== =======
-even code                     19.0      11.0      +242.5      +13.2      272
-odd code                      20.7      12.9      +254.9      +14.9      71
-context                       51.5      28.9      +179.7      +19.7      23
-sample banks (4)              59.3 to   33.3 to   +324.2 to   +16.2 to   0
-                              64.9      38.7      +369.2      +22.3
-spectra bank 0                61.5      40.2      +191.3      +22.0      0
-spectra bank 1                58.8      37.1      +215.9      +31.6      0
-============================= ========= ========= =========== ========== =======
+============================= ========= ========== =========== ==========
+macro                         ahead,    ahead,     setup at    hold at
+                              SS (ps)   FF (ps)    inputs, SS  inputs, FF
+============================= ========= ========== =========== ==========
+even code                     39.2      22.4       +238.4      +17.8
+odd code                      51.7      35.0       +265.1      +16.0
+context                       46.3      31.5       +169.9      +28.6
+sample banks (4)              10.1 to   0.8 behind +291.6 to   +14.5 to
+                              57.8      to 29.4    +346.8      +26.6
+spectra bank 0                44.5      25.1       +264.8      +15.9
+spectra bank 1                45.9      26.4       +232.0      +22.2
+============================= ========= ========== =========== ==========
 
-The tree clocks the code macros about 28 ps after their drivers, so with
-the same bound they end only 19 to 21 ps ahead, and they take 343 of the
-366 hold cells at macro inputs. In all, hold repair adds 3,077 cells,
-against 2,443 in release 1.2.1, of which 385 at macro inputs. On the same
-netlist without branches the flow moved three macros up their chains, and
-the macro inputs took 888 of 3,675 cells. A bound measured against the
-drivers' mean moved the code macros further ahead but cost more cells
-elsewhere (*R25: first layouts of the 1.25 GHz grade and the macro clock
-branches*). The paths from the macros keep their hold easily, since the
-macros' read data comes 196 ps after their clock at the fast corner with the
-early derate.
+Three of the four sample bank macros end 10 to 12 ps ahead of their drivers
+at the slow corner and within about 1 ps of them at the fast one. The routed
+layout holds 3,815 hold cells, against 3,026 in the six-lane design (run
+R28, counted by ``flow/cell_classes.py``). The hold report, which splits
+the repair cells by the pin that they serve, counts 3,719, of which 817 at
+macro inputs (run R28). The growth at the macro inputs was not traced. On
+the earlier layout of run R26 hold repair added 3,077 cells, of which 366 at
+macro inputs, and on the same netlist without branches the
+flow moved three macros up their chains and the macro inputs took 888 of
+3,675 cells. A bound measured against the drivers' mean moved the code
+macros further ahead but cost more cells elsewhere (*R25: first layouts of
+the 1.25 GHz grade and the macro clock branches*). The paths from the
+macros keep their hold easily, since the macros' read data comes 196 ps
+after their clock at the fast corner with the early derate.
 
 Sizes
 ~~~~~
 
-No register was added. The routed layout has 64,190 cells besides fill,
-1,016 more than release 1.2.1. ``flow/cell_classes.py`` counts them by
-class (run R26).
+No register was added. The routed layout has 64,774 cells besides fill,
+1,117 more than the six-lane design. ``flow/cell_classes.py`` counts both
+by class on the layouts of run R28.
 
 =================== ============== ========= ========
-class               release 1.2.1  grade     growth
+class               six-lane       grade     growth
+                    design
 =================== ============== ========= ========
 registers           12,866         12,866    0
 clock gates         96             96        0
-clock tree          700            707       +7
-full adders         2,450          2,065     -385
-other logic         35,514         36,508    +994
-port buffers        244            244       0
+clock tree          709            662       -47
+full adders         2,338          2,099     -239
+other logic         35,736         36,543    +807
+port buffers        247            275       +28
 scan enable tree    1,092          1,092     0
-repair buffers      2,248          1,992     -256
-hold cells          2,566          3,222     +656
+repair buffers      2,149          1,928     -221
+hold cells          3,026          3,815     +789
 spare cells         810            810       0
 taps                4,588          4,588     0
-total               63,174         64,190    +1,016
+total               63,657         64,774    +1,117
 =================== ============== ========= ========
 
-The adders and the other logic grow together by 609 cells, where synthesis
+The adders and the other logic grow together by 568 cells, where synthesis
 built faster adders, and no pipeline register was needed. The hold cells
-are the 3,077 of hold repair, the 15 late ones of the ECO round and 130 delay
-cells that the repairs put on port and setup paths. They grow at data pins,
-with 1,594 against 790 in release 1.2.1, and that growth was not traced
-further. The synthesized netlist has 51,704 cells, 578
-more than release 1.2's patched RTL at 941 ps (51,126), and 7,755.8 um2 of
-cells. The size check allows 75,000. The starting utilization is 53.2%
-in the frozen outline and 54.2% after placement (``check-util``).
+are those of hold repair, the late ones of the ECO round and the delay cells
+that the repairs put on port and setup paths, and their growth was not split
+by the pin served. The synthesized netlist has 51,818 cells, 605 more
+than the six-lane design's 51,213, and 7,769.6 um2 of cells (run R28). The
+size check allows 75,000. The starting utilization is 53.3% in the
+six-lane design's outline and 54.1% after placement (``check-util``).
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -1533,26 +1479,26 @@ Dynamic power scales with the clock. The full load must stay at or under
 ``check-power`` bounds it at that figure for the grade. Idle and half load
 must stay at or under 15% and 60% of full load. The power check on the
 final netlist gives these figures in mW, with the bench's activity at
-0.800 ns, the typical corner and the extracted parasitics (run R26).
+0.800 ns, the typical corner and the extracted parasitics (run R28).
 
 ====== ========= ========= ========= ======== ======= ======== =========
 load   standard  switching internal  leakage  clock   macros   share of
        cells                                                   full load
 ====== ========= ========= ========= ======== ======= ======== =========
-idle   2.103     0.685     1.298     0.121    1.130   24.700   7.0%
-half   13.222    4.509     8.595     0.118    3.232   24.700   44.2%
-full   29.937    10.665    19.159    0.113    6.219   31.432   100%
+idle   2.005     0.688     1.208     0.109    1.030   24.700   6.8%
+half   13.008    4.487     8.416     0.105    3.081   24.700   44.2%
+full   29.455    10.476    18.879    0.101    5.957   31.432   100%
 ====== ========= ========= ========= ======== ======= ======== =========
 
-Full load is 29.94 mW against the budget of 32.5 mW, 1.19 times release
-1.2.1's 25.16 mW for a clock ratio of 1.18.
+Full load is 29.46 mW against the budget of 32.5 mW, 1.16 times the
+six-lane design's 25.33 mW in the same run for a clock ratio of 1.18.
 
 The macros' supply power for the static drop is scaled by the same ratio
-(4.71, 3.53 and 2.36 mW), and the grid is the frozen one. The sign-off
-command measured 0.57% on ``VDD`` and 0.73% on ``VSS`` at 81.4 mW with the
-macros (run R26), against 0.47% and 0.70% for release 1.2.1 at 69.2 mW. The
-worst node of ``VDD`` lies at a macro's clock branch buffer, and that of
-``VSS`` at a register of the spectral multiply.
+(4.71, 3.53 and 2.36 mW), and the grid is the six-lane design's. The
+sign-off command measured 0.59% on ``VDD`` and 0.65% on ``VSS`` at 81.0 mW
+with the macros (run R28), against 0.57% and 0.45% for the six-lane design
+at 69.2 mW. The worst node of each rail lies at a macro's clock branch
+buffer.
 
 Verification
 ------------

@@ -1,4 +1,4 @@
-# marfa_corr_l8: the eight-lane, 128-channel derivative of release 1.2.1
+# marfa_corr_l8: the eight-lane, 128-channel derivative
 # Its RTL is rtl/ with LANES = 8, in a copy under build/l8. Its layout settings, in l8/layout.mk, replace those of
 # the six-lane design under flow/settings; every other setting is the
 # six-lane design's.
