@@ -3,13 +3,59 @@ Marfa-CORR release notes
 
 Marfa-CORR (``marfa_corr``) is the Galileo E1 CBOC correlator bank of a
 high-accuracy GNSS receiver, hardened on ASAP7 at 941 ps (1.0625 GHz, SS,
-0.63 V, 100 C) with about 51,000 cells and nine SRAM macros, with a speed
-grade at 800 ps (1.25 GHz). The block is
+0.63 V, 100 C) with about 51,000 cells and nine SRAM macros, with an
+eight-lane derivative and a speed grade at 800 ps (1.25 GHz). The block is
 flat, so there is no hierarchy to time across and no flat timing script of
 its own. Each release below names its commit and the runs that built and
 signed it off, newest first. The record of each run is in ``runs/`` under the
 title cited here, and the figures of the last recorded whole sign-off are in
 ``runs/signoff.csv``.
+
+Release 1.3 and ``marfa_corr_l8`` 1.1
+-------------------------------------
+
+Release 1.3 of the six-lane design and ``marfa_corr_l8`` 1.1 are commit
+``a35f8ff``. A host code write is now answered while the replay waits for a
+dump sink that holds ``dump_tready`` low (*Marfa-CORR interface*, sections
+Host interface and Dumps). Every level is laid out anew from ``rtl/`` on
+all layers, in the outline and pin map of the releases before.
+
+* ``rtl/pass_seq.sv`` fetches a code window only in a gap cycle that
+  advances the gap count, so no fetch holds the code macros while the gap
+  waits for the dumps. With a ready sink the fetch cycles, the pass pace and
+  the replay figure are unchanged.
+* ``rtl/dump_out.sv`` holds release 1.2's zero dump beat. The six-lane
+  design runs the dump beat bench and check itself and writes its own
+  views.
+* ``marfa_corr_l8`` is ``rtl/`` with ``l8/lanes.patch``, and
+  ``marfa_corr_1g25`` is ``rtl/`` with its constraints at 800 ps. The
+  grade's pins, pin order and outline are compared with the six-lane
+  design's.
+* Release 1.2's metal-only change is no longer built. Its files (``eco/``,
+  ``flow/metal.tcl``) run at commit ``512abd4``, where ``make final
+  CHANGE=eco1`` rebuilt release 1.2.1 byte for byte (R27).
+* ``make final`` checks each level's routed database against R28's MD5 at
+  8 threads.
+
+Releases 1.2.1, ``marfa_corr_l8`` 1.0 and ``marfa_corr_1g25`` 1.0 keep the
+fault. Release 1.3 and ``marfa_corr_l8`` 1.1 take the place of the first
+two. The grade's new layout is not released, because its views miss their
+own bound by 0.3 ps at one port (README, Open items).
+
+Runs: *R28: new layouts of every level for the window fetch mend, recorded*
+(SIGNOFF PASS at every level; six lanes +71.5 ps setup and +10.43 ps hold
+at FF, eight lanes +53.8 and +7.62 ps, the grade +39.1 and +10.15 ps, and
+the grade's views 13.3 ps looser than sign-off at ``fft_data[33]``). The
+README gives each level's targets against R28.
+
+*R29: release 1.3 and marfa_corr_l8 1.1, with the grade's new layout*
+exported commit ``a35f8ff`` with ``git archive`` into an empty folder and
+ran ``make signoff SIGNOFF_ARGS=--release`` there, in 72 minutes. It gave
+SIGNOFF PASS with the release bars at all three levels, each record check
+19 of 19, and every routed database and stream with R28's MD5. Every own
+check of the six-lane design and of the derivative passed, and the grade's
+views missed again at ``fft_data[33]``. Their open items are listed in the
+README.
 
 ``marfa_corr_1g25`` 1.0
 -----------------------

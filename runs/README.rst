@@ -86,6 +86,12 @@ R28   16c7123   whole sign-off,  +71.5    0     +10.4  0         0       7,696 /
                                                                                           all three, recorded; the
                                                                                           grade's views 13.3 ps
                                                                                           optimistic (bound 13)
+R29   a35f8ff   release, plain   +71.5    0     +10.4  0         0       7,696 / 9,610 /  SIGNOFF PASS with the
+                export, every                                            7,770            release bars for all
+                level                                                                     three, MD5s of R28;
+                                                                                          release 1.3 and l8 1.1,
+                                                                                          the grade's views miss
+                                                                                          again
 ===== ========= ================ ======== ===== ====== ========= ======= ================ =========================
 
 The figures of the last whole sign-off that the command recorded are in
